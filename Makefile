@@ -61,13 +61,14 @@ endef
 # PHYSICAL STAGES
 # Arguments: level, stage, script, upstream stage, upstream result, more inputs.
 # A stage's stamp takes the upstream stamp in place of the upstream database,
-# and settings named after a stage (detail_place_ENV) reach that stage alone.
+# settings named after a stage (detail_place_ENV) reach that stage alone, and
+# those named after a level and a stage (dru_top_cts_ENV) that level's stage.
 define physical_stage
 $(BUILD)/$(1)/$(2)/inputs: $(3) flow/kit.tcl flow/procs.tcl $(BUILD)/$(1)/$(4)/inputs $(6) FORCE | $(5)
-	$$(call stamp,$$(call physical_env,$(1),$(2)) $($(2)_ENV))
+	$$(call stamp,$$(call physical_env,$(1),$(2)) $($(2)_ENV) $($(1)_$(2)_ENV))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs | $(5)
-	$$(call run,$(2),$$(call physical_env,$(1),$(2)) $($(2)_ENV) STAGE_DIR=$$(@D) INPUT_DB=$(5) NETLIST=$(5) $(OPENROAD) $(3))
+	$$(call run,$(2),$$(call physical_env,$(1),$(2)) $($(2)_ENV) $($(1)_$(2)_ENV) STAGE_DIR=$$(@D) INPUT_DB=$(5) NETLIST=$(5) $(OPENROAD) $(3))
 endef
 
 LANE = $(BUILD)/dru_lane
@@ -76,8 +77,9 @@ LANE_LIBS = $(LANE)/views/dru_lane_ss.lib $(LANE)/views/dru_lane_ff.lib
 
 dru_top_global_place_LIBS_SS = $(LANE)/views/dru_lane_ss.lib
 dru_top_global_place_LIBS_FF = $(LANE)/views/dru_lane_ff.lib
-dru_top_detail_place_LIBS_SS = $(dru_top_global_place_LIBS_SS)
-dru_top_detail_place_LIBS_FF = $(dru_top_global_place_LIBS_FF)
+$(foreach stage,detail_place cts global_route detail_route eco final,\
+  $(eval dru_top_$(stage)_LIBS_SS = $(dru_top_global_place_LIBS_SS))\
+  $(eval dru_top_$(stage)_LIBS_FF = $(dru_top_global_place_LIBS_FF)))
 
 $(eval $(call synth_stage,dru_lane))
 $(eval $(call physical_stage,dru_lane,floorplan,flow/dru_lane/floorplan.tcl,synth,$(LANE)/synth/dru_lane.v,flow/scan_swap.tcl))

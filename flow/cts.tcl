@@ -1,5 +1,7 @@
 source flow/kit.tcl
 source flow/procs.tcl
+source flow/clock_gates.tcl
+source flow/clock_spine.tcl
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(SDC)
@@ -12,25 +14,64 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* TIE*}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
-# SRAM CLOCKS
+# SRAM AND LANE CLOCKS
 # The tree builder would put the SRAMs on the macro tree with the lanes and
 # clock them well before their flops. They are taken off the clock net here
-# and hung on the nearest register leaf once the tree stands.
+# and hung on the nearest register leaf once the tree stands. At the top, the
+# lane clock pins are taken off too and get the spine of clock_spine.tcl.
 set block [ord::get_db_block]
 set sram_clocks {}
+set lane_clocks {}
 foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
     set iterm [$inst findITerm clk]
     lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  } elseif {$master eq "dru_lane"} {
+    set iterm [$inst findITerm core_clk]
+    lappend lane_clocks $iterm
     $iterm disconnect
   }
 }
 
+# CLOCK GATES
+# With CLOCK_GATE_SINKS set, each clock gate is cloned per cluster of sinks
+# (clock_gates.tcl), and the tree builder builds the trees of the clock ports'
+# nets alone, so that each clone drives its cluster straight.
+set tree_nets {}
+if {$::env(CLOCK_GATE_SINKS) > 0} {
+  clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_MASTER)
+  detailed_placement
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend tree_nets [$net getName]
+          break
+        }
+      }
+    }
+  }
+  puts "tree builder nets: $tree_nets"
+}
+
 # CLOCK TREE
 set buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL \
+set tree_args {}
+if {[llength $tree_nets]} {
+  set tree_args [list -clk_nets $tree_nets]
+}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+set port_net [[$block findBTerm core_clk] getNet]
+if {[llength $lane_clocks]} {
+  set root_net [buffer_clock_port $port_net BUFx24_ASAP7_75t_SL]
+  build_lane_spine $root_net $lane_clocks [expr {int($::env(SPINE_STEP) * 1000)}] [expr {int($::env(SPINE_OFFSET) * 1000)}]
+}
 
 # Each SRAM joins the net of the closest leaf buffer that clocks flops straight
 # from the root, with no clock gate between.
@@ -100,6 +141,27 @@ if {[llength $sram_clocks]} {
 }
 
 detailed_placement
+
+# BALANCE
+# At the top, early register leaf groups are delayed to the late ones, and the
+# register trees or the spine are delayed at their start until the top's
+# registers and the lanes' internal flops arrive together.
+if {[llength $lane_clocks]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  for {set round 0} {$round < 2} {incr round} {
+    raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) BUFx4_ASAP7_75t_SL
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set lane_liberty [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]
+  set internal [lane_internal_latency $lane_liberty]
+  align_lanes $root_net $lane_clocks $internal $::env(ALIGN_FRACTION) 14 BUFx12f_ASAP7_75t_SL
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_balance $port_net $lane_clocks $internal $::env(STAGE_DIR)/clock_balance.rpt
+}
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival at the port registers, which

@@ -47,7 +47,13 @@ detail_place_ENV = SETUP_MARGIN=20 SRAM_HOLD_MARGIN=40 HOLD_UNCERTAINTY=8 SLVT_M
 # hold margin covers the 4 to 6 ps a lane loses when timed flat at the top.
 # At 12 ps nearly every scan hop took a buffer (3,700 in the lane).
 cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGIN=5 SLVT_MAX_PCT=28 \
-  REPAIR_ENDPOINTS=400 REPAIR_PASSES=5
+  REPAIR_ENDPOINTS=400 REPAIR_PASSES=5 CLOCK_GATE_SINKS=0
+# At the top, clock gates with more than 16 sinks are cloned per cluster, the
+# lane spine takes a buffer every 75 um from 8 um east of the clock port, and
+# leaf groups more than 12 ps earlier than the 90th percentile of the groups
+# take a delay buffer for every 20 ps.
+dru_top_cts_ENV = CLOCK_GATE_SINKS=16 CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_SL SPINE_STEP=100 SPINE_OFFSET=8 \
+  BALANCE_FRACTION=0.9 BALANCE_WINDOW=12 BALANCE_STEP=20 ALIGN_FRACTION=1.0
 
 # ROUTING
 # Pins and rails take much of M2 and M3.

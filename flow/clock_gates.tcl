@@ -1,0 +1,108 @@
+# Clock-gate cloning ahead of the clock tree.
+#
+# Synthesis gives each enable one clock gate, and some gates clock several
+# hundred registers spread over 200 um. The tree builder then builds a deep
+# tree below each such gate and balances it coarsely against the free
+# registers. Here every gate with more than max_sinks sinks is cloned, one
+# clone for each cluster of at most max_sinks sinks found by bisecting the
+# sinks' bounding box at the median of its longer side. Each clone takes the
+# original's clock, enable and test-enable nets, drives its cluster straight
+# and stands at the cluster's centre, so that all gated registers sit one
+# gate below a leaf of the main tree. The function is unchanged: every clone
+# gates the same clock with the same enable.
+
+proc clock_gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a list of {x y iterm} triples into parts of at most max_sinks.
+proc bisect_sinks {points max_sinks} {
+  if {[llength $points] <= $max_sinks} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  # The first half takes a whole number of clusters, so that parts stay full.
+  set clusters [expr {int(ceil([llength $points] / double($max_sinks)))}]
+  set half [expr {($clusters / 2) * $max_sinks}]
+  if {$half == 0} {
+    set half [expr {[llength $points] / 2}]
+  }
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+    [bisect_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc clone_clock_gates {max_sinks master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      error "clock gate [$gate getName] drives nothing"
+    }
+    set points {}
+    foreach iterm [clock_gate_sinks $gclk] {
+      lappend points [concat [iterm_centre $iterm] [list $iterm]]
+    }
+    $gate swapMaster $master
+    set parts [bisect_sinks $points $max_sinks]
+    set nets [list $gclk]
+    set insts [list $gate]
+    for {set i 1} {$i < [llength $parts]} {incr i} {
+      set clone [odb::dbInst_create $block $master [$gate getName]_clone$i]
+      set net [odb::dbNet_create $block [$gclk getName]_clone$i]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach point [lindex $parts $i] {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend nets $net
+      lappend insts $clone
+      incr clones
+    }
+    # Each gate stands at its cluster's centre, to be legalized afterwards.
+    foreach inst $insts part $parts {
+      set sx 0
+      set sy 0
+      foreach point $part {
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+      }
+      set n [llength $part]
+      set x [expr {$sx / $n - [$master getWidth] / 2}]
+      set y [expr {$sy / $n - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "clock gates: [llength $gates], clones added: $clones, at most $max_sinks sinks each"
+  return $clones
+}

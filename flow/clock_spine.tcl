@@ -1,0 +1,307 @@
+# The top's clock structure around the tree builder's register trees.
+#
+# The lane clock pins face the centre channel. They are taken off the tree
+# builder and fed by a spine of the project's own: a chain of buffers from the
+# clock port along the west strip and the centre line to a root at the middle
+# lane column, then one buffer for each pair of columns and one leaf buffer for
+# each column, which drives the two facing pins across the channel. The top's
+# registers are then balanced to the lanes' internal flops: early leaf groups
+# of the register trees get delay buffers ahead of their driver, and the whole
+# register tree or the spine is delayed at its start until the lanes' latest
+# internal flops and the top's latest registers arrive together.
+
+proc spine_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc spine_buffer {name master x y in out} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in
+  [$inst findITerm Y] connect $out
+  return $inst
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One strong buffer beside the clock port takes every load of the port's net,
+# so that the lanes and the registers share it. Returns its output net.
+proc buffer_clock_port {port_net master} {
+  set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  delay_pins $port_net $loads $master [expr {[$port_box xMax] + 2000}] [expr {[$port_box yMax] + 2000}] clock_port
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "no buffer on [$port_net getName]"
+}
+
+# Builds the spine to the given lane clock pins, from the given net of the
+# clock (the port's buffer). Distances are in database units.
+proc build_lane_spine {root_net lane_pins step strip_offset} {
+  set block [ord::get_db_block]
+  set columns [dict create]
+  set ys {}
+  foreach iterm $lane_pins {
+    lassign [iterm_xy $iterm] x y
+    dict lappend columns $x $iterm
+    lappend ys $y
+  }
+  set xs [lsort -integer [dict keys $columns]]
+  set channel_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set root_x [lindex $xs [expr {[llength $xs] / 2}]]
+
+  # Chain: north from the port along the west strip, then east on the centre
+  # line, one buffer every step.
+  set port_box [[lindex [[lindex [[clock_source_net $root_net] getBTerms] 0] getBPins] 0] getBBox]
+  set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + $strip_offset}]
+  set start_y [$port_box yMax]
+  set vertical [expr {$channel_y - $start_y}]
+  set length [expr {$vertical + $root_x - $start_x}]
+  set net $root_net
+  set stages [expr {int(ceil(double($length) / $step))}]
+  for {set i 0} {$i < $stages} {incr i} {
+    set distance [expr {$i * $length / $stages}]
+    if {$distance <= $vertical} {
+      set x $start_x
+      set y [expr {$start_y + $distance}]
+    } else {
+      set x [expr {$start_x + $distance - $vertical}]
+      set y $channel_y
+    }
+    set next [spine_net lane_clock_spine$i]
+    spine_buffer lane_clock_spine_buffer$i BUFx24_ASAP7_75t_SL $x $y $net $next
+    set net $next
+  }
+  set trunk [spine_net lane_clock_trunk]
+  spine_buffer lane_clock_root BUFx24_ASAP7_75t_SL $root_x $channel_y $net $trunk
+
+  # Columns in pairs from both ends, the middle one alone when the count is
+  # odd, so that every column sees the same number of stages.
+  set groups {}
+  set low 0
+  set high [expr {[llength $xs] - 1}]
+  while {$low <= $high} {
+    if {$high - $low == 0} {
+      lappend groups [list [lindex $xs $low]]
+    } elseif {$high - $low == 2} {
+      lappend groups [list [lindex $xs [expr {$low + 1}]]]
+      lappend groups [list [lindex $xs $low] [lindex $xs $high]]
+      break
+    } else {
+      lappend groups [list [lindex $xs $low] [lindex $xs [expr {$low + 1}]]]
+      if {$high - 1 > $low + 1} {
+        lappend groups [list [lindex $xs [expr {$high - 1}]] [lindex $xs $high]]
+      }
+    }
+    incr low 2
+    incr high -2
+  }
+  # A pair's branch stands between its columns. A lone column's branch stands
+  # half the pairs' wire length from the root, so that its leaf gets the same
+  # length of wire as the others.
+  set wire 0
+  foreach group $groups {
+    if {[llength $group] == 2} {
+      set mid_x [expr {([lindex $group 0] + [lindex $group 1]) / 2}]
+      set wire [expr {max($wire, abs($mid_x - $root_x) + abs([lindex $group 1] - $mid_x))}]
+    }
+  }
+  set g 0
+  set c 0
+  foreach group $groups {
+    set mid_x [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    if {[llength $group] == 1} {
+      set mid_x [expr {$mid_x + $wire / 2}]
+    }
+    set mid [spine_net lane_clock_branch$g]
+    spine_buffer lane_clock_branch_buffer$g BUFx16f_ASAP7_75t_SL $mid_x $channel_y $trunk $mid
+    foreach x $group {
+      set leaf [spine_net lane_clock_leaf$c]
+      spine_buffer lane_clock_leaf_buffer$c BUFx12f_ASAP7_75t_SL $x $channel_y $mid $leaf
+      foreach iterm [dict get $columns $x] {
+        $iterm connect $leaf
+      }
+      incr c
+    }
+    incr g
+  }
+  puts "lane clock spine: $stages chain buffers, [llength $groups] branches, $c columns"
+}
+
+# The net that a clock net comes from, through buffers and clock gates.
+proc clock_source_net {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+proc sink_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Leaf drivers of the port's registers: buffers and clock gates whose output
+# net holds register or SRAM clock pins. Returns {inst input_iterm mean} each.
+proc leaf_groups {port_net} {
+  set groups {}
+  set root [$port_net getName]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set out [[$inst getMaster] findMTerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set net [[$inst getITerm $out] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && (([string match SDF* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "CLK")
+          || ([string match fakeram* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "clk"))} {
+        set sum [expr {$sum + [sink_arrival $iterm]}]
+        incr count
+      }
+    }
+    if {$count && [[clock_source_net $net] getName] eq $root} {
+      lappend groups [list $inst $input [expr {$sum / $count}]]
+    }
+  }
+  return $groups
+}
+
+# One buffer between a net and some of its sink pins.
+proc delay_pins {net iterms master x y name} {
+  set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${name}_buffer -net_name $name
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# Delay buffers ahead of every leaf group that is more than window ps earlier
+# than the given percentile of the group means, one buffer for each step ps.
+proc raise_early_groups {port_net fraction window step master} {
+  set groups [leaf_groups $port_net]
+  set target [percentile [lmap g $groups {lindex $g 2}] $fraction]
+  set added 0
+  foreach group $groups {
+    lassign $group inst input mean
+    if {$mean >= $target - $window} {
+      continue
+    }
+    set count [expr {max(1, int(round(($target - $mean) / $step)))}]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [$input getNet] [list $input] $master $x $y clock_balance
+      incr added
+    }
+  }
+  puts [format "balance: %d leaf groups, target %.1f ps, %d delay buffers" [llength $groups] $target $added]
+  return $added
+}
+
+# Delays the register trees or the spine at their start, with buffers near
+# the port, until the lanes' latest internal flops and the top's latest
+# register groups (the given percentile) arrive within half a step.
+proc align_lanes {root_net lane_pins internal fraction step master} {
+  set spine_start [[ord::get_db_block] findInst lane_clock_spine_buffer0]
+  set port_net [clock_source_net $root_net]
+  set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set x [expr {[$port_box xMax] + 4000}]
+  set y [expr {[$port_box yMax] + 4000}]
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set top [percentile [lmap g [leaf_groups $port_net] {lindex $g 2}] $fraction]
+    set lane 0.0
+    foreach iterm $lane_pins {
+      set lane [expr {max($lane, [sink_arrival $iterm] + $internal)}]
+    }
+    puts [format "align round %d: top %.1f ps, lane flops %.1f ps" $round $top $lane]
+    if {abs($lane - $top) <= $step / 2} {
+      return
+    }
+    set spine_net [[$spine_start findITerm A] getNet]
+    set count [expr {max(1, int(abs($lane - $top) / $step))}]
+    if {$lane > $top} {
+      # Each new buffer goes between the root net and the previous one.
+      for {set i 0} {$i < $count} {incr i} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getInst] ne $spine_start} {
+            lappend loads $iterm
+          }
+        }
+        delay_pins $root_net $loads $master $x $y register_clock_delay
+      }
+    } else {
+      for {set i 0} {$i < $count} {incr i} {
+        delay_pins [[$spine_start findITerm A] getNet] [list [$spine_start findITerm A]] $master $x $y lane_clock_delay
+      }
+    }
+  }
+  error "lanes and registers not aligned after 20 buffers"
+}
+
+# The lanes' internal insertion at the slow corner, from the lane's Liberty.
+proc lane_internal_latency {liberty} {
+  set text [read [open $liberty]]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in $liberty"
+  }
+  return $value
+}
+
+# Leaf group means and lane pin arrivals at the slow corner, for the record.
+proc report_clock_balance {port_net lane_pins internal file} {
+  set means [lsort -real [lmap g [leaf_groups $port_net] {lindex $g 2}]]
+  set out [open $file w]
+  puts $out [format "register leaf groups: %d, mean arrival min %.1f, median %.1f, max %.1f ps" \
+    [llength $means] [lindex $means 0] [percentile $means 0.5] [lindex $means end]]
+  puts $out [format "lane internal insertion %.1f ps" $internal]
+  foreach iterm $lane_pins {
+    set arrival [sink_arrival $iterm]
+    puts $out [format "lane %s pin %.1f ps, latest internal flop %.1f ps" [[$iterm getInst] getName] $arrival [expr {$arrival + $internal}]]
+  }
+  close $out
+}
