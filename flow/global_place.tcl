@@ -24,10 +24,9 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
 # The resizer puts a tie cell right beside its load. Beside a lane that is
-# inside the lane, in a channel between lanes, which has no rows, or in the
-# strip east of the last lanes, which is too narrow for the 540 ties of their
-# return inputs. Such a tie moves along x or y to the nearest row segment of
-# at least 10 um, which for those lanes is the centre channel.
+# inside the lane, or in a channel between lanes, which has no rows. Such a
+# tie moves along x or y to the nearest row segment of at least 10 um, which
+# for the last lanes' return inputs is the tie strip east of them.
 set rows [dict create]
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]

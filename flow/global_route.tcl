@@ -28,6 +28,10 @@ set failing [sta::endpoint_violation_count max]
 set percent [expr {min(100, max(1, int(ceil(100.0 * $::env(REPAIR_ENDPOINTS) / max($failing, 1)))))}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $percent -max_passes $::env(REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes $::env(REPAIR_PASSES) -verbose
+if {$::env(HOLD_MEND)} {
+  source flow/hold_mend.tcl
+  mend_hold $::env(HOLD_MARGIN) BUFx2_ASAP7_75t_R 11 25 $::env(SETUP_MARGIN) 6
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose

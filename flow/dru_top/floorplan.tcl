@@ -41,22 +41,27 @@ if {[llength $staging] != 4 || [llength $holding] != 4 || [llength $metadata] !=
 
 # OUTLINE
 # West to east: the L2 port strip, the staging pair of SRAM columns, the
-# middle strip, the holding pair, the east strip, then the lanes. Lanes start
+# middle strip, the holding pair, the east strip, the lanes, then the tie
+# strip. The last lane of each row has its 273 return inputs tied to
+# constants, and their tie cells stand in the tie strip beside the pins: with
+# them in the centre channel, each tie net took a track of its own along the
+# east edge, and global routing overflowed there (run P8). Lanes start
 # on a multiple of 1.728 um, so their M5 pins land on the top's tracks, and
 # every macro y is a multiple of 0.048 um (M4 tracks) except row B's.
 set margin 1.08
 set sram_width 16.72
 set west_strip 15.12
 set middle_strip 20.736
-set east_strip 28.08
+set east_strip 34.992
 set lane_channel 3.456
 set centre_channel 8.616
+set tie_strip 13.824
 set staging_x [expr {$margin + $west_strip}]
 set holding_x [expr {$staging_x + 2 * $sram_width + $middle_strip}]
 set lane_x [expr {ceil(($holding_x + 2 * $sram_width + $east_strip) / 1.728) * 1.728}]
 set row_a_y 2.16
 set row_b_y [expr {$row_a_y + $lane_height + $centre_channel}]
-set die_width [expr {$lane_x + $lanes_per_row * $lane_width + ($lanes_per_row - 1) * $lane_channel + 2.16}]
+set die_width [expr {$lane_x + $lanes_per_row * $lane_width + ($lanes_per_row - 1) * $lane_channel + $tie_strip}]
 set die_width [expr {ceil($die_width / 1.728) * 1.728}]
 set die_height [expr {ceil(($row_b_y + $lane_height + 2.16) / 0.54) * 0.54}]
 
