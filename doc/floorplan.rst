@@ -32,10 +32,10 @@ lanes, the SRAMs and the pins of both levels sit on the same routing tracks.
      - 58.32 x 110.16
      - 1.08 margin, 408 rows of 1,080 sites
    * - top die
-     - 452.736 x 237.6
-     - top region, five lanes and four lane channels a row
+     - 470.016 x 237.6
+     - top region, five lanes and four lane channels a row, tie strip
    * - top region (logic and SRAMs)
-     - 133.056 wide
+     - 139.968 wide
      - three logic strips and two SRAM column pairs
    * - lane channel
      - 3.456
@@ -234,19 +234,29 @@ The top region holds, from the west edge:
      - 70.376 to 103.816
      - four holding SRAMs and two metadata SRAMs
    * - east strip
-     - 103.816 to 133.056
+     - 103.816 to 139.968
      - feed launch, return collect, packers, lane reset and scan
        distribution
+   * - tie strip
+     - 456.192 to 470.016
+     - tie cells of the last lanes' return inputs
 
 The strips were sized from the top's synthesis, 56,989 cells and 8,680 um2
 of standard cells after the scan swap, which is twice the specification's
 28,000 cells. The rows left in the top region beside the SRAMs and their
 keep-outs hold about 15,700 um2, so the top's cells start near 55%. This
-moves the top region from the plan's 100 um to 133 um.
+moves the top region from the plan's 100 um to 133 um. The first global
+route of the top (run P8) overflowed across the holding pair and the east
+strip, and the east strip grew by 6.912 um to 34.992 um.
 
-Lanes start at x = 133.056 (77 x 1.728) and repeat every 63.936 um (lane and
-channel), so the five lanes of a row end at 449.28. With at least 2.16 um of
-margin the die is 262 x 1.728 = 452.736 um wide.
+Lanes start at x = 139.968 (81 x 1.728) and repeat every 63.936 um (lane and
+channel), so the five lanes of a row end at 456.192. The last lane of each
+row has its 273 return inputs tied to constants. Their tie cells stand in a
+tie strip of 13.824 um east of the lanes, whose rows are 11.664 um long
+after the keep-outs, each beside its pin. In run P8 they stood in the centre
+channel, and their nets, one track each along the 2.16 um east margin,
+overflowed global routing there. The die is 272 x 1.728 = 470.016 um
+wide.
 
 Row A stands upright at y = 2.16, a multiple of 0.048, and ends at 114.48.
 The centre channel is the narrowest above 8.6 um that puts row B on the M4
@@ -411,21 +421,39 @@ bumps. Each net has a bump every 43.2 um in x and y, the two nets offset by
 Clock structure
 ---------------
 
-``core_clk`` enters on the south edge at the west end. Its tree has two
-parts, balanced to each other:
+``core_clk`` enters on the south edge at the west end, into one BUFx24
+beside the pin that both parts of the tree share:
 
-- a trunk from the pin north through the top region to the centre channel,
-  and a spine east along the channel. Each lane's ``core_clk`` pin is at the
-  middle of its north edge, so the pins of lanes ``A h`` and ``B h`` face
-  each other across the channel and are driven from one spine tap;
-- a tree for the top's flops and SRAMs, balanced to the lanes' internal
-  flops.
+- the lane spine, a chain of BUFx24 every 100 um or less north along the
+  west strip and east along the centre line to a root at the middle lane
+  column, then one BUFx16f for each pair of columns (the middle column's
+  stands half the pairs' wire length away, so its leaf gets as much wire)
+  and one BUFx12f at each column, which drives the facing pins of lanes
+  ``A h`` and ``B h`` across the channel;
+- the trees of the top's registers, built by the tree builder on the port's
+  net after every clock gate with more than 16 sinks has been cloned, one
+  clone for each cluster of at most 16 sinks at the cluster's centre. Each
+  gated register then sits one gate below a leaf of the tree, where the
+  stock tree built a deep subtree below each gate and balanced it coarsely
+  (the top's registers spread from 298 to 620 ps in run P7).
 
-Insertion is budgeted at 350 ps to a lane pin plus 200 ps inside a lane,
+Two steps balance the parts. Leaf groups (the registers of one leaf buffer
+or clone) more than 12 ps earlier than the 90th percentile of the groups get
+a BUFx4 ahead of their driver for every 20 ps, in two rounds. Then buffers
+near the pin delay either the register trees or the spine until the latest
+register group and the lanes' latest internal flop (pin arrival plus the
+lane view's insertion at SS) arrive together. SRAM clock pins are taken off
+the tree builder and hung on the nearest ungated register leaf. The scripts
+are flow/clock_gates.tcl and flow/clock_spine.tcl, run from the tree stage.
+
+Insertion was budgeted at 350 ps to a lane pin plus 200 ps inside a lane,
 under the 595 ps limit, with at most 100 ps of skew over the core domain and
-25 ps between neighbouring lanes, which the chain hop budget relies on.
-``fabric_clk`` has its own tree over the control registers in the top region.
-The tree stage is not built yet. Placement times both clocks as ideal.
+25 ps between neighbouring lanes, which the chain hop budget relies on. The
+routed lane has 226 ps inside (its Liberty at SS), and the spine reaches
+the lane pins at about 360 ps at the tree stage, so the core domain's latest
+arrival comes within some 10 ps of the limit: the run records give the
+figures. ``fabric_clk`` has its own tree over the control registers in the
+top region.
 
 Scan
 ----

@@ -576,8 +576,8 @@ repair and hold buffers. The routed lane of the first full pass has
      - 57.1%
 
 The frozen lane outline is 67.392 x 112.32 um (7,569 um2), the nearest to 58%.
-The top keeps its west strips, channels and rows, so five wider lanes make
-the die 34.56 um wider:
+The top keeps its strips, channels, tie strip and rows, so five wider lanes
+make the die 34.56 um wider than the 470.016 um of the first full pass:
 
 .. list-table::
    :header-rows: 1
@@ -591,12 +591,13 @@ the die 34.56 um wider:
      - 112.32
      - 7,569
    * - block (``dru_top``)
-     - 487.296
+     - 504.576
      - 237.6
-     - 115,781
+     - 119,887
 
 The first full pass was laid out on the earlier 60.48 um lane and its
-452.736 x 237.6 um die, because the outline is derived from its routed lane.
+470.016 x 237.6 um die (the tie strip and the wider east strip of run P8
+included), because the outline is derived from its routed lane.
 The next pass takes the frozen outline.
 
 Verification plan

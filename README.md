@@ -45,7 +45,7 @@ The design is not signed off as a whole. What is closed and open at this commit:
 - Closed: the second review's five cases (`doc/design_review.rst`, R11 to R15).
 - Open: the first full pass. The lane is done and signed off (P5). The top has no clock tree that serves: the tree builder balances the top's clock gates with the lanes on its macro tree (run P7), so the top is not routed, has no GDS, no final views and no sign-off run, and flat timing, the top scan shift and the IR split have not run.
 - Open: the lane outline. The routed lane is 65.7% utilized against 58%; the specification derives the frozen outline
-  (lane 67.392 x 112.32 um, block 487.296 x 237.6 um) for the next pass.
+  (lane 67.392 x 112.32 um, block 504.576 x 237.6 um) for the next pass.
 
 Open items with their figures are listed in `signoff/pending`. The own checks and where they stand:
 
