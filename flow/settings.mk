@@ -33,7 +33,9 @@ PLACE_CORNERS = SS FF
 dru_lane_TOP_LAYER = M6
 dru_top_TOP_LAYER = M7
 dru_lane_PLACE_DENSITY = 0.68
-dru_top_PLACE_DENSITY = 0.60
+# At 0.60 the top's global placement diverged once the east strip and tie
+# strip were added (run P8).
+dru_top_PLACE_DENSITY = 0.63
 
 # TIMING REPAIR
 # The setup margin stands for the OCV on the unshared part of the clock tree,
