@@ -16,7 +16,14 @@ set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) $::env(GRT_ADJUST_UPPER)
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+# With GRT_ALLOW_CONGESTION, overflow left after the given iterations goes on
+# to detailed routing, which reports what it cannot mend.
+set congestion_args {}
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_args \
+  -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $::env(STAGE_DIR)/routed
 
@@ -33,7 +40,7 @@ if {$::env(HOLD_MEND)} {
   mend_hold $::env(HOLD_MARGIN) BUFx2_ASAP7_75t_R 11 25 $::env(SETUP_MARGIN) 6
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose
 
 set slvt_share [slvt_share]

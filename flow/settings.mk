@@ -61,12 +61,15 @@ dru_top_cts_ENV = CLOCK_GATE_SINKS=16 CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_SL SPINE
 # Pins and rails take much of M2 and M3.
 ROUTE_ADJUST = GRT_ADJUST_M2=0.5 GRT_ADJUST_M3=0.3 GRT_ADJUST_UPPER=0.15
 global_route_ENV = $(ROUTE_ADJUST) SETUP_MARGIN=10 HOLD_MARGIN=5 \
-  SLVT_MAX_PCT=28 REPAIR_ENDPOINTS=400 REPAIR_PASSES=3 HOLD_MEND=0
+  SLVT_MAX_PCT=28 REPAIR_ENDPOINTS=400 REPAIR_PASSES=3 HOLD_MEND=0 \
+  GRT_ITERATIONS=50 GRT_ALLOW_CONGESTION=0
 # The top mends the hold endpoints that repair leaves (hold_mend.tcl). Its
 # horizontal traffic crosses the holding SRAM pair on M6 alone, and with M4 to
 # M7 derated by 0.15 global routing still overflowed after 18 iterations; with
-# no derating there it was down to 661 after two (run P8).
-dru_top_global_route_ENV = HOLD_MEND=1 GRT_ADJUST_UPPER=0
+# no derating there it was down to 661 after two (run P8). Its later
+# congestion iterations took two minutes each, so eight are run and what
+# overflow is left goes to detailed routing.
+dru_top_global_route_ENV = HOLD_MEND=1 GRT_ADJUST_UPPER=0 GRT_ITERATIONS=8 GRT_ALLOW_CONGESTION=1
 detail_route_ENV = ROUTE_ITERATIONS=64
 
 # ECO

@@ -88,3 +88,23 @@ At 0.63 the placer caught the same divergence after the second repair and
 reverted to its snapshot at iteration 343 (overflow 0.199): setup -240.5 ps
 (TNS -278 ns) with ideal clocks, hold +3.0 ps, 52,812 cells, 548 tie cells
 moved onto rows. The top's target density is now 0.63.
+
+Detailed placement and tree on the new floorplan
+------------------------------------------------
+
+With ideal clocks, detailed placement closed at +1.0 ps setup and +2.2 ps
+hold (53,397 cells). The tree stage then gave, with placement parasitics:
+
+- lane spine of five BUFx24 (the lanes moved 6.9 um east), lane pins 357.2
+  to 361.6 ps at SS, latest lane flop 587.8 ps;
+- 836 register leaf groups from 483.3 to 591.3 ps (10th percentile 493.3,
+  median 501.2, 99th percentile 521.5 ps). Seven groups of one branch of the
+  register tree in the east strip near the centre line (leaves 103 to 105
+  and 116 to 119) arrive at 580 to 591 ps, some 60 ps after the rest, and
+  the alignment step, which matched the latest group to the lanes, followed
+  them. The register trees therefore sit about 70 ps earlier than the
+  lanes' latest flops, and the core domain spans about 108 ps, over the
+  100 ps limit. Aligning on a high percentile rather than the latest group,
+  and finding why that branch is late, are the next changes to the tree.
+- setup +6.6 ps, hold -41.5 ps (TNS -12.8 ns) after repair with 403 hold
+  buffers; 59,688 cells, 6.1% SLVT.
