@@ -439,10 +439,11 @@ beside the pin that both parts of the tree share:
 
 Two steps balance the parts. Leaf groups (the registers of one leaf buffer
 or clone) more than 12 ps earlier than the 90th percentile of the groups get
-a BUFx4 ahead of their driver for every 20 ps, in two rounds. Then buffers
-near the pin delay either the register trees or the spine until the latest
-register group and the lanes' latest internal flop (pin arrival plus the
-lane view's insertion at SS) arrive together. SRAM clock pins are taken off
+a BUFx4 for every 20 ps, in two rounds: ahead of their driver, or on the
+register pins alone where the driver also feeds further tree buffers or
+clock gates. Then buffers near the pin delay either the register trees or
+the spine until the latest register group and the lanes' latest internal
+flop (pin arrival plus the lane view's insertion at SS) arrive together. SRAM clock pins are taken off
 the tree builder and hung on the nearest ungated register leaf. The scripts
 are flow/clock_gates.tcl and flow/clock_spine.tcl, run from the tree stage.
 

@@ -232,8 +232,30 @@ proc raise_early_groups {port_net fraction window step master} {
     }
     set count [expr {max(1, int(round(($target - $mean) / $step)))}]
     lassign [$inst getLocation] x y
+    # A driver that also feeds further tree buffers or clock gates is delayed
+    # on its register pins alone, or the delay would reach its whole subtree
+    # (run P8: such drivers took 60 ps too much).
+    set master_name [[$inst getMaster] getName]
+    set out [[$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet]
+    set registers {}
+    set subtree 0
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink_master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $sink_master] || [string match ICG* $sink_master]} {
+        set subtree 1
+      } else {
+        lappend registers $iterm
+      }
+    }
     for {set i 0} {$i < $count} {incr i} {
-      delay_pins [$input getNet] [list $input] $master $x $y clock_balance
+      if {$subtree} {
+        delay_pins [[lindex $registers 0] getNet] $registers $master $x $y clock_balance
+      } else {
+        delay_pins [$input getNet] [list $input] $master $x $y clock_balance
+      }
       incr added
     }
   }

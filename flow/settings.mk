@@ -53,7 +53,8 @@ cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGI
 # At the top, clock gates with more than 16 sinks are cloned per cluster, the
 # lane spine takes a buffer every 75 um from 8 um east of the clock port, and
 # leaf groups more than 12 ps earlier than the 90th percentile of the groups
-# take a delay buffer for every 20 ps.
+# take a delay buffer for every 20 ps, and the latest group is aligned with
+# the lanes' latest internal flop, so that the insertion limit holds.
 dru_top_cts_ENV = CLOCK_GATE_SINKS=16 CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_SL SPINE_STEP=100 SPINE_OFFSET=8 \
   BALANCE_FRACTION=0.9 BALANCE_WINDOW=12 BALANCE_STEP=20 ALIGN_FRACTION=1.0
 

@@ -120,6 +120,36 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - n/a
      - 9,836
      - 62,018
+   * - P8
+     - dru_top (10 lanes)
+     - detailed placement
+     - +1.0
+     - 0
+     - +2.2
+     - n/a
+     - n/a
+     - 8,740
+     - 53,397
+   * - P8
+     - dru_top (10 lanes)
+     - clock tree
+     - +6.6
+     - 0
+     - -41.5
+     - n/a
+     - n/a
+     - 9,476
+     - 59,688
+   * - P8
+     - dru_top (10 lanes)
+     - global route, before repair
+     - -88.5
+     - -14.7
+     - -97.2
+     - 497
+     - n/a
+     - 9,476
+     - 59,688
 
 Records:
 
@@ -132,3 +162,5 @@ Records:
 - P6: register stages close the top at placement (``p6_top_stages.rst``)
 - P7: the top placed with the current flow, and its first clock tree
   (``p7_top_clock_tree.rst``)
+- P8: the top's own clock structure, a tie strip and the first global route
+  of the top (``p8_top_clock_spine.rst``)

@@ -103,8 +103,59 @@ hold (53,397 cells). The tree stage then gave, with placement parasitics:
   and 116 to 119) arrive at 580 to 591 ps, some 60 ps after the rest, and
   the alignment step, which matched the latest group to the lanes, followed
   them. The register trees therefore sit about 70 ps earlier than the
-  lanes' latest flops, and the core domain spans about 108 ps, over the
-  100 ps limit. Aligning on a high percentile rather than the latest group,
-  and finding why that branch is late, are the next changes to the tree.
+  lanes' latest flops, and the leaf-group means alone span 108 ps, over
+  the 100 ps limit for the whole core domain.
+
+  The clock path to one of those registers shows why: the balancing step
+  had delayed ``clkbuf_4_9__f_core_clk_regs`` (four BUFx4 at its input)
+  because it also drives registers of its own, and that delay reached every
+  leaf below it, which had been delayed as well. A driver that also feeds
+  further tree buffers or clock gates is now delayed on its register pins
+  alone. The tree stage rerun with that change on the same placement, in a
+  scratch session, gave register groups from 559.5 to 611.9 ps (median
+  577.5 ps) with the alignment taken on their 99th percentile (589.3 ps,
+  lanes' latest flop 587.8 ps): a 52 ps span, but 17 ps past the insertion
+  limit at the latest group. The alignment is back on the latest group,
+  which puts it at the lanes' latest flop; that setting has not run yet.
 - setup +6.6 ps, hold -41.5 ps (TNS -12.8 ns) after repair with 403 hold
   buffers; 59,688 cells, 6.1% SLVT.
+
+Global route
+------------
+
+With M4 to M7 derated by 0.15, as in the lane, global routing of the new
+floorplan still ran its extra congestion iterations after 18 of them, each
+slower than the last (two minutes by then). The tie strip had removed the
+overflow east of the lanes; what remained lay across the holding SRAM pair
+(x 60 to 120 um), whose SRAMs block M1 to M4, so that horizontal traffic
+between the middle and east strips crosses on M6 alone. A two-iteration
+route without derating on M4 to M7 left 661 overflow against 7,826 with it.
+The stage then ran eight iterations without derating there and let the rest
+go on: 497 overflow (M4 166, M6 319).
+
+Timing on the global routes, before repair (setup at SS, hold at FF):
+
+- setup -88.5 ps, TNS -14.7 ns; hold -97.2 ps, TNS -74.8 ns; 59,688 cells,
+  6.1% SLVT.
+- The worst hold path runs from a holding-SRAM write register
+  (``g_row[1].u_row.g_holding[1].u_holding.wdata[9]``, clock 300.9 ps at
+  FF) to the scan input of a packer register
+  (``g_row[1].u_row.u_packer.g_slot[1].indices_store[9]``, clock 449.2 ps):
+  148 ps of skew inside the top's own tree. The capture side is the late
+  branch noted at the tree stage. The global router took the tree's
+  non-default rule off two clock nets to ease congestion (GRT-0273).
+
+Repair on the global routes (repair_design with incremental rerouting) ran
+single-threaded for more than 20 minutes without finishing its first pass,
+and the run was stopped there, so the top has no detailed route, GRT-stage
+repair figures or GDS from this run.
+
+What the next run needs, from these figures:
+
+- the tree balanced on routed clock nets: the late branch found and
+  rebalanced, the alignment taken on a high percentile of the register
+  groups, and the balance checked after a global route of the clock nets;
+- room across the holding SRAM pair: the pair's horizontal traffic on M6
+  alone overflows, so either the pair moves (for example west of the middle
+  strip, next to the staging pair) or the strips beside it are reordered so
+  that less traffic crosses it.

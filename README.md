@@ -9,28 +9,29 @@ flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) pla
 ![Routed lane, run P5, metal layers from the GDS](runs/images/dru_lane_routed.png)
 
 The design is in its first full pass, and the RTL is frozen at commit `4459b9b` (later RTL changes need a reason from a report, a review or a failing test). The lane is routed and passes sign-off (SIGNOFF PASS,
-run P5). The top meets its placement target with the frozen RTL (run P6) and places with the current flow at -45.7 ps (run P7), but its first clock tree does not serve, so the top is not routed and has no sign-off run yet.
+run P5). The top places and gets a clock structure of its own (cloned clock gates, a lane clock spine, balancing to the lanes; run P8), but its tree is not yet balanced on routed clock nets and its global route leaves overflow across the holding SRAM pair, so the top is not routed and has no sign-off run yet.
 
 ## Targets and results
 
 Figures are from the runs named in the last column; run records are in `runs/`. The lane figures come from the
-sign-off run of commit `2cf7a9d` (run P5), whose design is unchanged at later commits. The top figures come from run P6 (RTL of commit `4459b9b`, placement scripts of run P4) and run P7 (flow of commit `bcbccc8`); timing there is at SS, with ideal clocks up to detailed placement.
+sign-off run of commit `2cf7a9d` (run P5), whose design is unchanged at later commits. The top figures come from run P6 (RTL of commit `4459b9b`, placement scripts of run P4), run P7 (flow of commit `bcbccc8`) and run P8 (flow of commit `70ad9cf`); setup is at SS and hold at FF, with ideal clocks up to detailed placement, placement parasitics at the tree stage and global-route parasitics after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 888.9 ps at SS | lane: +13.2 ps setup, +0.2 ps hold, extracted, every corner and mode | P5 sign-off |
 | | | top: +7.1 ps after detailed placement on the P4 lane views, -20.5 ps on later views (P6); -45.7 ps, two endpoints, with the current flow (P7) | P6, P7 |
 | | | top after its first clock tree: -74.1 ps setup, -96.7 ps hold (not met) | P7 |
+| | | top with the current flow: +1.0 ps after detailed placement; +6.6 ps setup, -41.5 ps hold after its tree; -88.5 ps setup, -97.2 ps hold on global routes before repair (not met) | P8 |
 | throughput | one tile every 6 cycles (12 lanes); max(72 / LANES, 5) | 6.42 cycles a tile at 10 lanes (2,156 cycles, 336 tiles) | bench `workload` |
 | lanes | 12 planned, 10 to 16 accepted | 10, nearest 278,000 placed cells | first synthesis |
 | lane size | 22,000 cells | 23,178 synthesized, 27,310 placed, 5,975 flops | P5 sign-off |
 | top size | 14,000 cells (28,000 locked, 42,000 allowed) | 48,369 synthesized, 13,448 flops (not met) | top synthesis |
 | lane utilization | 58% | 65.7% routed (cells and taps over the core); the frozen outline for 58% is derived but not laid out | P5 |
-| channels | at most 10 um | 3.456 um between lanes, 8.616 um centre | floorplan |
+| channels | at most 10 um | 3.456 um between lanes, 8.616 um centre; a 13.824 um tie strip east of the last lanes is no channel | floorplan |
 | chain pin offset | at most one track | 0 over 4,296 facing pairs on the top after its clock tree | P7, `make targets` |
 | layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6, power pins on M6 | P5 |
-| SLVT | at most 28% of cells | lane 2.0%, top 4.6% after its clock tree | P5, P7, `make targets` |
-| clock insertion, skew | 595 ps, 100 ps over the core domain | lane alone: 229 ps latency, 36 ps skew at SS; top tree not yet usable (up to 620 ps at a top register, 156 ps between gated and free registers at FF); no flat run | P5 |
+| SLVT | at most 28% of cells | lane 2.0%, top 4.6% after its clock tree (P7), 6.1% after its tree (P8, flow's count) | P5, P7, P8 |
+| clock insertion, skew | 595 ps, 100 ps over the core domain | lane alone: 229 ps latency, 36 ps skew at SS (P5). Top at its tree stage, placement parasitics, SS: register leaf groups 483 to 591 ps, lane pins 357 to 362 ps, latest lane flop 588 ps; the leaf-group means alone span 108 ps (not met); on global routes 148 ps between two top registers at FF. No flat run | P5, P8 |
 | hold buffers | under 8% of lane cell area | 6.3% (2,571 cells, 263 um2) | P5, `make targets` |
 | static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.44% | P5 sign-off |
 | scan | chains through every flop | lane: 4 chains of 1,493 to 1,494 flops shift through | `make scan-shift-lane` on P5 |
@@ -43,7 +44,16 @@ The design is not signed off as a whole. What is closed and open at this commit:
 - Closed: the trial netlist. The top met its placement target once four register stages went into the RTL (+7.1 ps
   after detailed placement against the -45 ps target); the flow through placement and the landing checks stand.
 - Closed: the second review's five cases (`doc/design_review.rst`, R11 to R15).
-- Open: the first full pass. The lane is done and signed off (P5). The top has no clock tree that serves: the tree builder balances the top's clock gates with the lanes on its macro tree (run P7), so the top is not routed, has no GDS, no final views and no sign-off run, and flat timing, the top scan shift and the IR split have not run.
+- Open: the first full pass. The lane is done and signed off (P5). The top has a clock structure of its own (run P8:
+  clock gates cloned per 16 sinks, a lane spine, early leaf groups delayed, trees aligned to the lanes), which took
+  the top's registers from 298-620 ps to 483-591 ps at the tree stage, but one branch arrived 60 ps after the rest
+  and the routed clock nets are not balanced (148 ps between two top registers on global routes). The late branch
+  came from the balancing step delaying a driver above other leaves; with that fixed, a scratch rerun of the tree
+  stage gave 559.5-611.9 ps (aligned then on the 99th percentile; the flow now aligns on the latest group, not yet
+  run). Global routing
+  leaves 497 overflow across the holding SRAM pair, whose horizontal traffic crosses on M6 alone, and repair on the
+  global routes did not finish. So the top is not routed, has no GDS, no final views and no sign-off run, and flat
+  timing, the top scan shift and the IR split have not run.
 - Open: the lane outline. The routed lane is 65.7% utilized against 58%; the specification derives the frozen outline
   (lane 67.392 x 112.32 um, block 504.576 x 237.6 um) for the next pass.
 
