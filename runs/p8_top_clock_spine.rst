@@ -159,3 +159,12 @@ What the next run needs, from these figures:
   alone overflows, so either the pair moves (for example west of the middle
   strip, next to the staging pair) or the strips beside it are reordered so
   that less traffic crosses it.
+
+Picture
+-------
+
+``images/dru_top_tree.png`` is the tree-stage database of this run, drawn by
+flow/image.tcl and reduced to 1,600 pixels wide with 16 grey levels: the
+top region with its three logic strips between the SRAM columns, the ten
+lanes, the spine buffers in the centre channel and the tie strip at the
+east edge.
