@@ -160,6 +160,17 @@ What the next run needs, from these figures:
   strip, next to the staging pair) or the strips beside it are reordered so
   that less traffic crosses it.
 
+The scratch tree database with the balancing fix, globally routed the same
+way in a scratch session (516 overflow), gave on global-route parasitics
+before repair: register groups from 563.2 to 710.8 ps at SS (median 593.5
+ps), lane pins 408.5 to 414.0 ps, setup -94.2 ps, hold -116.5 ps (TNS
+-56.7 ns), with 181 ps between two packer registers at FF. The tree is
+balanced on the kit's M5 estimate for clock wires, and the routed clock
+nets come out some 50 ps (lane pins) to 120 ps (the latest register groups)
+slower and far less even. The balancing therefore has to be done, or
+redone, on routed clock nets: the clock nets routed first, then the leaf
+groups and the alignment measured on those parasitics.
+
 Picture
 -------
 

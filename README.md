@@ -50,7 +50,8 @@ The design is not signed off as a whole. What is closed and open at this commit:
   and the routed clock nets are not balanced (148 ps between two top registers on global routes). The late branch
   came from the balancing step delaying a driver above other leaves; with that fixed, a scratch rerun of the tree
   stage gave 559.5-611.9 ps (aligned then on the 99th percentile; the flow now aligns on the latest group, not yet
-  run). Global routing
+  run), but 563-711 ps on global routes: the tree is balanced on the kit's clock-wire estimate and must be balanced
+  on routed clock nets. Global routing
   leaves 497 overflow across the holding SRAM pair, whose horizontal traffic crosses on M6 alone, and repair on the
   global routes did not finish. So the top is not routed, has no GDS, no final views and no sign-off run, and flat
   timing, the top scan shift and the IR split have not run.
