@@ -2,6 +2,7 @@ source flow/kit.tcl
 source flow/procs.tcl
 source flow/clock_gates.tcl
 source flow/clock_spine.tcl
+source flow/mirror.tcl
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(SDC)
@@ -314,7 +315,7 @@ if {$slvt_share > $::env(SLVT_MAX_PCT)} {
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 global_connect

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/procs.tcl
+source flow/mirror.tcl
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(SDC)
@@ -47,7 +48,7 @@ if {[llength $srams]} {
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 global_connect
