@@ -48,14 +48,14 @@ physical_env = LEVEL=$(1) VT_TAGS="$(PLACE_VT_TAGS)" CORNERS="$(PLACE_CORNERS)" 
 synth_arithmetic = ARITHMETIC_MODULES="$($(1)_ARITHMETIC_MODULES)" ARITHMETIC_OPERATORS=$($(1)_ARITHMETIC_OPERATORS)
 
 define synth_stage
-$(BUILD)/$(1)/synth/inputs: $(call design_files,$(1)) $(DESIGNS)/$(1).json flow/synth.tcl FORCE
+$(BUILD)/$(1)/synth/inputs: $(call design_files,$(1)) $(DESIGNS)/$(1).json flow/synth.tcl flow/synth.sh FORCE
 	$$(call stamp,$(SYNTH_VT_TAGS) $(CLOCK_PERIOD) $($(1)_BLACKBOXES) $(synth_arithmetic) $($(1)_MACRO_LIBS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs
 	$$(call run,synth,DESIGN=$(1) STAGE_DIR=$$(@D) RTL_FILES="$(call design_files,$(1))" \
 	  BLACKBOX_MODULES="$($(1)_BLACKBOXES)" $(synth_arithmetic) \
 	  VT_TAGS="$(SYNTH_VT_TAGS)" MACRO_LIBS_SS="$($(1)_MACRO_LIBS)" \
-	  CLOCK_PERIOD=$(CLOCK_PERIOD) yosys -c flow/synth.tcl)
+	  CLOCK_PERIOD=$(CLOCK_PERIOD) flow/synth.sh)
 endef
 
 # PHYSICAL STAGES

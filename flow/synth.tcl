@@ -35,7 +35,7 @@ set hierarchy {}
 if {[llength $arithmetic]} {
   lappend hierarchy --keep-hierarchy
 }
-read_slang --top $design {*}$hierarchy {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang -j 1 --top $design {*}$hierarchy {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # The clock gates are instances of the kit's ICG and must reach placement as
