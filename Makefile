@@ -72,7 +72,7 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs | $(5)
 	  NUM_THREADS=$($(1)_THREADS) openroad -no_splash -exit -threads $($(1)_THREADS) $(3))
 endef
 
-MIRROR = flow/mirror.tcl flow/mirror_session.tcl
+PLACEMENT = flow/placement.tcl flow/mirror_session.tcl
 
 LANE = $(BUILD)/dru_lane
 TOP = $(BUILD)/dru_top
@@ -88,10 +88,10 @@ $(eval $(call synth_stage,dru_lane))
 $(eval $(call physical_stage,dru_lane,floorplan,flow/dru_lane/floorplan.tcl,synth,$(LANE)/synth/dru_lane.v,flow/scan_swap.tcl))
 $(eval $(call physical_stage,dru_lane,pdn,flow/dru_lane/pdn.tcl,floorplan,$(LANE)/floorplan/dru_lane.odb))
 $(eval $(call physical_stage,dru_lane,global_place,flow/global_place.tcl,pdn,$(LANE)/pdn/dru_lane.odb,flow/scan_stitch.tcl constraints/dru_lane.func.sdc))
-$(eval $(call physical_stage,dru_lane,detail_place,flow/detail_place.tcl,global_place,$(LANE)/global_place/dru_lane.odb,constraints/dru_lane.func.sdc $(MIRROR)))
+$(eval $(call physical_stage,dru_lane,detail_place,flow/detail_place.tcl,global_place,$(LANE)/global_place/dru_lane.odb,constraints/dru_lane.func.sdc $(PLACEMENT)))
 
-$(eval $(call physical_stage,dru_lane,cts,flow/cts.tcl,detail_place,$(LANE)/detail_place/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl $(MIRROR)))
-$(eval $(call physical_stage,dru_lane,global_route,flow/global_route.tcl,cts,$(LANE)/cts/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_spine.tcl))
+$(eval $(call physical_stage,dru_lane,cts,flow/cts.tcl,detail_place,$(LANE)/detail_place/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl $(PLACEMENT)))
+$(eval $(call physical_stage,dru_lane,global_route,flow/global_route.tcl,cts,$(LANE)/cts/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_spine.tcl $(PLACEMENT)))
 $(eval $(call physical_stage,dru_lane,detail_route,flow/detail_route.tcl,global_route,$(LANE)/global_route/dru_lane.odb))
 $(eval $(call physical_stage,dru_lane,eco,flow/eco.tcl,detail_route,$(LANE)/detail_route/dru_lane.odb,constraints/dru_lane.func.sdc flow/eco_apply.tcl))
 $(eval $(call physical_stage,dru_lane,final,flow/final.tcl,eco,$(LANE)/eco/dru_lane.odb,constraints/dru_lane.func.sdc))
@@ -100,9 +100,9 @@ $(eval $(call synth_stage,dru_top))
 $(eval $(call physical_stage,dru_top,floorplan,flow/dru_top/floorplan.tcl,synth,$(TOP)/synth/dru_top.v,flow/scan_swap.tcl $(LANE)/views/dru_lane.lef))
 $(eval $(call physical_stage,dru_top,pdn,flow/dru_top/pdn.tcl,floorplan,$(TOP)/floorplan/dru_top.odb))
 $(eval $(call physical_stage,dru_top,global_place,flow/global_place.tcl,pdn,$(TOP)/pdn/dru_top.odb,flow/scan_stitch.tcl constraints/dru_top.func.sdc $(LANE_LIBS)))
-$(eval $(call physical_stage,dru_top,detail_place,flow/detail_place.tcl,global_place,$(TOP)/global_place/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS) $(MIRROR)))
-$(eval $(call physical_stage,dru_top,cts,flow/cts.tcl,detail_place,$(TOP)/detail_place/dru_top.odb,constraints/dru_top.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl flow/scan_reorder.tcl $(LANE_LIBS) $(MIRROR)))
-$(eval $(call physical_stage,dru_top,global_route,flow/global_route.tcl,cts,$(TOP)/cts/dru_top.odb,constraints/dru_top.func.sdc flow/hold_mend.tcl flow/clock_spine.tcl $(LANE_LIBS)))
+$(eval $(call physical_stage,dru_top,detail_place,flow/detail_place.tcl,global_place,$(TOP)/global_place/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS) $(PLACEMENT)))
+$(eval $(call physical_stage,dru_top,cts,flow/cts.tcl,detail_place,$(TOP)/detail_place/dru_top.odb,constraints/dru_top.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl flow/scan_reorder.tcl $(LANE_LIBS) $(PLACEMENT)))
+$(eval $(call physical_stage,dru_top,global_route,flow/global_route.tcl,cts,$(TOP)/cts/dru_top.odb,constraints/dru_top.func.sdc flow/hold_mend.tcl flow/clock_spine.tcl $(LANE_LIBS) $(PLACEMENT)))
 $(eval $(call physical_stage,dru_top,detail_route,flow/detail_route.tcl,global_route,$(TOP)/global_route/dru_top.odb))
 $(eval $(call physical_stage,dru_top,eco,flow/eco.tcl,detail_route,$(TOP)/detail_route/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,eco_repair,flow/eco_repair.tcl,eco,$(TOP)/eco/dru_top.odb,constraints/dru_top.func.sdc flow/clock_spine.tcl $(LANE_LIBS)))
@@ -228,6 +228,7 @@ check-pin-order-fault: $(TOP)/detail_place/dru_top.odb
 # sign-off command leaves to the project.
 -include tests/sims.mk flow/checks.mk
 -include flow/handoff.mk
+-include tests/formal/formal.mk
 
 # LANDING CHECKS
 .PHONY: ci

@@ -2,7 +2,7 @@ source flow/kit.tcl
 source flow/procs.tcl
 source flow/clock_gates.tcl
 source flow/clock_spine.tcl
-source flow/mirror.tcl
+source flow/placement.tcl
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(SDC)
@@ -66,7 +66,7 @@ if {[info exists ::env(CAPTURE_COMB)]} {
 set tree_nets {}
 if {$::env(CLOCK_GATE_SINKS) > 0} {
   clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_EXTENT) $::env(CLOCK_GATE_MASTER)
-  detailed_placement
+  legalize
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
@@ -254,7 +254,7 @@ if {[llength $sram_clocks]} {
   }
 }
 
-detailed_placement
+legalize
 
 # BALANCE
 # Leaf groups behind a clock gate clone arrive one gate later than the free
@@ -267,7 +267,7 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
   estimate_parasitics -placement
   for {set round 0} {$round < 2} {incr round} {
     raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) BUFx4_ASAP7_75t_SL
-    detailed_placement
+    legalize
     estimate_parasitics -placement
   }
 }
@@ -275,7 +275,7 @@ if {[llength $lane_clocks]} {
   set lane_liberty [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]
   set internal [lane_internal_latency $lane_liberty]
   align_lanes $root_net $lane_clocks $internal $::env(ALIGN_FRACTION) 14 BUFx12f_ASAP7_75t_SL
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   report_clock_balance $port_net $lane_clocks $internal $::env(STAGE_DIR)/clock_balance.rpt
 }
@@ -314,7 +314,7 @@ if {$slvt_share > $::env(SLVT_MAX_PCT)} {
 }
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 mirror_cells
 check_placement -verbose
 

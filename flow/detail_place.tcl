@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/procs.tcl
-source flow/mirror.tcl
+source flow/placement.tcl
 
 read_db $::env(INPUT_DB)
 read_constraints $::env(SDC)
@@ -47,7 +47,7 @@ if {[llength $srams]} {
 }
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 mirror_cells
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/procs.tcl
 source flow/clock_spine.tcl
+source flow/placement.tcl
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -59,14 +60,14 @@ if {$::env(CLOCK_REBALANCE)} {
   global_route -start_incremental
   # The legalizer must have its grid before a buffer goes in: insert_buffer
   # on a single load stops with a floating point exception without it.
-  detailed_placement
+  legalize
   for {set round 0} {$round < 2} {incr round} {
     raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) BUFx4_ASAP7_75t_SL
-    detailed_placement
+    legalize
     estimate_parasitics -global_routing
   }
   align_lanes $root_net $lane_clocks $internal $::env(ALIGN_FRACTION) 14 BUFx12f_ASAP7_75t_SL
-  detailed_placement
+  legalize
   hold_clock_nets 1
   # The rest of the stage runs in a session of its own on the balanced
   # database: global routing again, and timing repair with the port budgets
@@ -111,7 +112,7 @@ if {$::env(HOLD_MEND)} {
   source flow/hold_mend.tcl
   mend_hold $::env(HOLD_MARGIN) BUFx2_ASAP7_75t_R 11 25 $::env(SETUP_MARGIN) 6
 }
-detailed_placement
+legalize
 global_route -end_incremental {*}$congestion_args -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose
 

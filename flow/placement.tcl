@@ -38,3 +38,13 @@ proc mirror_cells {} {
     error "mirroring changed $count orientations, the session reported $mirrored"
   }
 }
+
+# A long-wire buffer from electrical repair can land deep inside a lane, out
+# of the legalizer's default reach of 27 um from any free site (run P14), so
+# a failed legalization is repeated with a reach of over half a lane.
+proc legalize {} {
+  if {[catch detailed_placement message]} {
+    puts "legalization failed ($message), repeated with a reach of 60 um"
+    detailed_placement -max_displacement {60 60}
+  }
+}
