@@ -228,7 +228,7 @@ check-pin-order-fault: $(TOP)/detail_place/dru_top.odb
 # sign-off command leaves to the project.
 -include tests/sims.mk flow/checks.mk
 -include flow/handoff.mk
--include tests/formal/formal.mk
+include tests/formal/formal.mk
 
 # LANDING CHECKS
 .PHONY: ci
