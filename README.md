@@ -70,8 +70,8 @@ What is closed and open at this commit:
   placement, but the tree stage's last step (`optimize_mirroring`) mirrored 26,411 cells against 26,413 on identical
   input, and the later stages differ slightly (final +4.5 ps setup and +5.0 ps hold against +4.4 and +4.2 ps). The
   cause was not found.
-- Open: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) survives; it
-  has no better test, and its equivalence is not proven.
+- Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
+  equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`, which is removed. Clean-checkout CI (`.ci/run`, empty HOME) passed 9 of 9
   steps in 16.8 minutes on commit `d8fec02`, beside the release build, and in 13.6 minutes on commit `ea83cfe`.
 
@@ -85,15 +85,21 @@ The own checks and where they stand:
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P12) |
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P12): lane 0.49%, top 1.27%, 1.76% together against 2% |
 | floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P12) |
+| mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P12 and P13 (19 files) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
 design,bench,coverage,mutants` at commit `1b1b817`). The bench bounds the delay from a command's last accepted line to
 its `cmd_done` (at most 3 cycles, settled in the interface specification's Latency and rate section and in the model),
-times isolated tiles against the lane choice order and bounds a whole stream. One survivor is left and listed as a known
-weakness of the bench: mutant 102, which lets the lane refit write a plane's position during a pipeline bubble.
-Such a write can reach a member's position only if the R5 stage's registers change during a bubble; that was neither
-proven nor tested, so the mutant is not called equivalent.
+times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 102,
+in which `r5_valid` is stuck at 1 in the refit's position write, so that a pipeline bubble can write a plane's position.
+`make prove-refit` proves it equivalent to the RTL by k-induction in SymbiYosys, on a miter of two whole lanes with
+gated clocks modelled by clk2fflogic, `scan_en` low, a reset at power-up and every other input free (depth 4, 13 s).
+After a reset the stray writes can change the position of a plane outside the tile's set, so an index can differ only
+for a pixel without a fitting plane, in a tile that falls back and whose indices the closing stage sends as zero. A cover
+in the same run reaches such a write, and the same proof fails on a refit that writes a position for every pixel (a
+counterexample 21 steps after power-up). No test can kill the mutant, and it stays counted as a survivor of the
+mutant run.
 
 ## Release
 
@@ -110,17 +116,18 @@ for bit through the top's detailed placement, and within about a picosecond of s
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, OpenSTA,
-KLayout, Verilator 5, Icarus Verilog, Python 3 with pytest, GNU make and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command (the project's sign-off), Yosys with read_slang, SymbiYosys with
+Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with pytest, GNU make, util-linux (`flock`,
+`setarch`) and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
+| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the proof of mutant 102, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
 | `make lane` | the lane to GDS (clock tree, routing, threshold-swap ECO), its abstract and its Liberty views at SS, TT and FF |
 | `make top` | the top to GDS on the lane views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target and IR split checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make prove-refit` | the equivalence proof of top mutant 102 and its failing control |
 | `make handoff` | the hand-off folder `build/handoff/` from the signed-off levels, with a list of its files, sizes and checksums |
 
 Build results go to `build/`, which is not committed. A stage reruns when the content of its inputs changes.
