@@ -53,7 +53,13 @@ if {[info exists ::env(CAPTURE_COMB)]} {
       lappend capture_clocks $iterm
     }
   }
-  set capture_clocks [lsort -unique $capture_clocks]
+  # Handles sort by address, which differs between runs, so the pins are
+  # ordered by flop name.
+  set unique [dict create]
+  foreach iterm $capture_clocks {
+    dict set unique [[$iterm getInst] getName] $iterm
+  }
+  set capture_clocks [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
   foreach iterm $capture_clocks {
     $iterm disconnect
   }
