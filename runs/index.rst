@@ -344,3 +344,5 @@ Records:
   levels passes (``p12_rebuild.rst``)
 - P13: the release build, one ``make signoff`` from a clean checkout of
   commit ``d8fec02`` (``p13_release_build.rst``)
+- P14 to P17: causes of builds that differed, fixed; two empty builds of
+  commit ``15dcb34`` compared stage by stage (``p16_repeat.rst``)

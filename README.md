@@ -66,14 +66,18 @@ What is closed and open at this commit:
 - Closed: the trial netlist, and the second review's five cases (`doc/design_review.rst`, R11 to R15), and the review
   of the core clock split (C1 to C5).
 - Closed: the release build (run P13): `make signoff` from a clean checkout passes at both levels (see Release).
-- Open: exact repeatability of the top after its tree stage. Run P13 repeated run P12 bit for bit through detailed
-  placement, but the tree stage's last step (`optimize_mirroring`) mirrored 26,411 cells against 26,413 on identical
-  input, and the later stages differ slightly (final +4.5 ps setup and +5.0 ps hold against +4.4 and +4.2 ps). The
-  cause was not found.
+- Open: exact repeatability of the top's routed stages. Four causes of builds that differed on identical input were
+  found and fixed (cell mirroring, synthesis's port order, a legalization that failed, the capture comb's pin order;
+  `runs/p16_repeat.rst`). Runs P16 and P17, two empty builds of commit `15dcb34` side by side, are identical at every
+  lane stage to GDS, SPEF and views, and at every top stage through global route (setup +9.9 ps, hold +5.1 ps after
+  repair). Run P16's top detailed route was stopped by the out-of-memory killer (two top routes need more than the
+  machine's 48 GiB), so the top's routed stages have not been compared, and commit `15dcb34` has no sign-off run yet:
+  release 1.0 (`d8fec02`) stays the signed-off build.
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`, which is removed. Clean-checkout CI (`.ci/run`, empty HOME) passed 9 of 9
-  steps in 16.8 minutes on commit `d8fec02`, beside the release build, and in 13.6 minutes on commit `ea83cfe`.
+  steps in 16.8 minutes on commit `d8fec02`, beside the release build, and in 13.6 minutes on commit `ea83cfe`; on a new
+  machine it passed 10 of 10 steps on commit `15dcb34` in 39 minutes, beside runs P16 and P17.
 
 The own checks and where they stand:
 
