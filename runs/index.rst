@@ -320,6 +320,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 9,669
      - 59,665
+   * - P18
+     - dru_lane
+     - ``make signoff`` from a clean checkout of ``3bbc6c0``, sign-off (PASS)
+     - +13.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 4,120
+     - 25,827
+   * - P18
+     - dru_top (10 lanes)
+     - ``make signoff`` from a clean checkout of ``3bbc6c0``, sign-off (PASS)
+     - +6.3
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 9,653
+     - 59,536
 
 Records:
 
@@ -346,3 +366,7 @@ Records:
   commit ``d8fec02`` (``p13_release_build.rst``)
 - P14 to P17: causes of builds that differed, fixed; two empty builds of
   commit ``15dcb34`` compared stage by stage (``p16_repeat.rst``)
+- P18 and P19: one ``make signoff`` from a clean checkout of commit
+  ``3bbc6c0`` (SIGNOFF PASS at both levels, every own check passed) and a
+  second empty build of it, identical at every stage of both levels to the
+  final database and GDS (``p18_signoff_repeat.rst``)

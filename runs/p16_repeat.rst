@@ -80,6 +80,8 @@ The routed stages of the top (detailed route, ECO, routed repair, final,
 GDS, SPEF) were not compared: run P16 has none, and the record says so
 until a second routed build exists. Whether the fixed flow repeats the
 top after global route therefore stays open.
+Runs P18 and P19 settled it: two empty builds of the same flow are identical
+at every routed stage of the top too (``p18_signoff_repeat.rst``).
 
 Clean-checkout CI
 -----------------

@@ -6,47 +6,47 @@ four samples by min, max or sample 0, refits the result as a single-sample compr
 and writes it back with its destination tile status. It is hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a
 flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) placed as hard macros in two rows.
 
-<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P12, metal layers from the GDS">
+<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P18, metal layers from the GDS">
 
-The routed top of run P12 with its ten lanes, metal layers from the GDS (the routed lane alone is
+The routed top of run P18 with its ten lanes, metal layers from the GDS (the routed lane alone is
 `runs/images/dru_lane_routed.png`).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um) and
-are signed off: one `make signoff` from a clean checkout of commit `d8fec02` (run P13, release 1.0) gave SIGNOFF PASS
-at `dru_lane` and `dru_top` and passed every own check, and `signoff run --release` passes at both levels. The RTL is
-frozen at commit `4459b9b`. The table below gives the figures of run P12, the build that closed the design; run P13
-repeats it within about a picosecond (see Release).
+are signed off: one `make signoff` from a clean checkout of commit `3bbc6c0` (run P18, whose design, flow and sign-off
+configuration are those of commit `15dcb34`) gave SIGNOFF PASS at `dru_lane` and `dru_top` and passed every own check.
+Release 1.0 (commit `d8fec02`, run P13) was signed off the same way. The RTL is frozen at commit `4459b9b`. The table
+below gives the figures of run P18.
 
 ## Targets and results
 
-Figures are from run P12 unless the last column says otherwise: both levels rebuilt from an empty build on the flow of
-commit `71dc710` (RTL of commit `4459b9b`), the lane on ten threads and the top on fourteen; run records are in
-`runs/`. Setup is at SS and hold at FF, with ideal clocks up to detailed placement, placement parasitics at the tree
-stage, global-route parasitics at global route and extracted parasitics after routing.
+Figures are from run P18 unless the last column says otherwise: both levels built from an empty build in a clean
+clone of commit `3bbc6c0`, the lane on ten threads and the top on fourteen; run records are in `runs/`. Setup is at SS
+and hold at FF, with ideal clocks up to detailed placement, placement parasitics at the tree stage, global-route
+parasitics at global route and extracted parasitics after routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 888.9 ps at SS | lane: setup +10.6 ps, hold +1.0 ps, extracted, every corner and mode | P12 lane sign-off |
-| | | top, flow's view: +21.4 ps after detailed placement; +5.7 ps setup, -30.9 ps hold after its tree; -2.8 ps setup (TNS -5.1 ps), +4.7 ps hold on global routes after repair; +4.4 ps setup, +4.2 ps hold routed, extracted and repaired | P12 |
-| | | top, sign-off: setup +4.8 ps (read-return capture), hold +4.2 ps, every corner and mode | P12 top sign-off |
-| | | top, flat across the hierarchy: setup +4.8 ps at SS, hold +1.4 ps at FF | P12 `make flat-timing` |
-| throughput | one tile every 6 cycles (12 lanes); at most 7.2 at 10 lanes (locked goal) | 6.42 cycles a tile (2,156 cycles, 336 tiles) | P12 top sign-off, bench `workload` |
-| lanes | 12 planned, 10 to 16 accepted | 10, nearest 278,000 placed cells (267,474 cells at both levels) | P12 top sign-off |
-| lane size | 22,000 cells | 23,178 synthesized, 25,836 routed, 5,975 flops | P12 |
-| top size | 48,000 cells (corrected estimate; 96,000 locked) | 48,349 synthesized, 45,124 without buffers and ties, 13,448 flops | P12 top sign-off |
-| die area | lane at most 7,570 um2, top at most 122,762 um2 (locked goals) | lane 7,569.5 um2, top 122,761.3 um2 | P12 sign-off |
-| lane utilization | 58% | 57.70% routed (cells and taps over the core) | P12 `make targets` |
-| channels | at most 10 um | 3.456 um between lanes, 8.616 um between the rows | P12 `make targets` |
-| chain pin offset | at most one track | 0 over 4,296 facing pairs, routed top | P12 `make targets` |
-| layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6, power pins on M6; top signals on M2-M7, power pins on M9 | P12 sign-off |
-| SLVT | at most 28% of cells | lane 2.55%, top 8.05% | P12 `make targets` |
-| clock insertion, skew | 595 ps, 100 ps over the core domain | flat at SS: 467.8 to 523.6 ps over 72,787 sinks, skew 55.7 ps; lane alone 178.7 ps mean at SS | P12 `make flat-timing`, P12 lane sign-off |
-| hop agreement | flat and abstract hop slack within 10 ps | 5.3 ps at SS, 3.3 ps at FF, 0 of 5,370 hop bits over | P12 `make flat-timing` |
-| hold buffers | under 8% of lane cell area | lane 3.81%; top 2.42% of its cell area | P12 `make targets` |
-| static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.49% (VDD), 0.46% (VSS); top 1.27% (VSS), 1.18% (VDD); both levels 1.76% | P12 sign-off, `make ir-split` |
-| power | | top 226.5 mW at TT on the workload run, 194.2 mW of it in its macros (the ten lanes' views and the SRAMs' typical-only views, an estimate); lane 12.12 mW | P12 sign-off |
-| scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P12 `make scan-shift` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (P12, P13); top: every check passes on its figures (P12), SIGNOFF PASS (P13); both pass with `--release` | P12, P13 |
+| core clock | 888.9 ps at SS | lane: setup +13.9 ps, hold +2.2 ps, extracted, every corner and mode | P18 lane sign-off |
+| | | top, flow's view: +14.7 ps after detailed placement; +15.2 ps setup, -29.4 ps hold after its tree; +9.9 ps setup, +5.1 ps hold on global routes after repair; +6.3 ps setup, +4.4 ps hold routed, extracted and repaired | P18 |
+| | | top, sign-off: setup +6.3 ps (row 0 packer), hold +4.4 ps (holding SRAM write data), every corner and mode | P18 top sign-off |
+| | | top, flat across the hierarchy: setup +6.3 ps at SS, hold +3.2 ps at FF | P18 `make flat-timing` |
+| throughput | one tile every 6 cycles (12 lanes); at most 7.2 at 10 lanes (locked goal) | 6.42 cycles a tile (2,156 cycles, 336 tiles) | P18 top sign-off, bench `workload` |
+| lanes | 12 planned, 10 to 16 accepted | 10, nearest 278,000 placed cells (267,484 cells at both levels) | P18 top sign-off |
+| lane size | 22,000 cells | 23,179 synthesized, 25,827 routed, 5,975 flops | P18 |
+| top size | 48,000 cells (corrected estimate; 96,000 locked) | 48,349 synthesized, 45,124 without buffers and ties, 13,448 flops | P18 top sign-off |
+| die area | lane at most 7,570 um2, top at most 122,762 um2 (locked goals) | lane 7,569.5 um2, top 122,761.3 um2 | P18 sign-off |
+| lane utilization | 58% | 57.72% routed (cells and taps over the core) | P18 `make targets` |
+| channels | at most 10 um | 3.456 um between lanes, 8.616 um between the rows | P18 `make targets` |
+| chain pin offset | at most one track | 0 over 4,296 facing pairs, routed top | P18 `make targets` |
+| layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M2-M6, power pins on M6; top signals on M2-M7, power pins on M9 | P18 sign-off |
+| SLVT | at most 28% of cells | lane 2.70%, top 8.00% | P18 `make targets` |
+| clock insertion, skew | 595 ps, 100 ps over the core domain | flat at SS: 451.3 to 529.9 ps over 72,787 sinks, skew 78.6 ps; lane alone 179.8 ps at SS | P18 `make flat-timing`, P18 lane sign-off |
+| hop agreement | flat and abstract hop slack within 10 ps | 5.2 ps at SS, 3.2 ps at FF, 0 of 5,370 hop bits over | P18 `make flat-timing` |
+| hold buffers | under 8% of lane cell area | lane 3.72%; top 2.35% of its cell area | P18 `make targets` |
+| static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.484%, top 1.246%, both levels 1.730% | P18 sign-off, `make ir-split` |
+| power | | top 227.1 mW at TT on the workload run, 195.1 mW of it in its macros (the ten lanes' views and the SRAMs' typical-only views, an estimate); lane 12.22 mW | P18 sign-off |
+| scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P18 `make scan-shift` |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` on the P13 build | P13, P18 |
 
 ## Status
 
@@ -61,18 +61,24 @@ What is closed and open at this commit:
   capacitance miss, DRC 0 on the 250 windows drawn, IR 1.27%. The run P12 top sign-off reported SIGNOFF FAIL only
   because its pending rows were stale ("nothing fails under the pending row"); a rerun of slack, clocks and electrical
   without them passed (`signoff run --only`, which is no sign-off). The run record is `runs/p12_rebuild.rst`.
-- Closed: the flat timing run: hops agree within 5.3 ps, insertion and skew are within their limits, and flat setup
+- Closed: the flat timing run: hops agree within 5.3 ps (P12; 5.2 ps in P18), insertion and skew are within their limits, and flat setup
   and hold are met at both corners.
 - Closed: the trial netlist, and the second review's five cases (`doc/design_review.rst`, R11 to R15), and the review
   of the core clock split (C1 to C5).
 - Closed: the release build (run P13): `make signoff` from a clean checkout passes at both levels (see Release).
-- Open: exact repeatability of the top's routed stages. Four causes of builds that differed on identical input were
-  found and fixed (cell mirroring, synthesis's port order, a legalization that failed, the capture comb's pin order;
-  `runs/p16_repeat.rst`). Runs P16 and P17, two empty builds of commit `15dcb34` side by side, are identical at every
-  lane stage to GDS, SPEF and views, and at every top stage through global route (setup +9.9 ps, hold +5.1 ps after
-  repair). Run P16's top detailed route was stopped by the out-of-memory killer (two top routes need more than the
-  machine's 48 GiB), so the top's routed stages have not been compared, and commit `15dcb34` has no sign-off run yet:
-  release 1.0 (`d8fec02`) stays the signed-off build.
+- Closed: the fixed flow signed off. Four causes of builds that differed on identical input were found and fixed (cell
+  mirroring, synthesis's port order, a legalization that failed, the capture comb's pin order; `runs/p16_repeat.rst`).
+  One `make signoff` from a clean checkout of commit `3bbc6c0` (run P18, flow of commit `15dcb34`) passed all seven
+  steps in 2 h 46 min: SIGNOFF PASS at both levels and every own check (`runs/p18_signoff_repeat.rst`).
+- Closed: a rebuild repeats. Run P19, a second empty build of the same commit in another clone, is identical to run
+  P18 at every stage of both levels, through the top's detailed route, threshold swap, routed repair and final
+  database, its netlist, SPEF (without its date) and GDS (compared with `strmcmp`): 56 files
+  (`runs/p18_signoff_repeat.rst`). The two builds did not route the top at the same time, since its detailed route
+  and its routed repair each need about 28 GiB of the machine's 48 GiB.
+- Open: the routed repair stage writes the router's marker count without judging it, and after a route that stopped
+  on a pin without access point (DRT-1231) that count is the stopped attempt's: run P18's summary gives 1,820 markers
+  while sign-off's rule check of the same database found 0 violations and 0 shorts over the whole die. The stage
+  should count a fresh check of the routed database and fail when any marker remains.
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`, which is removed. Clean-checkout CI (`.ci/run`, empty HOME) passed 9 of 9
@@ -83,12 +89,12 @@ The own checks and where they stand:
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P12) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P12, and CI) |
-| flat timing, hop agreement, insertion and skew | `make flat-timing` | the lane's FF view against an SS run | PASS (P12): hops within 5.3 ps at SS and 3.3 ps at FF, insertion 523.6 ps, skew 55.7 ps, setup +4.8 ps at SS, hold +1.4 ps at FF |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P12) |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P12): lane 0.49%, top 1.27%, 1.76% together against 2% |
-| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P12) |
+| scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P18) |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P18, and CI) |
+| flat timing, hop agreement, insertion and skew | `make flat-timing` | the lane's FF view against an SS run | PASS (P18): hops within 5.2 ps at SS and 3.2 ps at FF, insertion 451.3 to 529.9 ps, skew 78.6 ps, setup +6.3 ps at SS, hold +3.2 ps at FF |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P18) |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P18): lane 0.484%, top 1.246%, 1.730% together against 2% |
+| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P18, run by hand after its sign-off) |
 | mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P12 and P13 (19 files) |
 
