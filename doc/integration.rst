@@ -482,7 +482,12 @@ under which nothing failed any more, and every other item passed; those rows
 were removed. The release build (run P13, one ``make signoff`` from a clean
 checkout of commit ``d8fec02``, release 1.0) gives SIGNOFF PASS at both
 levels, with setup +6.7 ps and hold +5.1 ps at the top, and ``signoff run
---release`` passes at both levels.
+--release`` passes at both levels. Release 1.1 (commit ``3bbc6c0``, the
+same design with the flow fixes that make a rebuild repeat) was built the
+same way as run P18: SIGNOFF PASS at both levels, setup +6.3 ps and hold
++4.4 ps at the top, ``signoff run --release`` passing at both levels, and
+its hand-off views are those of that build. A second empty build (run P19)
+is identical to it at every stage.
 
 .. list-table::
    :header-rows: 1

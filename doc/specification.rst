@@ -620,6 +620,12 @@ gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` and passes the project's
 own checks, and ``signoff run --release`` passes at both levels with nothing
 pending.
 
+Release 1.1 is commit ``3bbc6c0``, the same RTL and outline with the flow
+fixes that make a rebuild repeat. Its build from a clean checkout (run P18,
+one ``make signoff``) gives SIGNOFF PASS at both levels and passes the
+project's own checks, ``signoff run --release`` passes at both levels, and a
+second empty build (run P19) is identical to it at every stage.
+
 Verification plan
 -----------------
 

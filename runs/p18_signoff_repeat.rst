@@ -85,6 +85,15 @@ SLVT 2.70% and 8.00%, hold buffers 3.72% and 2.35%, channels 3.456 and
 Every figure of the lane is the one that runs P16 and P17 gave, and every
 top figure up to global route too.
 
+After the make command, on the same build and by hand: ``signoff run
+--release`` gave SIGNOFF PASS at ``dru_lane`` (27 checks) and at ``dru_top``
+(29 checks; ``p18/release_dru_lane.txt``, ``p18/release_dru_top.txt``), the
+top's run beside run P19's last stages; ``make handoff`` wrote
+``build/handoff/`` (19 files, ``p18/handoff_manifest.txt``) and found every
+view equal to what sign-off read; ``make check-floorplan`` passed on both
+placed databases. The first attempt of the top's release run, beside run
+P19's detailed route, was stopped by hand when free memory fell to 3 GiB.
+
 The routed repair stage's router count
 --------------------------------------
 

@@ -46,7 +46,7 @@ parasitics at global route and extracted parasitics after routing.
 | static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.484%, top 1.246%, both levels 1.730% | P18 sign-off, `make ir-split` |
 | power | | top 227.1 mW at TT on the workload run, 195.1 mW of it in its macros (the ten lanes' views and the SRAMs' typical-only views, an estimate); lane 12.22 mW | P18 sign-off |
 | scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P18 `make scan-shift` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` on the P13 build | P13, P18 |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` (P13, P18) | P13, P18 |
 
 ## Status
 
@@ -113,16 +113,20 @@ mutant run.
 
 ## Release
 
-Release 1.0 is commit `d8fec02`: its design, flow and sign-off configuration are the release, and later commits change
-only documents and run records. Its build is run P13 (`runs/p13_release_build.rst`): one `make signoff` in a clean
-clone of that commit with no `build/` folder ran from 01:19 to 04:09 UTC on 2026-12-22 (2 h 50 min, beside the CI run
-and the release runs below) and exited 0 with all seven steps passed: SIGNOFF PASS at `dru_lane` (setup +10.6 ps,
-hold +1.0 ps) and at `dru_top` (setup +6.7 ps, hold +5.1 ps, IR 1.29%, 226.4 mW), then scan shift, four-state,
-flat timing, targets and IR split. `runs/signoff.csv` holds that build's figures. `signoff run --release` on the same
-build gave SIGNOFF PASS at both levels (`dru_lane` 27 checks passed, `dru_top` 29). Nothing is pending. `make handoff` on
-that build wrote `build/handoff/` (19 files; their list with sizes and SHA-256 is `runs/p13/handoff_manifest.txt`) and
-found every view equal to what sign-off read. The release build repeats run P12 bit
-for bit through the top's detailed placement, and within about a picosecond of slack after it (see Status).
+Release 1.1 is commit `3bbc6c0`: its design, flow and sign-off configuration are those of commit `15dcb34` and are
+the release, and later commits change only documents, run records and the excerpt script under `runs/`. Its build is
+run P18 (`runs/p18_signoff_repeat.rst`): one `make signoff` in a clean clone of that commit with no `build/` folder ran
+from 17:38 to 20:24 UTC on 2026-12-22 (2 h 46 min) and exited 0 with all seven steps passed: SIGNOFF PASS at
+`dru_lane` (setup +13.9 ps, hold +2.2 ps) and at `dru_top` (setup +6.3 ps, hold +4.4 ps, IR 1.25%, 227.1 mW), then
+scan shift, four-state, flat timing, targets and IR split. `runs/signoff.csv` holds that build's figures. `signoff run
+--release` on the same build gave SIGNOFF PASS at both levels (`dru_lane` 27 checks passed, `dru_top` 29;
+`runs/p18/release_*.txt`). Nothing is pending. `make handoff` on that build wrote `build/handoff/` (19 files; their
+list with sizes and SHA-256 is `runs/p18/handoff_manifest.txt`) and found every view equal to what sign-off read. A
+second empty build of the same commit (run P19) is identical to it at every stage, to the final databases and GDS.
+
+Release 1.0 was commit `d8fec02`, built as run P13 (`runs/p13_release_build.rst`) and signed off the same way. Release
+1.1 differs from it in the flow only: the four fixes that make a rebuild repeat (`runs/p16_repeat.rst`), and the
+`make prove-refit` proof in the landing checks.
 
 ## Building and testing
 
