@@ -83,7 +83,9 @@ What is closed and open at this commit:
   equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`, which is removed. Clean-checkout CI (`.ci/run`, empty HOME) passed 9 of 9
   steps in 16.8 minutes on commit `d8fec02`, beside the release build, and in 13.6 minutes on commit `ea83cfe`; on a new
-  machine it passed 10 of 10 steps on commit `15dcb34` in 39 minutes, beside runs P16 and P17.
+  machine it passed 10 of 10 steps on commit `15dcb34` in 39 minutes, beside runs P16 and P17. On commit `d927d3d` (the flow
+  of `15dcb34`) it passed 10 of 10 steps in 15 minutes, from 21:30 to 21:45 UTC on 2026-12-22, beside the top's release
+  run; the commits after it change documents only.
 
 The own checks and where they stand:
 
