@@ -10,9 +10,9 @@ block. The *Kaikoura-DRU interface specification* defines the ports, formats,
 registers and resets bit by bit.
 
 The outline was frozen with the RTL (specification, RTL freeze and outline).
-Unless a figure says otherwise, it comes from run P12, which laid out both
-levels on that outline from an empty build. Status gives the sign-off
-results.
+The block delivered is release 1.1, commit ``3bbc6c0``. Unless a figure says
+otherwise, it comes from run P18, the build of that commit from an empty
+build in a clean clone. Status gives the sign-off results.
 
 Outline and placement
 ---------------------
@@ -34,7 +34,7 @@ Outline and placement
        21.6 um
    * - supply pins
      - the vertical M9 straps (24 ``VDD`` and 24 ``VSS`` pin shapes in the
-       top's sign-off of run P12)
+       top's sign-off of run P18)
    * - bumps
      - one for each net every 43.2 um in x and y, the two nets offset by
        21.6 um in both, each feeding the M9 strap beneath it
@@ -70,7 +70,8 @@ hand-off fail when a database and the file disagree. The top's pins follow
 from the die height and fixed offsets along the west and south edges, not
 from the lane width. A trial floorplan of the top on the lane abstract of
 the frozen outline, 516.672 um wide, gave the same file as run P10's
-floorplan, and the floorplan of run P12 matches it.
+floorplan, and the hand-off of run P18 found both final databases in
+agreement with the pin order files.
 
 Ports
 -----
@@ -137,28 +138,28 @@ Clocks
      - ``func``
      - ``shift``
      - uncertainty (setup, hold)
-     - mean arrival at the registers, SS / TT / FF (run P12)
+     - mean arrival at the registers, SS / TT / FF (run P18)
    * - ``core_clk``
      - 888.9 ps (1.125 GHz)
      - 10 ns
      - 26.7 ps, 8 ps (300 ps, 8 ps in ``shift``)
-     - 462.4 / 362.7 / 311.0 ps
+     - 453.2 / 356.7 / 306.6 ps
    * - ``fabric_clk``
      - 2.0 ns (500 MHz)
      - 10 ns
      - 60 ps, 8 ps (300 ps, 8 ps in ``shift``)
-     - 154.0 / 115.0 / 95.5 ps
+     - 150.1 / 112.1 / 93.2 ps
 
 ``core_clk`` is the clock of the GDDR6 controller (18 Gb/s divided by 16) and
 is shared with the L2 ports of the slice. ``fabric_clk`` is asynchronous to
 it, and every crossing between them is inside the block. The arrivals are
-those of the top's own registers in the top's sign-off of run P12. Counted
+those of the top's own registers in the top's sign-off of run P18. Counted
 from the edge at the clock port, a read return may therefore arrive about
-578 + 462.4 = 1,040 ps late at SS in run P12. Over the whole core domain,
-lanes included, the flat run of run P12 (``make flat-timing``) puts the
-clock sinks between 467.8 and 523.6 ps at SS (skew 55.7 ps). Inside a lane
-the registers see the clock a mean 178.7 ps after the lane's clock pin at SS
-(lane sign-off, run P12).
+578 + 453.2 = 1,031 ps late at SS. Over the whole core domain, lanes
+included, the flat run of run P18 (``make flat-timing``) puts the 72,787
+clock sinks between 451.3 and 529.9 ps at SS (skew 78.6 ps). Inside a lane
+the registers see the clock a mean 179.8 ps after the lane's clock pin at SS
+(lane sign-off, run P18).
 
 The SDCs take every port delay from the register whose clock arrival is
 nearest the mean of its clock (``at_mean_arrival``). They source that
@@ -209,7 +210,7 @@ L2 ports
   outstanding, one for each of the 128 staging tags and the status tags
   252, 254 and 255.
 - The workload run of the top testbench resolves one compressed tile in 6.42
-  cycles (2,156 cycles for 336 tiles, sign-off of run P12). At that rate the
+  cycles (2,156 cycles for 336 tiles, sign-off of run P18). At that rate the
   128 staging entries, two a tile, turn over in about 411 cycles. The L2
   round trip and the wait for dispatch must together stay below that, or
   the block slows down.
@@ -265,7 +266,7 @@ global placement.
 
    * - chains
      - clock
-     - flops a chain (run P12)
+     - flops a chain (run P18)
    * - ``4n`` to ``4n + 3`` (0 to 39)
      - core
      - lane ``n``, 1,493 to 1,494
@@ -280,7 +281,7 @@ global placement.
   ``scan_in[c]`` and back out on ``scan_out[4n + c]``. Lane ``n`` sits in
   row A for ``n`` < 5 and in row B otherwise (interface specification, Lane
   ports).
-- All 73,198 scan flops of the block are on a chain (run P12). The order of
+- All 73,198 scan flops of the block are on a chain (run P18). The order of
   each chain is that of the final netlist, from ``SI`` to ``QN``. No scan DEF
   is delivered.
 - ``SDFHx1`` has only an inverted output, so the data inverts at every flop
@@ -289,7 +290,7 @@ global placement.
   43.4 us to load.
 - Every clock gate takes ``scan_en`` on its test enable, so all gated clocks
   run during shift. The scan shift simulation shifts a pattern through every
-  chain of both final netlists (run P12).
+  chain of both final netlists (run P18).
 - Chains stay within one clock domain and have no lockup latches.
 - ``scan_en`` is held constant in each mode (0 in ``func``, 1 in ``shift``),
   so no path from it is timed, and the 444.5 ps budget that the ``func`` SDC
@@ -306,7 +307,7 @@ The lane ``dru_lane`` is a hard macro of 67.392 x 112.32 um (39 x 1.728 by
 on its west and east edges, its clock, reset and scan pins on M5 on its north
 edge, and its supply pins are its M6 straps. The lane's pin order is in
 ``doc/pin_order/dru_lane.txt``, written from the floorplan of run P11 (the
-floorplan of run P12 matches it).
+lane's final database of run P18 matches it).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +343,7 @@ track when:
 
 The centre channel is the narrowest above 8.6 um that meets the second rule:
 ``Y + H`` = 235.416 um. Facing chain pins of neighbouring lanes are on the
-same track, 0 tracks apart over 4,296 facing pairs in run P12
+same track, 0 tracks apart over 4,296 facing pairs in run P18
 (``make targets``).
 
 Power
@@ -356,29 +357,31 @@ up to the bumps is not part of it. Each SRAM is taken at 4 mW.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - static drop (run P12 sign-off)
+   * - static drop (run P18 sign-off)
      - ``VDD``
      - ``VSS``
      - limit
    * - inside a lane
-     - 0.49%
-     - 0.46%
+     - 0.48%
+     - 0.45%
      - 0.5%
    * - top, above the lanes
-     - 1.18%
-     - 1.27%
+     - 1.25%
+     - 1.24%
      - 1.5%
    * - both levels (``make ir-split``)
-     - 1.76% (worst rails added)
+     - 1.73% (worst rails added)
      -
      - 2%
 
-The block draws 226.5 mW at TT on the workload run of the top testbench
-(sign-off of run P12), 194.2 mW of it in its macros, the ten lanes and the
-ten SRAMs. Sign-off counts each lane at the 12.12 mW of the lane's own run
-and each SRAM at what its view and the 4 mW per SRAM of the limits give. The SRAM views of the kit exist only at
-the typical corner, so the power and the drop are estimates, as is all timing
-through the SRAMs, which carries a 10% derate.
+The block draws 227.1 mW at TT on the workload run of the top testbench
+(sign-off of run P18), 195.1 mW of it in its macros, the ten lanes and the
+ten SRAMs. Sign-off counts each lane at the 12.22 mW of the lane's own run
+and each SRAM at its Liberty power plus the 4 mW per SRAM of the
+specification. The specification (Power) gives the power targets and the
+figures by part. The SRAM views of the kit exist only at the typical
+corner, so the power and the drop are estimates, as is all timing through
+the SRAMs, which carries a 10% derate.
 
 Hand-off views
 --------------
@@ -429,9 +432,9 @@ The netlists and parasitics are those that sign-off wrote and extracted from
 the final databases. Its gate-level simulation and equivalence check ran on
 these netlists and its timing on these parasitics. The netlists leave out
 taps, fillers and decaps, which the GDS holds. The flow writes one SPEF of its
-own in each level's ``final/``. In runs P10 and P12 the top's was identical
-to sign-off's but for the date line, and the three corner files are identical to each other,
-because the kit has one set of extraction rules. The flow reads
+own in each level's ``final/``. In run P18 the top's was identical to each
+of sign-off's three but for the date line, and the three corner files are
+identical to each other, because the kit has one set of extraction rules. The flow reads
 ``constraints/dru_top.func.sdc`` as committed at every stage and writes no
 copy of it. ``dru_top.shift.sdc`` is read by sign-off alone. No Liberty or
 abstract of the whole block is written.
@@ -471,60 +474,64 @@ hand-off and the pin order check failing on bad inputs.
      - 1.6d
 
 The versions are those that the tools print on the build machine. The SPEF
-headers and sign-off reports of run P12 name OpenROAD 26Q2 and signoff 1.6d.
+headers and sign-off reports of run P18 name OpenROAD 26Q2 and signoff 1.6d.
 
 Status
 ------
 
-Both levels pass every sign-off check in run P12. The lane gives SIGNOFF
-PASS. The top's run gave SIGNOFF FAIL only on the pending rows of run P10,
-under which nothing failed any more, and every other item passed; those rows
-were removed. The release build (run P13, one ``make signoff`` from a clean
-checkout of commit ``d8fec02``, release 1.0) gives SIGNOFF PASS at both
-levels, with setup +6.7 ps and hold +5.1 ps at the top, and ``signoff run
---release`` passes at both levels. Release 1.1 (commit ``3bbc6c0``, the
-same design with the flow fixes that make a rebuild repeat) was built the
-same way as run P18: SIGNOFF PASS at both levels, setup +6.3 ps and hold
-+4.4 ps at the top, ``signoff run --release`` passing at both levels, and
-its hand-off views are those of that build. A second empty build (run P19)
-is identical to it at every stage.
+Release 1.1 (commit ``3bbc6c0``) is signed off. Its build, run P18, is one
+``make signoff`` from an empty build in a clean clone of that commit. It
+gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` and passes the project's
+own checks (scan shift, four-state reset, flat timing, targets and the IR
+split). ``signoff run --release`` passes at both levels on the same build,
+nothing is pending, and the hand-off views are that build's. A second empty
+build of the same commit (run P19) is identical to it at every stage of
+both levels, through the final databases and GDS. Release 1.0 (commit
+``d8fec02``, run P13) was signed off the same way, and release 1.1 differs
+from it in the flow only.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - check
-     - figure (run P12)
+     - figure (run P18)
      - limit
    * - setup, ``func`` at SS
-     - +4.8 ps (read-return capture paths)
+     - +6.3 ps (row 0 packer)
      - 0 ps
    * - hold at FF, both modes
-     - +4.2 ps
+     - +4.4 ps (holding SRAM write data)
      - 0 ps
    * - slew and capacitance
      - no pin over at any corner
      - 320 ps at SS
    * - register clock slew at TT
-     - 46.3 ps at most over 13,448 clock pins
+     - 44.1 ps at most over 13,448 clock pins
      - 60 ps
-   * - clock skew at port registers
-     - 18.8 ps at SS, 0 of 1,411 registers over
+   * - clock skew at port registers, ``func``
+     - 17.7 ps at SS, 0 of 1,411 registers over
      - 44.4 ps
    * - flat timing, hierarchy as one
-     - setup +4.8 ps at SS, hold +1.4 ps at FF
+     - setup +6.3 ps at SS, hold +3.2 ps at FF
      - 0 ps
    * - clock insertion and skew, core domain
-     - 523.6 ps and 55.7 ps at SS
+     - 529.9 ps and 78.6 ps at SS
      - 595 ps, 100 ps
    * - hop slack, flat against abstract
-     - within 5.3 ps at SS and 3.3 ps at FF
+     - within 5.2 ps at SS and 3.2 ps at FF
      - 10 ps
    * - lane utilization
-     - 57.70%
+     - 57.72%
      - 58%, within one point
 
-DRC ran on 250 of the die's 1,248 windows with no violation (164,106
+DRC ran on 250 of the die's 1,248 windows with no violation (164,309
 markers in 19 rules that stock blocks also break are not judged). ASAP7 has
 no LVS deck, so sign-off traced the metal to the cells' pins without
 extracting devices, and the lanes only to their pins.
+
+The summary of the top's routed repair stage in run P18 gives 1,820 router
+markers. They are the count of a detailed route that stopped on a pin
+without an access point and was routed again, and the stage does not judge
+them. Sign-off's rule check of the final database finds 0 violations and 0
+shorts over the whole die.
