@@ -85,7 +85,8 @@ Synthesis below). The lane RTL as it stands then gives 23,179 cells and
 buffers of the first full pass took the routed lane on this outline to
 65.5%, so the outline frozen with the RTL is four columns wider, 39 x 1.728 =
 67.392 um, with a core of 7,186 um2 (specification, RTL freeze and outline).
-The routed lane of run P11 on it is 57.7% utilized.
+The routed lane of release 1.1 (run P18) on it is 57.72% utilized, counting
+cells and taps over the core.
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um along each row and at both
 row ends, so every cell is within 12.5 um of a tap, well inside the kit's
@@ -112,7 +113,7 @@ Pins
    * - ``core_clk``
      - north
      - M5
-     - middle of the edge (x 30.252)
+     - middle of the edge (x 33.708)
    * - ``core_rst_n``, ``scan_en``
      - north
      - M5
@@ -245,10 +246,10 @@ The top region holds, from the west edge:
      - 502.848 to 516.672
      - tie cells of the last lanes' return inputs
 
-The strips were sized from the top's synthesis, 56,989 cells and 8,680 um2
-of standard cells after the scan swap, which is twice the specification's
-28,000 cells. The rows left in the top region beside the SRAMs and their
-keep-outs hold about 15,700 um2, so the top's cells start near 55%. This
+The strips were sized from an early synthesis of the top, 56,989 cells and
+8,680 um2 of standard cells after the scan swap. The rows left in the top
+region beside the SRAMs and their keep-outs hold about 15,700 um2, so the
+top's cells start near 55%. This
 moves the top region from the plan's 100 um to 133 um. The first global
 route of the top (run P8) overflowed across the holding pair and the east
 strip, and the east strip grew by 6.912 um to 34.992 um. With the tie strip
@@ -368,7 +369,7 @@ Pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - after the AHB port, ending at x = 52.716
+     - after the AHB port, ending at x = 49.644
 
 Every pin takes four tracks. The 1,111 west pins span y = 12.156 to 225.276.
 
@@ -415,13 +416,16 @@ Power grid
      -
      - mesh, straps 1.6 wide, 21.6 pitch
 
-The static drop limit of 2% of 0.63 V is shared as 0.5% (3.15 mV) inside a
-lane and 1.5% (9.45 mV) above it, with 4 mW for each SRAM. A lane is fed at
-its M6 pins. For a lane power of 10 mW (about 2.3 uA/um2) a hand estimate
-gives about 0.1 mV along the rails between M5 straps, 0.2 mV along the M5
-straps between M6 straps and 0.3 mV in the via stacks from M2 to M5, well
-under 3.15 mV. These figures are estimates until the power analysis is run
-on a routed lane.
+The static drop limit of 2% is shared as 0.5% inside a lane and 1.5% above
+it, with 4 mW for each SRAM. Sign-off takes the drop at TT against 0.7 V, so
+the shares are 3.5 mV and 10.5 mV. A lane is fed at its M6 pins. For a lane
+power of 10 mW (about 2.3 uA/um2) a hand estimate gave about 0.1 mV along the
+rails between M5 straps, 0.2 mV along the M5 straps between M6 straps and
+0.3 mV in the via stacks from M2 to M5. Sign-off of the routed lane in run
+P18 measures 12.22 mW and a drop of 3.39 mV (0.484%) on ``VDD`` and 3.17 mV
+on ``VSS``, well above the hand estimate and within the lane's share. The
+top's drop above the lanes is 1.246% in the same run, and the two levels
+together reach 1.730% (``make ir-split``).
 
 The M9 straps are the top's supply pins, and the supply reaches them at
 bumps. Each net has a bump every 43.2 um in x and y, the two nets offset by
@@ -651,9 +655,11 @@ Placement and timing repair
 Both levels are taken through timing-driven global placement, scan stitching,
 repair and detailed placement. Timing is at SS for setup and FF for hold,
 with 5% OCV and the specification's uncertainty, ideal clocks and parasitics
-estimated from placement. The top times the lanes by views written from the
-placed lane, so its figures are estimates. The clock tree, routing and power
-analysis have not been run.
+estimated from placement. The top times the lanes by the lane's Liberty
+views, which the flow now writes from the routed lane with its extracted
+parasitics. The table below was measured when repair was added to
+placement, before the clock tree and routing existed and before the outline
+was frozen, so its top columns rest on views of the placed lane.
 
 Repair runs ahead of detailed placement, in this order:
 
@@ -685,9 +691,9 @@ passes an endpoint.
 
    * - figure
      - ``dru_lane`` before
-     - ``dru_lane`` now
+     - ``dru_lane`` with repair
      - ``dru_top`` before
-     - ``dru_top`` now
+     - ``dru_top`` with repair
    * - synthesis
      - flat
      - arithmetic apart
@@ -746,6 +752,10 @@ columns. Its repair alone, on the same global placement, takes the top from
 long logic paths in the packer and dispatch. Its SRAM inputs end at least
 19.9 ps above the hold requirement, short of the 40 ps margin on a few data
 inputs of a row B holding SRAM, where repair stopped.
+
+On the frozen RTL and outline, detailed placement in release 1.1 (run P18)
+ends with setup +45.4 ps and 24,307 cells in the lane, and +14.7 ps and
+53,049 cells at the top.
 
 Checks
 ------

@@ -330,7 +330,7 @@ Flops by unit, from a synthesis that keeps the submodules:
    * - total
      - 5,990
 
-The flow gives these counts for the whole lane:
+The flow gives these counts for the whole lane in release 1.1 (run P18):
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +340,17 @@ The flow gives these counts for the whole lane:
      - flops
      - cell area
    * - synthesis, RVT and LVT, adders and comparators mapped as modules
-     - 22,825
+     - 23,179
      - 5,975
-     - 3,302 um2
+     - 3,330 um2
    * - detailed placement, with scan flops, port buffers and repair
-     - 24,004
+     - 24,307
      - 5,975
-     - 3,843 um2 (60.4% of the core)
+     - 3,866 um2
+   * - routed, after the threshold swap
+     - 25,827
+     - 5,975
+     - 4,112 um2 (57.72% of the core with taps)
 
 The flop count is about 1,000 above the 5,000 that the *Kaikoura-DRU
 specification* assumes for a lane. The closing data is kept three times
@@ -397,7 +401,9 @@ flops in:
      - centre accumulators
      - 113 ps
 
-These are placement estimates, not sign-off timing.
+These are placement estimates from before the outline was frozen, not
+sign-off timing. The lane's sign-off in run P18 gives setup +13.9 ps at SS
+and hold +2.2 ps at FF.
 
 Assertions
 ----------

@@ -291,7 +291,7 @@ Slots and queues
      - 2
      - ``dru_dispatch``
    * - holding and metadata slots, per row
-     - ``4 * LANES/2 + 4`` (28)
+     - ``4 * LANES/2 + 4`` (24 at 10 lanes)
      - ``dru_row``
    * - credits, per lane
      - 2
@@ -371,7 +371,8 @@ retired tile one cycle after the retire, which is still before its command's
 Measured figures
 ----------------
 
-Figures are at 10 lanes, from the RTL frozen for the first full pass.
+Figures are at 10 lanes, from the build and sign-off of release 1.1 (run
+P18) on the RTL frozen for the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -379,24 +380,27 @@ Figures are at 10 lanes, from the RTL frozen for the first full pass.
 
    * - figure
      - value
-   * - ``signoff run --only bench``, all runs of the top-level testbench
+   * - all runs of the top-level testbench, on the RTL and both netlists
      - pass
    * - workload interval
      - 2,156 cycles for 336 tiles, 6.42 cycles a tile (budget 7.2 at 10
        lanes)
    * - cells after the project synthesis script, lanes as black boxes and
        ``dru_lane_adder`` mapped apart
-     - 48,369
+     - 48,349 (45,124 without buffers and ties)
    * - of which flops
      - 13,448
    * - setup WNS at SS after detailed placement with repair, ideal clocks
-     - +7.1 ps (lane views of run P4)
+     - +14.7 ps
+   * - setup at SS and hold at FF, routed and extracted, at sign-off
+     - +6.3 ps, +4.4 ps
 
-The cell count is 1.7 times the 28,000 cells set for the top. The flops alone
-come to 13,448, and most of them are storage that the data flow needs: the
-capture line, the L2 write line and its skid entry, the slot image, two
-status lines, four packer slots with their residuals, two line registers and
-the tile tables.
+The cell count is close to the corrected estimate of 48,000 cells
+(specification, Sizes after first synthesis). The flops alone come to
+13,448, and most of them are storage that the data flow needs: the capture
+line, the L2 write line and its skid entry, the slot image, two status
+lines, four packer slots with their residuals, two line registers and the
+tile tables.
 
 Four register stages closed the top's clock after placement. The L2 write
 port and the read-request port each have a two-entry skid, so their ready
