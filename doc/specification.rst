@@ -477,13 +477,15 @@ Scan
   placement, because the stock commands fail on this kit. ``SDFHx1`` has only
   an inverted output, and the data inverts along a chain.
 - A lane has four chains of about 1,250 flops. The top has three core-clock
-  chains of similar length and one fabric-clock chain, which makes
-  ``4 * LANES + 4`` chains (44 at 10 lanes).
+  chains and one fabric-clock chain, which makes ``4 * LANES + 4`` chains
+  (44 at 10 lanes). As built in release 1.1 (run P18), a lane chain holds
+  1,493 or 1,494 flops, a core-clock chain of the top 4,338 to 4,340 and the
+  fabric-clock chain 431.
 - Clock gates take ``scan_en`` on their test pin.
 - Chains do not cross a clock domain, and no lockup latch is needed. No
   chain ends on the first stage of a synchronizer.
-- Both clocks shift at 100 MHz. Loading a chain of 1,250 flops takes
-  12.5 us.
+- Both clocks shift at 100 MHz. Loading the longest chain, 4,340 flops,
+  takes 43.4 us.
 
 Sizes after first synthesis
 ---------------------------
@@ -544,9 +546,9 @@ corrected estimate, 96,000 cells, as the top's size bound.
 With 10 lanes the die loses one lane and one channel in each row. The interval
 is 7.2 cycles a tile by the budget and 6.33 measured on the workload run
 (2,126 cycles for 336 tiles), against 6.0 at 12 lanes. With the register
-stages of the first full pass it is 6.42 (2,156 cycles). The throughput goal
-in the locked limits is 7.2 cycles a tile, the 6 cycles at 12 lanes scaled to
-``LANES`` = 10.
+stages of the first full pass it is 6.42 (2,156 cycles), as in release 1.1
+(run P18). The throughput goal in the locked limits is 7.2 cycles a tile,
+the 6 cycles at 12 lanes scaled to ``LANES`` = 10.
 
 RTL freeze and outline
 ----------------------
