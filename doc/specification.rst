@@ -487,6 +487,95 @@ Scan
 - Both clocks shift at 100 MHz. Loading the longest chain, 4,340 flops,
   takes 43.4 us.
 
+Power
+-----
+
+The ten lanes multiply every microwatt of a lane, and in the top most of the
+power that is not in its macros goes into the clock network. We therefore
+set targets for each level's own power and for its clock network.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - own power
+     - clock network
+   * - ``dru_top``, without its macros
+     - at most 25.0 mW
+     - at most 11.0 mW
+   * - ``dru_lane``
+     - at most 11.7 mW
+     - at most 3.9 mW
+
+Power is measured by the power check of sign-off:
+
+- It runs at TT (0.70 V, 25 C) on the final netlist with its extracted
+  parasitics, at the signed-off period of 888.9 ps, with the activity of
+  the testbench's workload run. The top takes the ``workload`` run. The lane
+  testbench has no workload run, so sign-off takes its first run,
+  ``directed``.
+- The top's own power is the block's power less the power of its macros.
+- Clock network power is the clock figure that sign-off reports for the
+  level.
+- Each lane counts in the block with the power of its own sign-off run. Each
+  SRAM counts with its Liberty power plus the 4 mW that the specification
+  takes for IR.
+- Glitch power is left out, because the activity comes from a simulation
+  without cell delays. The SRAM views are typical only, so the SRAM power is
+  an estimate.
+
+Release 1.1 meets none of the four targets. Its figures by part, from the
+power check of run P18 and its power by instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - power (mW)
+   * - block
+     -
+     - 227.07
+   * - ten lanes, 12.22 mW each
+     - 10
+     - 122.19
+   * - ten SRAMs, 32.96 mW from Liberty and 4 mW each
+     - 10
+     - 72.96
+   * - top's own cells
+     -
+     - 31.92
+   * - of these, the top's clock network
+     -
+     - 18.06
+   * - top balance buffers (``clock_balance_buffer*``)
+     - 2,016
+     - 8.37
+   * - top leaf buffers (``clkbuf_leaf*``)
+     - 399
+     - 4.98
+   * - top clock gates and their clones
+     - 975
+     - 1.16
+   * - top flops
+     - 13,448
+     - 7.75
+   * - lane
+     -
+     - 12.22
+   * - of these, the lane's clock network
+     -
+     - 4.39
+   * - lane clock buffers (``clkbuf*``, ``delaybuf*``)
+     - 154
+     - 2.55
+   * - lane clock gates and their clones
+     - 404
+     - 1.28
+   * - lane balance buffers (``clock_balance_buffer*``)
+     - 123
+     - 0.55
+
 Sizes after first synthesis
 ---------------------------
 
