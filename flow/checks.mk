@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-fault targets targets-fault ir-split ir-split-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-list-fault targets targets-fault ir-split ir-split-fault
 
 CHECKS = $(BUILD)/checks
 LANES ?= 10
@@ -15,6 +15,7 @@ FLAT_DIR = $(CHECKS)/flat_timing
 HOP_TOLERANCE_PS = 10
 CLOCK_INSERTION_MAX_PS = 595
 CLOCK_SKEW_MAX_PS = 100
+FLAT_EXPECTED ?= flow/flat_timing_expected.txt
 
 # Arguments: model, corner, output folder, abstract hop table, then more
 # settings. Clock limits are judged at SS alone.
@@ -26,7 +27,7 @@ define timing_session
 	  MACRO_LIBS="$(FAKERAM_LIBS)" LANE_LIB=$(FLAT_LANE_VIEWS)/dru_lane_$(call lower,$(2)).lib \
 	  TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef \
 	  LANE_NETLIST=$(FLAT_LANE_OUT)/layout/final.v LANE_SPEF=$(FLAT_LANE_OUT)/parasitics/$(2).spef \
-	  SDC=constraints/dru_top.func.sdc HOP_TOLERANCE=$(HOP_TOLERANCE_PS) JUDGE_CLOCK=$(if $(filter SS,$(2)),1,0) \
+	  SDC=constraints/dru_top.func.sdc EXPECTED=$(FLAT_EXPECTED) HOP_TOLERANCE=$(HOP_TOLERANCE_PS) JUDGE_CLOCK=$(if $(filter SS,$(2)),1,0) \
 	  INSERTION_MAX=$(CLOCK_INSERTION_MAX_PS) SKEW_MAX=$(CLOCK_SKEW_MAX_PS) $(5) \
 	  sta -no_splash -threads $(NUM_THREADS) -exit flow/flat_timing.tcl > $(3)/$(1).$(call lower,$(2)).log 2>&1; \
 	  status=$$?; cat $(3)/$(1).$(call lower,$(2)).txt 2>/dev/null \
@@ -60,6 +61,39 @@ flat-timing-fault:
 .PHONY: flat-timing-wrong-view
 flat-timing-wrong-view:
 	$(call timing_session,flat,SS,$(FAULT_TIMING_DIR),$(FAULT_TIMING_DIR)/abstract.ff.hops.tsv)
+
+# The abstract run at SS must fail on an expected list that has lost the
+# entries of one port and of the tied hop bit and gained one that matches
+# nothing. It must also fail on a listed driver with a load: the top's
+# parasitics lose the net of cmd_data[8], and a wider entry takes that bit in.
+FAULT_LIST_DIR = $(CHECKS)/fault/flat_timing_list
+FAULT_LOAD_DIR = $(CHECKS)/fault/flat_timing_load
+
+flat-timing-list-fault:
+	@mkdir -p $(FAULT_LIST_DIR) $(FAULT_LOAD_DIR)/dru_top/layout $(FAULT_LOAD_DIR)/dru_top/parasitics
+	@grep -v -e '^driver both 1 ahb_htrans' -e '^hop ' $(FLAT_EXPECTED) > $(FAULT_LIST_DIR)/expected.txt
+	@echo 'driver abstract 1 scan_in\[0\] stale entry for a port that has parasitics' >> $(FAULT_LIST_DIR)/expected.txt
+	@if $(MAKE) --no-print-directory flat-timing-fault-session FAULT_SESSION_DIR=$(FAULT_LIST_DIR) \
+	  FLAT_EXPECTED=$(FAULT_LIST_DIR)/expected.txt; then \
+	  echo "flat-timing passed on an expected list with missing and stale entries"; exit 1; fi
+	@grep -q "^FAIL driver ahb_htrans\[0\] is not on the expected list" $(FAULT_LIST_DIR)/abstract.ss.txt
+	@grep -q "^FAIL hop top>A0:feed_in_hop\[3\] is not on the expected list" $(FAULT_LIST_DIR)/abstract.ss.txt
+	@grep -q "^FAIL expected driver scan_in.* matches 0, the list gives 1" $(FAULT_LIST_DIR)/abstract.ss.txt
+	@grep -v '^driver both 6 cmd_data' $(FLAT_EXPECTED) > $(FAULT_LOAD_DIR)/expected.txt
+	@echo 'driver both 7 cmd_data\[([2-7]|8)\] bit 8 is read and has lost its parasitics' >> $(FAULT_LOAD_DIR)/expected.txt
+	@ln -sf $(abspath $(FLAT_TOP_OUT))/layout/final.v $(FAULT_LOAD_DIR)/dru_top/layout/final.v
+	@net=$$(awk '$$2 == "cmd_data[8]" {print $$1; exit}' $(FLAT_TOP_OUT)/parasitics/SS.spef); \
+	  awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} $$1 == "*END" {skip = 0}' \
+	  $(FLAT_TOP_OUT)/parasitics/SS.spef > $(FAULT_LOAD_DIR)/dru_top/parasitics/SS.spef
+	@if $(MAKE) --no-print-directory flat-timing-fault-session FAULT_SESSION_DIR=$(FAULT_LOAD_DIR) \
+	  FLAT_EXPECTED=$(FAULT_LOAD_DIR)/expected.txt FLAT_TOP_OUT=$(FAULT_LOAD_DIR)/dru_top; then \
+	  echo "flat-timing passed on a listed driver that has a load"; exit 1; fi
+	@grep -q "^FAIL listed driver cmd_data\[8\] drives a load but has no parasitics" $(FAULT_LOAD_DIR)/abstract.ss.txt
+	@echo "flat-timing failed on missing and stale entries of its expected list and on a listed driver with a load, as it must"
+
+.PHONY: flat-timing-fault-session
+flat-timing-fault-session:
+	$(call timing_session,abstract,SS,$(FAULT_SESSION_DIR),)
 
 # PHYSICAL TARGETS
 TARGET_LANE_DB ?= $(BUILD)/dru_lane/final/dru_lane.odb

@@ -72,7 +72,96 @@ proc pin_slack {pins side} {
   return $worst
 }
 
+# Every name of one kind must match one entry of the expected list, and each
+# entry must match as many names as it gives. The matched names are returned.
+proc check_expected {kind names} {
+  set counts [dict create]
+  set listed {}
+  set unlisted {}
+  foreach name $names {
+    set entries {}
+    foreach entry $::expected {
+      lassign $entry entry_kind count pattern
+      if {$entry_kind eq $kind && [regexp "^(?:$pattern)\$" $name]} {
+        lappend entries $pattern
+      }
+    }
+    if {[llength $entries] == 1} {
+      dict incr counts [lindex $entries 0]
+      lappend listed $name
+    } elseif {[llength $entries] > 1} {
+      fail "$kind $name matches [llength $entries] entries of the expected list"
+    } else {
+      lappend unlisted $name
+    }
+  }
+  foreach entry $::expected {
+    lassign $entry entry_kind count pattern
+    if {$entry_kind ne $kind} {
+      continue
+    }
+    set found [expr {[dict exists $counts $pattern] ? [dict get $counts $pattern] : 0}]
+    say "expected $kind $pattern: $found of $count"
+    if {$found != $count} {
+      fail "expected $kind $pattern matches $found, the list gives $count"
+    }
+  }
+  figure ${kind}s_unlisted [llength $unlisted]
+  foreach name [lrange $unlisted 0 19] {
+    fail "$kind $name is not on the expected list"
+  }
+  if {[llength $unlisted] > 20} {
+    fail "[expr {[llength $unlisted] - 20}] more of kind $kind are not on the expected list"
+  }
+  return $listed
+}
+
+# Loads are the leaf input pins and top output ports on a driver's net. A
+# port's net carries the port's name, and a pin without a net gives NULL.
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "driver $name is not in the netlist"
+  }
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set loads 0
+  set connected [$net connected_pin_iterator]
+  while {[$connected has_next]} {
+    set pin [$connected next]
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port] ? $direction eq "output" : [$pin is_leaf] && $direction eq "input"} {
+      incr loads
+    }
+  }
+  $connected finish
+  return $loads
+}
+
 if {[catch {
+  # EXPECTED LIST
+  set expected {}
+  set file [open [need $::env(EXPECTED)]]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(driver|hop) (flat|abstract|both) (\d+) (\S+) (\S.*)$} $line -> kind run count pattern reason]} {
+      error "unparsed line $number of $::env(EXPECTED): $line"
+    }
+    if {$run eq "both" || $run eq $model} {
+      lappend expected [list $kind $count $pattern $reason]
+    }
+  }
+  close $file
+
   # LIBRARIES
   set library_dir $::env(PLATFORM_DIR)/lib/NLDM
   set release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
@@ -168,15 +257,48 @@ if {[catch {
   figure hold_tns_ps [ps [sta::total_negative_slack -min]]
   report_checks -path_delay max -group_path_count 10 -digits 1 > $stem.setup.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $stem.hold.rpt
+
+  # PARASITIC ANNOTATION
+  # The report escapes the brackets of instance names. Names are matched
+  # against the list in plain form and looked up in the escaped one.
   report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
   set file [open $stem.annotation.rpt]
-  set annotation [read $file]
+  set annotation [split [string trim [read $file]] \n]
   close $file
-  foreach {pattern name} {{Found (\d+) unannotated drivers} unannotated_drivers {Found (\d+) partially unannotated drivers} partially_annotated_drivers} {
-    if {![regexp $pattern $annotation -> count]} {
-      error "no annotation count '$name' in $stem.annotation.rpt"
+  set drivers {}
+  set partial {}
+  set section ""
+  foreach line $annotation {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+      set section drivers
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+      set section partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend $section $name
+    } else {
+      error "unparsed line in $stem.annotation.rpt: $line"
     }
-    figure $name $count
+  }
+  if {![info exists unannotated_count] || ![info exists partial_count]
+      || [llength $drivers] != $unannotated_count || [llength $partial] != $partial_count} {
+    error "annotation counts in $stem.annotation.rpt disagree with the names listed"
+  }
+  figure unannotated_drivers $unannotated_count
+  figure partially_annotated_drivers $partial_count
+  foreach name $partial {
+    fail "driver $name is partially annotated"
+  }
+
+  set plain_names {}
+  foreach name $drivers {
+    set plain [string map {\\\[ \[ \\\] \]} $name]
+    dict set plain_names $plain $name
+  }
+  foreach plain [check_expected driver [dict keys $plain_names]] {
+    set loads [load_count [dict get $plain_names $plain]]
+    if {$loads} {
+      fail "listed driver $plain drives a load but has no parasitics"
+    }
   }
   if {$model eq "flat"} {
     if {[sta::worst_slack -max] < 0} {
@@ -256,7 +378,7 @@ if {[catch {
 
   set table [open $stem.hops.tsv w]
   set measured [dict create]
-  set untimed 0
+  set untimed {}
   set worst_setup ""
   set worst_hold ""
   foreach hop $hops {
@@ -266,7 +388,7 @@ if {[catch {
     dict set measured "$label $port" [list $setup $hold]
     puts $table [join [list $label $port $setup $hold] \t]
     if {$setup eq "" && $hold eq ""} {
-      incr untimed
+      lappend untimed $label:$port
       continue
     }
     if {$setup ne "" && ($worst_setup eq "" || $setup < [lindex $worst_setup 0])} {
@@ -278,7 +400,8 @@ if {[catch {
   }
   close $table
   figure hop_bits [llength $hops]
-  figure hop_bits_untimed $untimed
+  figure hop_bits_untimed [llength $untimed]
+  check_expected hop $untimed
   if {[llength $hops] == 0 || $worst_setup eq "" || $worst_hold eq ""} {
     error "no timed chain hop found"
   }
