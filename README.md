@@ -93,7 +93,7 @@ The own checks and where they stand:
 |---|---|---|---|
 | scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P18) |
 | four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P18, and CI) |
-| flat timing, hop agreement, insertion and skew | `make flat-timing` | the lane's FF view against an SS run | PASS (P18): hops within 5.2 ps at SS and 3.2 ps at FF, insertion 451.3 to 529.9 ps, skew 78.6 ps, setup +6.3 ps at SS, hold +3.2 ps at FF |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS (P18): hops within 5.2 ps at SS and 3.2 ps at FF, insertion 451.3 to 529.9 ps, skew 78.6 ps, setup +6.3 ps at SS, hold +3.2 ps at FF; its 104 drivers without parasitics (578 in the abstract run) and 2 untimed hop bits all match `flow/flat_timing_expected.txt` (scratch run of 2026-12-23 on the build of P18) |
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P18) |
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P18): lane 0.484%, top 1.246%, 1.730% together against 2% |
 | floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P18, run by hand after its sign-off) |
