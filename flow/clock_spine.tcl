@@ -221,48 +221,143 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# Delay buffers ahead of every leaf group that is more than window ps earlier
-# than the given percentile of the group means, one buffer for each step ps.
-proc raise_early_groups {port_net fraction window step master} {
+# Delay buffers for every leaf group that is more than window ps earlier than
+# the given percentile of the group means, one buffer for each step ps. The
+# delay that all groups below a tree buffer or clock gate need is placed once,
+# ahead of that buffer, and each group takes only the rest. Padding every
+# group on its own cost 2,016 buffers at the top (8.4 mW, run P18), nearly all
+# of them in front of clock gate clones that the tree builder's gate tree
+# brings early by a similar amount.
+proc tree_driver {iterm} {
+  set net [$iterm getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        return $inst
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc tree_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# The target is kept from the first round, since groups that one round
+# raised past it would raise the percentile of the next (run P18: 343.7 and
+# then 352.6 ps at the tree stage).
+proc raise_early_groups {port_net fraction window step master {target {}}} {
   set groups [leaf_groups $port_net]
-  set target [percentile [lmap g $groups {lindex $g 2}] $fraction]
-  set added 0
+  if {$target eq ""} {
+    set target [percentile [lmap g $groups {lindex $g 2}] $fraction]
+  }
+
+  # Delay each group needs, in buffers
+  set own [dict create]
   foreach group $groups {
     lassign $group inst input mean
-    if {$mean >= $target - $window} {
-      continue
+    set count 0
+    if {$mean < $target - $window} {
+      set count [expr {max(1, int(round(($target - $mean) / $step)))}]
     }
-    set count [expr {max(1, int(round(($target - $mean) / $step)))}]
-    lassign [$inst getLocation] x y
-    # A driver that also feeds further tree buffers or clock gates is delayed
-    # on its register pins alone, or the delay would reach its whole subtree
-    # (run P8: such drivers took 60 ps too much).
+    dict set own [$inst getName] $count
+  }
+
+  # Tree above the groups, each node needing the least of what lies below it
+  set need [dict create]
+  set parent [dict create]
+  set nodes {}
+  foreach group $groups {
+    set inst [lindex $group 0]
+    set count [dict get $own [$inst getName]]
+    while {$inst ne "NULL"} {
+      set name [$inst getName]
+      if {[dict exists $need $name]} {
+        if {$count >= [dict get $need $name]} {
+          break
+        }
+      } else {
+        lappend nodes $inst
+        set up [tree_driver [tree_input $inst]]
+        dict set parent $name $up
+      }
+      dict set need $name $count
+      set inst [dict get $parent $name]
+    }
+  }
+
+  # A node that also feeds a buffer, clock gate or macro outside these groups,
+  # such as the lane spine, takes no delay. The tree builder's dummy loads
+  # are left out.
+  foreach inst $nodes {
     set master_name [[$inst getMaster] getName]
-    set out [[$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet]
-    set registers {}
-    set subtree 0
-    foreach iterm [$out getITerms] {
+    set out [$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]]
+    foreach iterm [[$out getNet] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set sink_master [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $sink_master] || [string match ICG* $sink_master]} {
-        set subtree 1
-      } else {
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      if {[dict exists $need [$load getName]] || [string match fakeram* $load_master]
+          || !([string match BUF* $load_master] || [string match ICG* $load_master] || [[$load getMaster] isBlock])} {
+        continue
+      }
+      set up $inst
+      while {$up ne "NULL" && [dict get $need [$up getName]] > 0} {
+        dict set need [$up getName] 0
+        set up [dict get $parent [$up getName]]
+      }
+    }
+  }
+
+  set added 0
+  set shared 0
+  foreach inst $nodes {
+    set name [$inst getName]
+    set up [dict get $parent $name]
+    set count [dict get $need $name]
+    if {$up ne "NULL" && [dict exists $need [$up getName]]} {
+      set count [expr {$count - [dict get $need [$up getName]]}]
+    }
+    lassign [$inst getLocation] x y
+    set input [tree_input $inst]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pins [$input getNet] [list $input] $master $x $y clock_balance
+      incr added
+      if {![dict exists $own $name]} {
+        incr shared
+      }
+    }
+
+    # A group whose driver also feeds further tree nodes takes the rest of
+    # its delay on its register pins alone.
+    if {![dict exists $own $name]} {
+      continue
+    }
+    set rest [expr {[dict get $own $name] - [dict get $need $name]}]
+    if {$rest <= 0} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    set out [[$inst findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] getNet]
+    set registers {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $need [[$iterm getInst] getName]]} {
         lappend registers $iterm
       }
     }
-    for {set i 0} {$i < $count} {incr i} {
-      if {$subtree} {
-        delay_pins [[lindex $registers 0] getNet] $registers $master $x $y clock_balance
-      } else {
-        delay_pins [$input getNet] [list $input] $master $x $y clock_balance
-      }
+    for {set i 0} {$i < $rest} {incr i} {
+      delay_pins [[lindex $registers 0] getNet] $registers $master $x $y clock_balance
       incr added
     }
   }
-  puts [format "balance: %d leaf groups, target %.1f ps, %d delay buffers" [llength $groups] $target $added]
-  return $added
+  puts [format "balance: %d leaf groups, target %.1f ps, %d delay buffers, %d of them shared by several groups" \
+    [llength $groups] $target $added $shared]
+  return $target
 }
 
 # Takes a delay buffer out: its loads go back onto its input net. On global

@@ -93,6 +93,12 @@ set tree_args {}
 if {[llength $tree_nets]} {
   set tree_args [list -clk_nets $tree_nets]
 }
+if {[info exists ::env(CTS_LEAF_BUFFER)]} {
+  lappend tree_args -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+}
+if {[info exists ::env(CTS_GATE_CLUSTER_SIZE)]} {
+  lappend tree_args -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
@@ -271,8 +277,9 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   estimate_parasitics -placement
+  set target {}
   for {set round 0} {$round < 2} {incr round} {
-    raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) BUFx4_ASAP7_75t_SL
+    set target [raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) $target]
     legalize
     estimate_parasitics -placement
   }

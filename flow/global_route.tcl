@@ -61,8 +61,9 @@ if {$::env(CLOCK_REBALANCE)} {
   # The legalizer must have its grid before a buffer goes in: insert_buffer
   # on a single load stops with a floating point exception without it.
   legalize
+  set target {}
   for {set round 0} {$round < 2} {incr round} {
-    raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) BUFx4_ASAP7_75t_SL
+    set target [raise_early_groups $port_net $::env(BALANCE_FRACTION) $::env(BALANCE_WINDOW) $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) $target]
     legalize
     estimate_parasitics -global_routing
   }

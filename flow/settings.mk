@@ -73,8 +73,9 @@ dru_top_detail_place_ENV = $(TOP_REPAIR)
 # below each of its 17 gates, and the latest flop came at 221.3 ps at the
 # tree stage against 256.0 ps (runs P11 and P10).
 # Leaf groups more than 12 ps earlier than the 90th percentile of the groups
-# then take a delay buffer for every 20 ps.
-CLOCK_BALANCE = BALANCE_FRACTION=0.9 BALANCE_WINDOW=12 BALANCE_STEP=20 ALIGN_FRACTION=1.0
+# then take a delay buffer for every 20 ps. The delay that all groups below a
+# tree buffer need is placed once, ahead of that buffer.
+CLOCK_BALANCE = BALANCE_FRACTION=0.9 BALANCE_WINDOW=12 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL ALIGN_FRACTION=1.0
 cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGIN=5 SLVT_MAX_PCT=28 \
   REPAIR_ENDPOINTS=400 REPAIR_PASSES=5 CLOCK_GATE_SINKS=16 CLOCK_GATE_EXTENT=20 \
   CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_SL $(CLOCK_BALANCE)
@@ -85,7 +86,18 @@ cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGI
 # The read-return capture comb has a leaf buffer for every 16 flops and a
 # branch buffer for every 8 leaves. The top's own scan chains are ordered
 # again by clock leaf once the tree stands (flow/scan_reorder.tcl).
-dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD)
+# The top's 956 clock gates are clustered by the tree builder like its
+# registers, 16 within 40 um, where its default of 4 within 225 um gave 239
+# leaf buffers with long leaf wires. Leaves are BUFx8, which drive a cluster
+# at about 30 ps of slew; the BUFx12f that the builder chose took 18 uW each
+# at SS. The top's groups are raised to the 75th percentile within 16 ps,
+# since most of its spread lies within the gate groups, one gate below each
+# leaf, where no shared buffer can take it. At the 90th percentile within 12
+# ps the top needed 2,016 delay buffers (run P18).
+TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL
+TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16
+dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD) \
+  $(TOP_CLOCK) $(TOP_BALANCE)
 
 # ROUTING
 # Pins and rails take much of M2 and M3.
@@ -108,7 +120,7 @@ global_route_ENV = $(ROUTE_ADJUST) SETUP_MARGIN=10 HOLD_MARGIN=5 \
 # congestion iterations took two minutes each, so eight are run and what
 # overflow is left goes to detailed routing.
 dru_top_global_route_ENV = $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) HOLD_MEND=1 GRT_ADJUST_UPPER=0 GRT_ITERATIONS=8 GRT_ALLOW_CONGESTION=1 \
-  CLOCK_REBALANCE=1 $(CLOCK_BALANCE)
+  CLOCK_REBALANCE=1 $(CLOCK_BALANCE) $(TOP_BALANCE)
 detail_route_ENV = ROUTE_ITERATIONS=64
 dru_top_detail_route_ENV = $(TOP_CLOCK_LAYERS)
 
