@@ -73,12 +73,14 @@ flat-timing-list-fault:
 	@mkdir -p $(FAULT_LIST_DIR) $(FAULT_LOAD_DIR)/dru_top/layout $(FAULT_LOAD_DIR)/dru_top/parasitics
 	@grep -v -e '^driver both 1 ahb_htrans' -e '^hop ' $(FLAT_EXPECTED) > $(FAULT_LIST_DIR)/expected.txt
 	@echo 'driver abstract 1 scan_in\[0\] stale entry for a port that has parasitics' >> $(FAULT_LIST_DIR)/expected.txt
+	@echo 'driver abstract some scan_in\[1\] stale entry of free count' >> $(FAULT_LIST_DIR)/expected.txt
 	@if $(MAKE) --no-print-directory flat-timing-fault-session FAULT_SESSION_DIR=$(FAULT_LIST_DIR) \
 	  FLAT_EXPECTED=$(FAULT_LIST_DIR)/expected.txt; then \
 	  echo "flat-timing passed on an expected list with missing and stale entries"; exit 1; fi
 	@grep -q "^FAIL driver ahb_htrans\[0\] is not on the expected list" $(FAULT_LIST_DIR)/abstract.ss.txt
 	@grep -q "^FAIL hop top>A0:feed_in_hop\[3\] is not on the expected list" $(FAULT_LIST_DIR)/abstract.ss.txt
 	@grep -q "^FAIL expected driver scan_in.* matches 0, the list gives 1" $(FAULT_LIST_DIR)/abstract.ss.txt
+	@grep -q "^FAIL expected driver scan_in.* matches 0, the list gives some" $(FAULT_LIST_DIR)/abstract.ss.txt
 	@grep -v '^driver both 6 cmd_data' $(FLAT_EXPECTED) > $(FAULT_LOAD_DIR)/expected.txt
 	@echo 'driver both 7 cmd_data\[([2-7]|8)\] bit 8 is read and has lost its parasitics' >> $(FAULT_LOAD_DIR)/expected.txt
 	@ln -sf $(abspath $(FLAT_TOP_OUT))/layout/final.v $(FAULT_LOAD_DIR)/dru_top/layout/final.v

@@ -102,7 +102,7 @@ proc check_expected {kind names} {
     }
     set found [expr {[dict exists $counts $pattern] ? [dict get $counts $pattern] : 0}]
     say "expected $kind $pattern: $found of $count"
-    if {$found != $count} {
+    if {$count eq "some" ? $found == 0 : $found != $count} {
       fail "expected $kind $pattern matches $found, the list gives $count"
     }
   }
@@ -153,7 +153,7 @@ if {[catch {
     if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
-    if {![regexp {^(driver|hop) (flat|abstract|both) (\d+) (\S+) (\S.*)$} $line -> kind run count pattern reason]} {
+    if {![regexp {^(driver|hop) (flat|abstract|both) (\d+|some) (\S+) (\S.*)$} $line -> kind run count pattern reason]} {
       error "unparsed line $number of $::env(EXPECTED): $line"
     }
     if {$run eq "both" || $run eq $model} {
