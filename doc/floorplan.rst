@@ -458,16 +458,40 @@ subtree of three levels below each gate. In the lane, where 5,324 of the
 count alone reached 86 um at the top, and their clones gave 131 ps of clock
 slew at TT against 60 ps (run P10), hence the extent bound.
 
-Leaf groups (the registers of one leaf buffer or clone) more than 12 ps
-earlier than the 90th percentile of the groups then get a BUFx4 for every
-20 ps, in two rounds: ahead of their driver, or on the register pins alone
-where the driver also feeds further tree buffers or clock gates. At the top,
-buffers near the pin then delay either the register trees or the spine until
-the latest register group and the lanes' latest internal flop (pin arrival
-plus the lane view's insertion at SS) arrive together. The top balances
-again on global routes before any data repair. Clock nets are marked
-untouchable while data is repaired, because setup repair had put a BUFx2 of
-93 ps on a leaf net of the register tree (run P10).
+The tree builder keeps the clock gates apart from the registers and builds
+each a tree of its own from the port's net, joined near the pin. At the top
+it clusters the 956 gates like the registers, at most 16 within 40 um under
+one leaf buffer, where its default of 4 within 225 um gave 239 leaves with
+long wires. Every leaf, of gates or registers, is a BUFx8. The builder had
+chosen BUFx12f leaves, which took 18 uW each at SS (run P20). The gate tree
+then has 62 leaves, and on run P18's placement the top's clock network fell
+from 11.4 to 9.4 mW at SS before any balancing (run P20).
+
+Leaf groups (the registers of one leaf buffer or clone) are then raised to a
+target, the given percentile of the group means, whenever they are more than
+a window earlier, with one BUFx4 for every 20 ps. The delay that every group
+below a tree buffer or clock gate needs is placed once, ahead of that
+buffer, and each group takes only what is left. At the top little is
+shared outside the read-return capture comb, because the spread lies within
+the gate groups, one gate below a leaf: the clones drive 1 to 16 registers,
+and their own delay spreads from 21 to 39 ps at SS (run P20). The lane
+raises its groups to the 90th percentile within 12 ps. The top raises them
+to the 75th percentile within 16 ps, since at the 90th percentile within 12
+ps it needed 2,016 delay buffers, a quarter of its own power (run P18), and
+still 1,247 with the delay shared (run P20). Most of the top's saving comes
+from this target and from the gate clusters. The capture comb is aimed 20
+ps earlier than the target, because its hold at FF is mended with BUFx2 of
+about 13 ps at FF and 33 ps at SS, so each picosecond that it arrives later
+at FF costs more setup at SS than the later clock gives back. The target of the first of
+two rounds is kept for the second, because groups that the first round
+raised past it would raise the percentile of the next. At the top, buffers
+near the pin then delay either the register trees or the spine until the
+latest register group and the lanes' latest internal flop (pin arrival plus
+the lane view's insertion at SS) arrive together. The top balances again
+on global routes before any data repair, with the target taken afresh.
+Clock nets are marked untouchable while data is repaired, because setup
+repair had put a BUFx2 of 93 ps on a leaf net of the register tree (run
+P10).
 
 SRAM clock pins are taken off the tree builder. Each SRAM is hung on the
 tree net that clocks most of the flops feeding its inputs, or, where those

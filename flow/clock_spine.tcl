@@ -257,12 +257,20 @@ proc raise_early_groups {port_net fraction window step master {target {}}} {
   }
 
   # Delay each group needs, in buffers
+  # The read-return capture comb is aimed CAPTURE_LEAD ps earlier. Its hold
+  # at FF is mended with BUFx2 of about 13 ps at FF and 33 ps at SS, so each
+  # picosecond that it arrives later at FF costs more setup at SS than the
+  # later clock gives back.
   set own [dict create]
   foreach group $groups {
     lassign $group inst input mean
+    set goal $target
+    if {[info exists ::env(CAPTURE_LEAD)] && [string match capture_clock_leaf_buffer* [$inst getName]]} {
+      set goal [expr {$target - $::env(CAPTURE_LEAD)}]
+    }
     set count 0
-    if {$mean < $target - $window} {
-      set count [expr {max(1, int(round(($target - $mean) / $step)))}]
+    if {$mean < $goal - $window} {
+      set count [expr {max(1, int(round(($goal - $mean) / $step)))}]
     }
     dict set own [$inst getName] $count
   }
@@ -505,6 +513,21 @@ proc lane_hold_margin {uncertainty} {
   set pins [get_pins -quiet -filter "name == core_clk" -of_objects [get_cells -quiet -filter "ref_name == dru_lane" *]]
   if {[llength $pins]} {
     set_clock_uncertainty -hold [expr {$uncertainty + $::env(LANE_HOLD_MARGIN)}] $pins
+  }
+
+  # Fabric registers
+  # In scan shift every clock gate is open, so the mean fabric clock arrival
+  # that the fabric port budgets count from sits about 7 ps earlier than in
+  # func, and hold from the AHB inputs is that much tighter. Repair runs in
+  # func alone, so the fabric registers are repaired with a margin that
+  # covers the difference (shift hold at ahb_haddr[7] read -3.2 ps on a
+  # trial global route of run P20).
+  if {[info exists ::env(FABRIC_HOLD_MARGIN)]} {
+    set fabric [all_registers -clock fabric_clk -clock_pins]
+    if {[llength $fabric]} {
+      set_clock_uncertainty -hold [expr {$uncertainty + $::env(FABRIC_HOLD_MARGIN)}] $fabric
+      set pins [concat $pins $fabric]
+    }
   }
   return $pins
 }

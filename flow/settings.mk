@@ -58,9 +58,9 @@ detail_place_ENV = SETUP_MARGIN=20 SRAM_HOLD_MARGIN=40 HOLD_UNCERTAINTY=8 SLVT_M
 # At the top, electrical repair cuts nets longer than 200 um and keeps 20% of
 # slew in hand for the routed wires.
 TOP_REPAIR = REPAIR_SLEW_MARGIN=20 REPAIR_MAX_WIRE=200
-# Once the tree stands, hold into the lanes is repaired with 10 ps more
-# (lane_hold_margin in flow/clock_spine.tcl).
-TOP_HOLD = LANE_HOLD_MARGIN=10
+# Once the tree stands, hold into the lanes and into the fabric registers is
+# repaired with 10 ps more (lane_hold_margin in flow/clock_spine.tcl).
+TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
 dru_top_detail_place_ENV = $(TOP_REPAIR)
 
 # CLOCK TREE
@@ -88,14 +88,19 @@ cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGI
 # again by clock leaf once the tree stands (flow/scan_reorder.tcl).
 # The top's 956 clock gates are clustered by the tree builder like its
 # registers, 16 within 40 um, where its default of 4 within 225 um gave 239
-# leaf buffers with long leaf wires. Leaves are BUFx8, which drive a cluster
-# at about 30 ps of slew; the BUFx12f that the builder chose took 18 uW each
-# at SS. The top's groups are raised to the 75th percentile within 16 ps,
-# since most of its spread lies within the gate groups, one gate below each
-# leaf, where no shared buffer can take it. At the 90th percentile within 12
-# ps the top needed 2,016 delay buffers (run P18).
+# leaf buffers with long leaf wires. Leaves are BUFx8; the BUFx12f that the
+# builder chose took 18 uW each at SS, and the register clock pins' slew on
+# trial global routes stayed within 43.6 ps at SS against 54.5 ps in run P18
+# (placement estimates of clock wires, run P20). The top's groups are raised
+# to the 75th percentile within 16 ps. At the 90th percentile within 12 ps it
+# needed 2,016 delay buffers (run P18), and on run P20's trials still 1,247
+# with the delay shared, because the spread lies mostly within the gate
+# groups, one gate below a leaf, where no shared buffer can take it. The
+# read-return capture comb is aimed 20 ps earlier, which its hold at FF
+# repays: on trial global routes of run P20 its worst path went from -4.1 to
+# more than +13 ps.
 TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL
-TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16
+TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16 CAPTURE_LEAD=20
 dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD) \
   $(TOP_CLOCK) $(TOP_BALANCE)
 
