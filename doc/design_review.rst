@@ -287,3 +287,90 @@ cases:
 - C5: sign-off hold at FF passes at every SRAM pin; the tree stage hung each
   SRAM on a buffer from the parent of the leaf that clocks 16 to 20 of its
   input flops.
+
+Review of the release 1.2 clock structure
+-----------------------------------------
+
+The top's clock structure of release 1.2 (the floorplan chapter, Clock
+structure) was reviewed by itself: clock gates clustered like the registers
+under BUFx8 leaves, balance delay shared ahead of tree buffers, and the top's
+groups raised to the 75th percentile within 16 ps. The review worked its
+cases on trial tree-stage and global-route databases of run P20, built on
+release 1.1's placement, with placement estimates of the wires, against run
+P18's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C6
+     - The capture comb was raised like any group, while the port-register
+       mean that the read-return budget counts from fell with the lower
+       target. Against that mean the comb moved from -58.8 to -36.6 ps at SS
+       and from +43.3 to +55.9 ps at FF, its input took a sixth hold buffer
+       (about 33 ps at SS, 13 ps at FF), and setup on
+       ``l2_rret_data[454]`` fell to -4.1 ps on global routes.
+     - high
+     - The comb is aimed 20 ps earlier than the balance target. On the next
+       trial global route no capture path is among the worst (above +13
+       ps), and the worst path is +3.0 ps on ``l2_wr_ready``.
+     - run P21 sign-off ``setup/func/SS`` and ``hold/func/FF`` on
+       ``capture_data``
+   * - C7
+     - Each SRAM is hung by a vote of its input flops, which the write data
+       wins, while address and enable come from gated packer flops. At FF a
+       holding SRAM's clock came 32 to 40 ps after its sources and its input
+       hold read +2.6 ps (+13.5 ps in run P18). The same fault was present
+       in release 1.1.
+     - medium
+     - None in this release. Hold repair mends the SRAM inputs at placement
+       (40 ps margin), at global route and on the routed database, and
+       sign-off times every SRAM pin at FF. Hanging each SRAM no later than
+       its earliest source is left for a later release.
+     - run P21 sign-off ``hold/func/FF`` at the SRAM pins
+   * - C8
+     - No stage repairs hold in scan shift. The fabric reference of the
+       shift constraints sits about 7 ps earlier than in func, and
+       ``ahb_haddr[7]`` to ``write_word[5]`` held at -3.2 ps in shift
+       against +3.6 ps in func. Run P18 passed it with one more hold buffer
+       by chance.
+     - medium
+     - Hold into the fabric registers is repaired with 10 ps more
+       uncertainty at the tree, global-route and routed repair stages.
+     - run P21 sign-off ``hold/shift/FF``
+   * - C9
+     - The settings gave the gate leaves about 30 ps of slew. Measured at
+       the gate clones' clock pins it is 65.0 ps on average and 79.1 ps at
+       most at SS.
+     - low
+     - The settings now give the measured slew at the register clock pins
+       (within 43.6 ps at SS on the trial global route, 54.5 ps in run P18);
+       sign-off bounds it at 60 ps at TT.
+     - run P21 sign-off ``slew/func/TT``
+   * - C10
+     - The notes said that the saving came from sharing. Sharing took place
+       only in the capture comb, and 256 clones still had a buffer of their
+       own.
+     - low
+     - The floorplan notes say that most of the saving comes from the target
+       and the gate clusters.
+     - this document
+   * - C11
+     - Figures were cited to a run with no record.
+     - low
+     - The trials are recorded as run P20.
+     - ``runs/p20_clock_power.rst``
+
+Cases that held on the same databases: gate and register groups within 4 ps
+of each other at SS and FF; FF to SS ratios of 0.676 (gated groups), 0.685
+(ungated), 0.675 (capture comb), 0.688 (SRAMs) and 0.681 (lane flops), with
+the lane pins at 0.748 as before; the latest sink 551.6 ps at SS and domain
+skew 70.0 ps at SS and 74.4 ps at FF; hold on the chain hops at FF of 15.95
+ps (top to lane) and 18.46 ps (lane to top), against 17.61 and 26.94 ps in
+run P18; core hold in shift at FF +5.16 ps; and no shared delay ahead of a
+buffer that also feeds the lane spine.
