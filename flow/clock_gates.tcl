@@ -51,7 +51,18 @@ proc bisect_sinks {points max_sinks max_extent} {
     [bisect_sinks [lrange $sorted $half end] $max_sinks $max_extent]]
 }
 
-proc clone_clock_gates {max_sinks max_extent master_name} {
+# The smallest master in a list of {sinks master} pairs that may drive the
+# given number of sinks, or the default master beyond the list.
+proc clock_gate_size {sizes sinks default} {
+  foreach {limit name} $sizes {
+    if {$sinks <= $limit} {
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return $default
+}
+
+proc clone_clock_gates {max_sinks max_extent master_name {sizes {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -96,6 +107,9 @@ proc clone_clock_gates {max_sinks max_extent master_name} {
     }
     # Each gate stands at its cluster's centre, to be legalized afterwards.
     foreach inst $insts part $parts {
+      if {[llength $sizes]} {
+        $inst swapMaster [clock_gate_size $sizes [llength $part] $master]
+      }
       set sx 0
       set sy 0
       foreach point $part {
@@ -111,4 +125,102 @@ proc clone_clock_gates {max_sinks max_extent master_name} {
   }
   puts "clock gates: [llength $gates], clones added: $clones, at most $max_sinks sinks and $max_extent um each"
   return $clones
+}
+
+# Clock nets from a net up to the clock port, through buffers.
+proc clock_ancestry {net} {
+  set nets {}
+  while {$net ne "NULL"} {
+    lappend nets [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Median arrival of the gated register groups less that of the ungated ones.
+proc gate_lag {port_net} {
+  set gated {}
+  set ungated {}
+  foreach group [leaf_groups $port_net] {
+    if {[string match ICG* [[[lindex $group 0] getMaster] getName]]} {
+      lappend gated [lindex $group 2]
+    } else {
+      lappend ungated [lindex $group 2]
+    }
+  }
+  return [expr {[median $gated] - [median $ungated]}]
+}
+
+# The tree builder balances the ungated registers against the clock pins of
+# the gate clones, so the registers behind a clone arrive one gate later than
+# the ungated ones. The buffer at the top of the ungated registers' own tree
+# takes the size, among the given masters, that brings the two medians
+# closest, where the leaf balancing would put a buffer in front of every
+# ungated leaf.
+proc delay_register_tree {port_net masters} {
+  set gated_nets [dict create]
+  set chains {}
+  foreach group [leaf_groups $port_net] {
+    lassign $group inst input
+    set chain [clock_ancestry [$input getNet]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach name $chain {
+        dict set gated_nets $name 1
+      }
+    } else {
+      lappend chains $chain
+    }
+  }
+  if {![dict size $gated_nets] || ![llength $chains]} {
+    return
+  }
+
+  # Highest net above every ungated leaf that no gated leaf shares
+  set root ""
+  foreach name [lindex $chains 0] {
+    if {[dict exists $gated_nets $name]} {
+      break
+    }
+    set shared 1
+    foreach chain $chains {
+      if {$name ni $chain} {
+        set shared 0
+        break
+      }
+    }
+    if {$shared} {
+      set root $name
+    }
+  }
+  if {$root eq ""} {
+    return
+  }
+
+  set driver [net_driver [[ord::get_db_block] findNet $root]]
+  set original [[$driver getMaster] getName]
+  set best $original
+  set best_gap [gate_lag $port_net]
+  set first_gap $best_gap
+  foreach name $masters {
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set gap [gate_lag $port_net]
+    if {abs($gap) < abs($best_gap)} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "register tree: %s from %s to %s, gated registers %.1f ps later at the median, %.1f ps before" \
+    [$driver getName] $original $best $best_gap $first_gap]
 }

@@ -71,7 +71,8 @@ if {[info exists ::env(CAPTURE_COMB)]} {
 # nets alone, so that each clone drives its cluster straight.
 set tree_nets {}
 if {$::env(CLOCK_GATE_SINKS) > 0} {
-  clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_EXTENT) $::env(CLOCK_GATE_MASTER)
+  set gate_sizes [expr {[info exists ::env(CLOCK_GATE_SIZES)] ? $::env(CLOCK_GATE_SIZES) : {}}]
+  clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_EXTENT) $::env(CLOCK_GATE_MASTER) $gate_sizes
   legalize
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -92,6 +93,9 @@ set buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set tree_args {}
 if {[llength $tree_nets]} {
   set tree_args [list -clk_nets $tree_nets]
+}
+if {[info exists ::env(CTS_LEAF_BUFFER)]} {
+  lappend tree_args -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
 }
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -261,6 +265,15 @@ if {[llength $sram_clocks]} {
 }
 
 legalize
+
+# UNGATED REGISTERS
+if {[info exists ::env(REGISTER_TREE_DELAY)]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  delay_register_tree $port_net {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+  legalize
+}
 
 # BALANCE
 # Leaf groups behind a clock gate clone arrive one gate later than the free

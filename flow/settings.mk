@@ -78,6 +78,13 @@ CLOCK_BALANCE = BALANCE_FRACTION=0.9 BALANCE_WINDOW=12 BALANCE_STEP=20 ALIGN_FRA
 cts_ENV = CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=40 SETUP_MARGIN=15 HOLD_MARGIN=5 SLVT_MAX_PCT=28 \
   REPAIR_ENDPOINTS=400 REPAIR_PASSES=5 CLOCK_GATE_SINKS=16 CLOCK_GATE_EXTENT=20 \
   CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_SL $(CLOCK_BALANCE)
+# In the lane, clones take up to 20 sinks within 24 um, a clone with fewer
+# sinks takes a smaller gate, so that it is not early against the full ones,
+# and the tree's leaves are BUFx6f, which drive five clones or 20 flops at
+# under 12 fF. The buffer at the top of the ungated registers' tree is sized
+# to bring them to the gated registers' median arrival.
+dru_lane_cts_ENV = CLOCK_GATE_SINKS=20 CLOCK_GATE_EXTENT=24 \
+  CLOCK_GATE_SIZES="10 ICGx2_ASAP7_75t_SL 15 ICGx3_ASAP7_75t_SL" CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_SL REGISTER_TREE_DELAY=1
 # At the top, the lane spine takes a buffer every 100 um or less after the
 # port buffer, from 8 um east of the clock port, and the latest group is
 # aligned with the lanes' latest internal flop, so that the insertion limit
