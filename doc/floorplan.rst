@@ -454,6 +454,23 @@ subtree of three levels below each gate. In the lane, where 5,324 of the
 count alone reached 86 um at the top, and their clones gave 131 ps of clock
 slew at TT against 60 ps (run P10), hence the extent bound.
 
+The lane's tree is sized for its loads, because ten lanes multiply every
+microwatt:
+
+- a cluster holds at most 20 sinks within 24 um, which takes the lane from
+  404 to 331 gates;
+- a clone with fewer sinks takes a smaller gate (``ICGx2`` up to 10 sinks,
+  ``ICGx3`` up to 15). With ``ICGx4`` throughout, the clones of 1 to 11
+  sinks arrived 5 to 12 ps before the full ones and took most of the lane's
+  balance buffers;
+- the tree builder's leaves are ``BUFx6f``. In run P18 they were ``BUFx12f``,
+  each driving four clones at about 8 fF.
+
+At TT on the workload run, sign-off's power check gives the lane 11.04 mW
+with a clock network of 3.23 mW, against 12.22 and 4.39 mW in run P18
+(scratch run of 23 December 2026). The lane view's insertion at SS fell
+from 184.2 to 179.2 ps in the same runs.
+
 Leaf groups (the registers of one leaf buffer or clone) more than 12 ps
 earlier than the 90th percentile of the groups then get a BUFx4 for every
 20 ps, in two rounds: ahead of their driver, or on the register pins alone
@@ -533,8 +550,12 @@ The lane's share is 200 ps. The clones brought the lane's view from 237.9 to
 190.4 ps (run P11, repeated in run P12, against run P10, both with the late derate), less than the
 100 ps first expected, because the tree builder keeps the registers' tree
 and the clones' tree apart and joins them behind a delay buffer at the root
-(``delaybuf_0`` and ``clkbuf_regs_0`` in the lane's tree), two stages that
-every flop pays (design review C1). The spine's share is
+(``delaybuf_0`` and ``clkbuf_regs_0`` in the lane's tree), two stages on
+the path of the ungated registers (design review C1). The gated registers
+pay a gate instead, so ``delaybuf_0`` is sized once the tree stands, until
+the median arrival of the ungated leaves meets that of the clones. It
+becomes a ``BUFx2``, and the 33 ungated leaves no longer take a balance
+buffer each, as they did in run P18. The spine's share is
 330 ps, because its clock nets are routed on M6 and M7: on the global routes
 of run P10's tree database that put the lane pins at 312 to 315 ps against
 347 to 352 ps on M4 to M7. The top's registers are aligned to the lanes'
