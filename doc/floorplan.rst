@@ -448,15 +448,16 @@ beside the pin that both parts of the top's tree share:
 
 In both levels every clock gate is cloned before the tree is built, one
 clone (``ICGx4_ASAP7_75t_SL``) for each cluster of at most 16 sinks whose
-bounding box has a half perimeter of at most 20 um, found by bisecting the
-sinks' box at the median of its longer side. Each clone stands at its
-cluster's centre and drives it straight, so every gated register sits one
-gate below a leaf of the tree. Without the clones the tree builder grew a
-subtree of three levels below each gate. In the lane, where 5,324 of the
-5,975 flops sit behind 17 gates, the clones brought the latest flop from
-256.0 to 221.3 ps at the tree stage (runs P10 and P11). Clusters cut by
-count alone reached 86 um at the top, and their clones gave 131 ps of clock
-slew at TT against 60 ps (run P10), hence the extent bound.
+bounding box has a half perimeter of at most 20 um (20 within 24 um in the
+lane, below), found by bisecting the sinks' box at the median of its longer
+side. Each clone stands at its cluster's centre and drives it straight, so
+every gated register sits one gate below a leaf of the tree. Without the
+clones the tree builder grew a subtree of three levels below each gate. In
+the lane, where 5,324 of the 5,975 flops sit behind 17 gates, the clones
+brought the latest flop from 256.0 to 221.3 ps at the tree stage (runs P10
+and P11). Clusters cut by count alone reached 86 um at the top, and their
+clones gave 131 ps of clock slew at TT against 60 ps (run P10), hence the
+extent bound.
 
 The tree builder keeps the clock gates apart from the registers and builds
 each a tree of its own from the port's net, joined near the pin. At the top
@@ -467,31 +468,49 @@ chosen BUFx12f leaves, which took 18 uW each at SS (run P20). The gate tree
 then has 62 leaves, and on run P18's placement the top's clock network fell
 from 11.4 to 9.4 mW at SS before any balancing (run P20).
 
+The lane's tree is sized for its loads, because ten lanes multiply every
+microwatt:
+
+- a cluster holds at most 20 sinks within 24 um, which takes the lane from
+  404 to 331 gates;
+- a clone with fewer sinks takes a smaller gate (``ICGx2`` up to 10 sinks,
+  ``ICGx3`` up to 15). With ``ICGx4`` throughout, the clones of 1 to 11
+  sinks arrived 5 to 12 ps before the full ones and took most of the lane's
+  balance buffers;
+- the tree builder's leaves are ``BUFx6f``. In run P18 they were ``BUFx12f``,
+  each driving four clones at about 8 fF;
+- the buffer at the top of the ungated registers' own tree is sized, among
+  BUFx2 to BUFx24, to bring them to the gated registers' median arrival.
+
+At TT, sign-off's power check gives the lane 11.04 mW with a clock network
+of 3.23 mW, against 12.22 and 4.39 mW in run P18 (run P20, lane trial). The
+lane view's insertion at SS fell from 184.2 to 179.2 ps in the same runs.
+
 Leaf groups (the registers of one leaf buffer or clone) are then raised to a
 target, the given percentile of the group means, whenever they are more than
 a window earlier, with one BUFx4 for every 20 ps. The delay that every group
 below a tree buffer or clock gate needs is placed once, ahead of that
-buffer, and each group takes only what is left. At the top little is
-shared outside the read-return capture comb, because the spread lies within
-the gate groups, one gate below a leaf: the clones drive 1 to 16 registers,
-and their own delay spreads from 21 to 39 ps at SS (run P20). The lane
-raises its groups to the 90th percentile within 12 ps. The top raises them
-to the 75th percentile within 16 ps, since at the 90th percentile within 12
-ps it needed 2,016 delay buffers, a quarter of its own power (run P18), and
-still 1,247 with the delay shared (run P20). Most of the top's saving comes
-from this target and from the gate clusters. The capture comb is aimed 20
-ps earlier than the target, because its hold at FF is mended with BUFx2 of
+buffer, and each group takes only what is left. At the top little is shared
+outside the read-return capture comb, because the spread lies within the
+gate groups, one gate below a leaf: the clones drive 1 to 16 registers, and
+their own delay spreads from 21 to 39 ps at SS (run P20). The lane raises
+its groups to the 90th percentile within 12 ps. The top raises them to the
+75th percentile within 16 ps, since at the 90th percentile within 12 ps it
+needed 2,016 delay buffers, a quarter of its own power (run P18), and still
+1,247 with the delay shared (run P20). Most of the top's saving comes from
+this target and from the gate clusters. The capture comb is aimed 20 ps
+earlier than the target, because its hold at FF is mended with BUFx2 of
 about 13 ps at FF and 33 ps at SS, so each picosecond that it arrives later
-at FF costs more setup at SS than the later clock gives back. The target of the first of
-two rounds is kept for the second, because groups that the first round
-raised past it would raise the percentile of the next. At the top, buffers
-near the pin then delay either the register trees or the spine until the
-latest register group and the lanes' latest internal flop (pin arrival plus
-the lane view's insertion at SS) arrive together. The top balances again
-on global routes before any data repair, with the target taken afresh.
-Clock nets are marked untouchable while data is repaired, because setup
-repair had put a BUFx2 of 93 ps on a leaf net of the register tree (run
-P10).
+at FF costs more setup at SS than the later clock gives back. The target of
+the first of two rounds is kept for the second, because groups that the
+first round raised past it would raise the percentile of the next. At the
+top, buffers near the pin then delay either the register trees or the spine
+until the latest register group and the lanes' latest internal flop (pin
+arrival plus the lane view's insertion at SS) arrive together. The top
+balances again on global routes before any data repair, with the target
+taken afresh. Clock nets are marked untouchable while data is repaired,
+because setup repair had put a BUFx2 of 93 ps on a leaf net of the register
+tree (run P10).
 
 SRAM clock pins are taken off the tree builder. Each SRAM is hung on the
 tree net that clocks most of the flops feeding its inputs, or, where those
@@ -561,8 +580,12 @@ The lane's share is 200 ps. The clones brought the lane's view from 237.9 to
 190.4 ps (run P11, repeated in run P12, against run P10, both with the late derate), less than the
 100 ps first expected, because the tree builder keeps the registers' tree
 and the clones' tree apart and joins them behind a delay buffer at the root
-(``delaybuf_0`` and ``clkbuf_regs_0`` in the lane's tree), two stages that
-every flop pays (design review C1). The spine's share is
+(``delaybuf_0`` and ``clkbuf_regs_0`` in the lane's tree), two stages on
+the path of the ungated registers (design review C1). The gated registers
+pay a gate instead, so ``delaybuf_0`` is sized once the tree stands, until
+the median arrival of the ungated leaves meets that of the clones. It
+becomes a ``BUFx2``, and the 33 ungated leaves no longer take a balance
+buffer each, as they did in run P18. The spine's share is
 330 ps, because its clock nets are routed on M6 and M7: on the global routes
 of run P10's tree database that put the lane pins at 312 to 315 ps against
 347 to 352 ps on M4 to M7. The top's registers are aligned to the lanes'
