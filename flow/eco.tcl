@@ -19,8 +19,19 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-set before_setup [sta::worst_slack -max]
-set before_hold [sta::worst_slack -min]
+# Slacks are read from a path search. After swaps the timer's running worst
+# slack kept an endpoint that no path search finds: it read -1214.8 ps where
+# the next stage read +5.7 ps on the same database (run P18).
+proc path_slack {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no constrained $delay path"
+  }
+  return [get_property $path slack]
+}
+
+set before_setup [path_slack max]
+set before_hold [path_slack min]
 puts [format "before: setup %.1f ps, hold %.1f ps" $before_setup $before_hold]
 
 # THRESHOLD SWAP
@@ -75,7 +86,7 @@ for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
       }
     }
   }
-  puts [format "round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $round $count [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $round $count [path_slack max] [path_slack min]]
   if {!$count} {
     break
   }
@@ -85,15 +96,16 @@ set slvt_share [slvt_share]
 if {$slvt_share > $::env(SLVT_MAX_PCT)} {
   error [format "SLVT is %.1f%% of cells, above %s%%" $slvt_share $::env(SLVT_MAX_PCT)]
 }
-if {[sta::worst_slack -min] < min(0.0, $before_hold)} {
-  error [format "the swaps broke hold: %.1f ps" [sta::worst_slack -min]]
+set hold [path_slack min]
+if {$hold < min(0.0, $before_hold)} {
+  error [format "the swaps broke hold: %.1f ps" $hold]
 }
 
 set summary [open $::env(STAGE_DIR)/summary.txt w]
 set swapped [lsort -unique $swapped]
 puts $summary "eco_swaps [llength $swapped]"
-puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
-puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary [format "setup_wns_ps %.1f" [path_slack max]]
+puts $summary [format "hold_wns_ps %.1f" $hold]
 close $summary
 
 # Extraction drops the router's patches from the database in hand, so the
