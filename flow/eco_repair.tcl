@@ -63,11 +63,36 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes $::env(REPAIR_P
 if {[llength $lane_pins]} {
   unset_clock_uncertainty -hold $lane_pins
 }
+
+# A fixed cell that the repair resizes grows in place, so the cells that it
+# then overlaps stay free. The resized capture flop capture_data[147] at the
+# read-return column overlapped a locked hold buffer in run P18, and placing
+# every cell again then moved routed cells.
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && [dict exists $masters $name]
+      && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend grown [$inst getBBox]
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set free 0
+  foreach cell $grown {
+    if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
+        && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+      set free 1
+      puts "placement: [$inst getName] left free beside a resized fixed cell"
+    }
+  }
+  if {!$free} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -76,13 +101,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# Beside the read-return capture column a resized cell can find no free site
-# while its neighbours are locked (two overlaps on the routed top of run
-# P10), so placement runs once more with every cell free.
-if {[catch {check_placement -verbose}]} {
-  detailed_placement
-  check_placement -verbose
-}
+check_placement -verbose
 
 # STALE WIRES
 set stale 0
