@@ -124,8 +124,13 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congesti
 # The router can stop on a pin that has no access point left among the old
 # wires around it (DRT-1231 on a scan enable pin, in a trial on run P10's
 # routed top). The wires of that cell's nets are then taken out too and the
-# router runs again.
+# router runs again. Pin access is run first, since it clears the router's
+# state: the retry of run P18 kept the 1,820 markers of the stopped attempt
+# and ran 64 iterations on them.
 for {set attempt 0} {1} {incr attempt} {
+  if {$attempt} {
+    pin_access
+  }
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
@@ -158,6 +163,10 @@ for {set attempt 0} {1} {incr attempt} {
 }
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
+# RULE CHECK
+lassign [routed_markers $::env(STAGE_DIR)/route_check.rpt] markers edge_markers
+puts "rule check: $markers markers, $edge_markers at the checker's window edges"
+
 set fillers {}
 foreach vt $::env(VT_TAGS) {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -180,5 +189,10 @@ puts $summary "before $before"
 puts $summary "after_estimated [violations]"
 puts $summary "nets_rerouted $stale"
 puts $summary "router_violations $count"
+puts $summary "rule_check_markers $markers"
+puts $summary "rule_check_edge_markers $edge_markers"
 close $summary
+if {$count || $markers} {
+  error "the routed block has $count router markers and $markers rule check markers"
+}
 write_db $::env(STAGE_DIR)/$::env(LEVEL).odb

@@ -237,3 +237,65 @@ proc read_return_cells {} {
   }
   return $entries
 }
+
+# Markers of a fresh rule check of the routed block, each counted once. The
+# die is checked in tiles of 40 um, since one check of the whole die ran out
+# of memory at both levels (scratch run of 2026-12-22). The checker cuts the
+# wires at the edges of its own windows of seven gcells. On the signed-off
+# final databases of run P18 it reported 1,071 markers at the top and 349 at
+# the lane, all within 0.1 um of such an edge (scratch run of 2026-12-23), so
+# markers there go to a report of their own and are not counted. Returns the
+# counts away from and at those edges.
+proc routed_markers {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set step [expr {40 * $dbu}]
+  set markers [dict create]
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
+      set box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
+      drt::check_drc -box $box -output_file $report.tile
+      set tile [open $report.tile]
+      foreach marker [regexp -all -inline {violation type[^\n]*\n[^\n]*\n[^\n]*} [read $tile]] {
+        dict set markers $marker 1
+      }
+      close $tile
+    }
+  }
+  file delete $report.tile
+
+  set grid [$block getGCellGrid]
+  foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+    set edges($axis) {}
+    for {set i 0} {$i < [llength $lines]} {incr i 7} {
+      lappend edges($axis) [expr {[lindex $lines $i] / double($dbu)}]
+    }
+  }
+  set inside {}
+  set at_edge {}
+  foreach marker [dict keys $markers] {
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker match x0 y0 x1 y1]} {
+      error "unparsed marker: $marker"
+    }
+    set near 0
+    foreach {axis low high} [list x $x0 $x1 y $y0 $y1] {
+      foreach edge $edges($axis) {
+        if {$edge > $low - 0.1 && $edge < $high + 0.1} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      lappend at_edge $marker
+    } else {
+      lappend inside $marker
+    }
+  }
+  foreach {name list} [list $report $inside [file rootname $report]_edges.rpt $at_edge] {
+    set file [open $name w]
+    puts $file [join $list \n]
+    close $file
+  }
+  return [list [llength $inside] [llength $at_edge]]
+}
