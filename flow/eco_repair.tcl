@@ -63,11 +63,36 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes $::env(REPAIR_P
 if {[llength $lane_pins]} {
   unset_clock_uncertainty -hold $lane_pins
 }
+
+# A fixed cell that the repair resizes grows in place, so the cells that it
+# then overlaps stay free. The resized capture flop capture_data[147] at the
+# read-return column overlapped a locked hold buffer in run P18, and placing
+# every cell again then moved routed cells.
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && [dict exists $masters $name]
+      && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend grown [$inst getBBox]
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set free 0
+  foreach cell $grown {
+    if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
+        && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+      set free 1
+      puts "placement: [$inst getName] left free beside a resized fixed cell"
+    }
+  }
+  if {!$free} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -76,13 +101,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# Beside the read-return capture column a resized cell can find no free site
-# while its neighbours are locked (two overlaps on the routed top of run
-# P10), so placement runs once more with every cell free.
-if {[catch {check_placement -verbose}]} {
-  detailed_placement
-  check_placement -verbose
-}
+check_placement -verbose
 
 # STALE WIRES
 set stale 0
@@ -105,8 +124,13 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congesti
 # The router can stop on a pin that has no access point left among the old
 # wires around it (DRT-1231 on a scan enable pin, in a trial on run P10's
 # routed top). The wires of that cell's nets are then taken out too and the
-# router runs again.
+# router runs again. Pin access is run first, since it clears the router's
+# state: the retry of run P18 kept the 1,820 markers of the stopped attempt
+# and ran 64 iterations on them.
 for {set attempt 0} {1} {incr attempt} {
+  if {$attempt} {
+    pin_access
+  }
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
@@ -139,6 +163,10 @@ for {set attempt 0} {1} {incr attempt} {
 }
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
+# RULE CHECK
+lassign [routed_markers $::env(STAGE_DIR)/route_check.rpt] markers edge_markers
+puts "rule check: $markers markers, $edge_markers at the checker's window edges"
+
 set fillers {}
 foreach vt $::env(VT_TAGS) {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -161,5 +189,10 @@ puts $summary "before $before"
 puts $summary "after_estimated [violations]"
 puts $summary "nets_rerouted $stale"
 puts $summary "router_violations $count"
+puts $summary "rule_check_markers $markers"
+puts $summary "rule_check_edge_markers $edge_markers"
 close $summary
+if {$count || $markers} {
+  error "the routed block has $count router markers and $markers rule check markers"
+}
 write_db $::env(STAGE_DIR)/$::env(LEVEL).odb
