@@ -340,6 +340,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 9,653
      - 59,536
+   * - P20 (g11)
+     - dru_top (10 lanes)
+     - trial tree and global route on run P18's placement, gates clustered, capture comb 20 ps earlier
+     - +3.0
+     - 0
+     - +5.1
+     - 0
+     - n/a
+     - 9,325
+     - 57,170
+   * - P20 (lane)
+     - dru_lane
+     - trial of the lane's sized clock tree, sign-off (FAIL on its record of power alone)
+     - +17.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 4,062
+     - 25,748
 
 Records:
 
@@ -370,3 +390,5 @@ Records:
   ``3bbc6c0`` (SIGNOFF PASS at both levels, every own check passed) and a
   second empty build of it, identical at every stage of both levels to the
   final database and GDS (``p18_signoff_repeat.rst``)
+- P20: trials of the clock trees for power on run P18's placement
+  (``p20_clock_power.rst``)

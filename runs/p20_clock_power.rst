@@ -2,7 +2,8 @@ P20: trials of the top's clock tree for power
 =============================================
 
 Run P20 is a set of trials of the top's tree stage and global-route stage on
-run P18's placed top (``detail_place``) with run P18's lane views, made on
+run P18's placed top (``detail_place``) with run P18's lane views, and one of
+the lane's clock tree, made on
 2026-12-23 with scratch copies of the flow at four to six threads, not the
 fourteen that the flow pins. Their databases are not kept. Clock power is
 read by ``report_power`` at SS on placement estimates of every wire, so it
@@ -157,6 +158,48 @@ so its input took a sixth hold buffer of about 33 ps at SS. Aiming the comb
 request (+3.0 ps), whose register group came 34 ps before the mean at SS.
 The register clock pins' slew on g11 is at most 43.6 ps at SS (54.5 ps on
 run P18's global routes, both on placement estimates of the clock wires).
+
+Lane trial
+----------
+
+The lane was tried on its own branch of the flow, built through its final
+stage at four threads and signed off (``signoff run signoff/dru_lane.toml``).
+In run P18 its 134 BUFx12f leaves took 2.01 mW, most of them driving four
+clones at about 7.8 fF, the 404 clones 1.28 mW and the 123 balance buffers
+0.55 mW. Clone delay followed fanout (clones of 1 to 11 sinks came 5 to 12
+ps early), and every ungated leaf took a balance buffer. Clones of up to 20
+sinks within 24 um, a smaller gate for a clone with fewer sinks (ICGx2 up
+to 10, ICGx3 up to 15), BUFx6f leaves and a root buffer of the ungated
+registers' tree sized to the gated median (it became a BUFx2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - run P18
+     - trial
+   * - power at TT (mW)
+     - 12.22
+     - 11.04
+   * - clock network (mW)
+     - 4.39
+     - 3.23
+   * - setup, hold (ps)
+     - +13.9, +2.2
+     - +17.5, +0.3
+   * - view's insertion at SS, latest flop (ps)
+     - 184.2
+     - 179.2
+   * - clock slew at TT (ps, limit 60)
+     - 33.0
+     - 44.8
+
+Its sign-off failed only on the record check, whose recorded power was run
+P18's. Hold at FF fell to +0.3 ps, on a path from an ungated
+``feed_out_data`` flop to a register behind a full 20-sink clone, so the
+lane now repairs hold on global routes with 8 ps. Merging the leaves more
+(8 or 16 clones a leaf) saved leaf power but raised the balance buffers to
+140 to 230, and was dropped.
 
 What was chosen
 ---------------
