@@ -58,6 +58,14 @@ remove_fillers
 hold_clock_nets 1
 global_route -start_incremental
 repair_design_scan_free
+
+# The threshold swap cannot speed a path whose cells are SLVT already, such as
+# the enables of the L2 write data gates from l2_wr_ready, which ended at
+# -5.3 ps after the swaps in run P21, so setup is repaired here as well.
+if {[info exists ::env(SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -verbose
+}
+
 set lane_pins [lane_hold_margin 8]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes $::env(REPAIR_PASSES) -verbose
 if {[llength $lane_pins]} {

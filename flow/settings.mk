@@ -146,9 +146,9 @@ dru_top_detail_route_ENV = $(TOP_CLOCK_LAYERS)
 # with less than 20 ps of hold slack.
 eco_ENV = SETUP_MARGIN=5 SWAP_ROUNDS=10 SWAP_PATHS=50 SLVT_MAX_PCT=28 HOLD_GUARD=20
 
-# The top's routed database gets one round of electrical and hold repair on
-# the swap stage's extraction, and only the nets that it changes are routed
-# again. The slew limit was missed on 153 pins and hold at the holding SRAMs'
-# write data by 13 ps on the routed top (run P10).
+# The top's routed database gets one round of electrical, setup and hold
+# repair on the swap stage's extraction, and only the nets that it changes
+# are routed again. The slew limit was missed on 153 pins and hold at the
+# holding SRAMs' write data by 13 ps on the routed top (run P10).
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
-  HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64
+  SETUP_MARGIN=5 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64
