@@ -374,3 +374,13 @@ skew 70.0 ps at SS and 74.4 ps at FF; hold on the chain hops at FF of 15.95
 ps (top to lane) and 18.46 ps (lane to top), against 17.61 and 26.94 ps in
 run P18; core hold in shift at FF +5.16 ps; and no shared delay ahead of a
 buffer that also feeds the lane spine.
+
+Run P21, the first clean build of this structure, covers these cases at
+sign-off: C6, no read-return capture path is among the four endpoints that
+miss setup at SS, and the capture path ``l2_rret_data[454]`` is the worst at
+TT (+98.7 ps) and FF (+141.5 ps); C7, hold at FF is +5.3 ps at the row-0
+metadata SRAM's input, the worst SRAM pin; C8, hold in shift at FF is +5.1
+ps, on a core path, and no fabric path is the worst; C9, register clock
+slew at TT is 38.0 ps at most against 60 ps (44.1 ps in run P18). The same
+build misses setup by 5.0 ps at four enables of the L2 write data gates,
+which the review had not named (``runs/p21_release_build.rst``).

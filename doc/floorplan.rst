@@ -596,6 +596,54 @@ difference between the tree stage's estimates and extracted wires, which was
 up to 50 ps on the lane pins and 120 ps on the latest register groups before
 the top balanced again on global routes (run P8).
 
+The release 1.2 tree keeps the split. The table gives the late arrival of
+each part of the top's tree, with 5% OCV, on the routed and extracted final
+databases of runs P18 and P21. Both carry a trunk delay of ten BUFx12f at
+the start of the register trees, which aligns the top's latest group with
+the lanes' latest flop. What the leaf groups still take for balance is the
+balance buffers, 2,016 in run P18 and 363 in run P21. In run P21 the
+capture comb sits about 14 ps before the median gate group at SS, as aimed,
+and the top's groups span 49 ps at SS against 52 ps.
+
+.. list-table:: Top clock parts, mean arrival of each leaf group (ps)
+   :header-rows: 1
+
+   * - part
+     - run P18, SS
+     - run P21, SS
+     - run P18, FF
+     - run P21, FF
+   * - lane clock pins
+     - 318.9 to 339.0
+     - 316.9 to 336.9
+     - 233.2 to 250.3
+     - 232.0 to 249.1
+   * - gate groups (956)
+     - 472.4 to 503.9
+     - 442.3 to 490.9
+     - 317.5 to 340.1
+     - 296.7 to 330.4
+   * - ungated register leaves (155)
+     - 452.4 to 490.0
+     - 442.2 to 478.5
+     - 308.4 to 333.4
+     - 299.0 to 327.6
+   * - read-return capture comb (33)
+     - 470.1 to 496.3
+     - 441.3 to 457.5
+     - 317.6 to 334.4
+     - 293.8 to 306.8
+   * - SRAM clock buffers (10)
+     - 452.9 to 499.4
+     - 458.2 to 480.1
+     - 313.7 to 341.3
+     - 307.2 to 328.2
+   * - balance buffers, tree builder's buffers
+     - 2,016, 511
+     - 363, 290
+     - 
+     - 
+
 At FF every part scales by about 0.67 for cells and less for wires, so the
 spreads above shrink. What each corner adds to a hop is set by the unshared
 part of the clock path and its OCV:

@@ -490,6 +490,11 @@ both levels, through the final databases and GDS. Release 1.0 (commit
 ``d8fec02``, run P13) was signed off the same way, and release 1.1 differs
 from it in the flow only.
 
+The flow after release 1.1 lowers the clock power of both levels. Its
+first clean build (run P21) meets the specification's power targets (block
+206.5 mW, lane 11.04 mW) and signs off the lane, but its top misses setup by
+5.0 ps, so the views for integration remain those of release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25

@@ -576,6 +576,13 @@ power check of run P18 and its power by instance:
      - 123
      - 0.55
 
+The flow of release 1.2 changes the clock trees of both levels for power
+(floorplan chapter, Clock structure). Its first clean build, run P21, meets
+the four targets: the lane takes 11.04 mW with a clock network of 3.23 mW,
+and the top's own cells take 23.11 mW with a clock network of 9.30 mW, in a
+block of 206.5 mW. Its top still misses setup by 5.0 ps, so release 1.1
+remains the signed-off release.
+
 Sizes after first synthesis
 ---------------------------
 

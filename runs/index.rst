@@ -360,6 +360,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 4,062
      - 25,748
+   * - P21
+     - dru_lane
+     - ``make signoff`` from a clean checkout of ``b2b221d``, sign-off (PASS)
+     - +11.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P21
+     - dru_top (10 lanes)
+     - ``make signoff`` from a clean checkout of ``b2b221d``, sign-off (FAIL on setup)
+     - -5.0
+     - -0.011
+     - +5.1
+     - 0
+     - 0
+     - 9,382
+     - 57,372
 
 Records:
 
@@ -392,3 +412,5 @@ Records:
   final database and GDS (``p18_signoff_repeat.rst``)
 - P20: trials of the clock trees for power on run P18's placement
   (``p20_clock_power.rst``)
+- P21: first clean build of the release 1.2 flow; power targets met, lane
+  signed off, top 5.0 ps short of setup (``p21_release_build.rst``)

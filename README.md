@@ -15,7 +15,8 @@ Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.3
 are signed off: one `make signoff` from a clean checkout of commit `3bbc6c0` (run P18, whose design, flow and sign-off
 configuration are those of commit `15dcb34`) gave SIGNOFF PASS at `dru_lane` and `dru_top` and passed every own check.
 Release 1.0 (commit `d8fec02`, run P13) was signed off the same way. The RTL is frozen at commit `4459b9b`. The table
-below gives the figures of run P18.
+below gives the figures of run P18. The flow at this commit is release 1.2 in progress, whose first clean build (run
+P21) meets the power targets but whose top is not yet signed off.
 
 ## Targets and results
 
@@ -48,44 +49,60 @@ parasitics at global route and extracted parasitics after routing.
 | scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P18 `make scan-shift` |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` (P13, P18) | P13, P18 |
 
+## Release 1.2 build (run P21)
+
+Run P21 is one `make signoff` from a clean checkout of commit `b2b221d` (the flow of release 1.2 so far) with an
+empty build, in a clone beside the folder of the locked limits, so sign-off's lock check compared them. It started
+at 03:13 UTC on 2026-12-23. Figures at TT are sign-off's power check on the workload run (the lane on its bench's
+`directed` run); the record is `runs/p21_release_build.rst`.
+
+| target (specification, Power) | limit | release 1.1 (P18) | run P21 |
+|---|---|---|---|
+| lane power | 11.7 mW | 12.22 mW | 11.04 mW |
+| lane clock network | 3.9 mW | 4.39 mW | 3.23 mW |
+| top's own power (block less macros) | 25.0 mW | 31.92 mW | 23.11 mW (block 206.5 mW, 183.4 mW of it in macros) |
+| top's clock network | 11.0 mW | 18.06 mW | 9.30 mW |
+| lane sign-off | SIGNOFF PASS | PASS, setup +13.9 ps, hold +2.2 ps | PASS (27 checks, lock compared), setup +11.3 ps, hold +4.6 ps |
+| top sign-off | SIGNOFF PASS | PASS, setup +6.3 ps, hold +4.4 ps | FAIL on setup alone: -5.0 ps at SS on 4 of 33,957 endpoints (`l2_wr_ready` to enables of the L2 write data gates); 28 checks pass, hold +5.1 ps, clock slew 38.0 ps, port skew 28.3 ps, IR 1.13% |
+| own checks | pass | all pass | scan shift, four-state, targets and IR split pass; flat timing fails on the same setup miss (-5.0 ps at SS), with hops within 4.0 ps at SS and 2.5 ps at FF, insertion 440.8 to 519.2 ps, skew 78.4 ps; `make signoff` exited 2 after 3 h 15 min |
+
 ## Status
 
 What is closed and open at this commit:
 
-- Closed: the closure pass on the frozen outline (run P12). The lane repeats run P11 to the cell and signs off. The
-  top's clock structure (cloned clock gates of at most 16 sinks within 20 um, a lane clock spine on M6 and M7, a comb
-  of its own for the read-return capture flops, each SRAM on a buffer beside its source flops' leaf, balancing to the
-  lanes on global routes), scan chains ordered again by clock leaf, and a routed repair stage take the top from SIGNOFF
-  FAIL in run P10 (setup -8.4 ps, hold -13.0 ps, 153 slew pins, clock slew and port skew) to every check passing:
-  setup +4.8 ps, hold +4.2 ps, clock slew 46.3 ps at TT against 60 ps, port skew 18.8 ps against 44.4 ps, no slew or
-  capacitance miss, DRC 0 on the 250 windows drawn, IR 1.27%. The run P12 top sign-off reported SIGNOFF FAIL only
-  because its pending rows were stale ("nothing fails under the pending row"); a rerun of slack, clocks and electrical
-  without them passed (`signoff run --only`, which is no sign-off). The run record is `runs/p12_rebuild.rst`.
-- Closed: the flat timing run: hops agree within 5.3 ps (P12; 5.2 ps in P18), insertion and skew are within their limits, and flat setup
-  and hold are met at both corners.
-- Closed: the trial netlist, and the second review's five cases (`doc/design_review.rst`, R11 to R15), and the review
-  of the core clock split (C1 to C5).
-- Closed: the release build (run P13): `make signoff` from a clean checkout passes at both levels (see Release).
-- Closed: the fixed flow signed off. Four causes of builds that differed on identical input were found and fixed (cell
-  mirroring, synthesis's port order, a legalization that failed, the capture comb's pin order; `runs/p16_repeat.rst`).
-  One `make signoff` from a clean checkout of commit `3bbc6c0` (run P18, flow of commit `15dcb34`) passed all seven
-  steps in 2 h 46 min: SIGNOFF PASS at both levels and every own check (`runs/p18_signoff_repeat.rst`).
-- Closed: a rebuild repeats. Run P19, a second empty build of the same commit in another clone, is identical to run
-  P18 at every stage of both levels, through the top's detailed route, threshold swap, routed repair and final
-  database, its netlist, SPEF (without its date) and GDS (compared with `strmcmp`): 56 files
-  (`runs/p18_signoff_repeat.rst`). The two builds did not route the top at the same time, since its detailed route
-  and its routed repair each need about 28 GiB of the machine's 48 GiB.
-- Open: the routed repair stage writes the router's marker count without judging it, and after a route that stopped
-  on a pin without access point (DRT-1231) that count is the stopped attempt's: run P18's summary gives 1,820 markers
-  while sign-off's rule check of the same database found 0 violations and 0 shorts over the whole die. The stage
-  should count a fresh check of the routed database and fail when any marker remains.
+- Closed: release 1.1 (commit `3bbc6c0`, run P18), signed off as described under Release.
+- Open: release 1.2, the recovery of clock power at both levels. Its first clean build (run P21, above) meets all four
+  power targets of the specification's Power section and signs off the lane, but the top misses setup by 5.0 ps at
+  four enables of the L2 write data gates, reached from `l2_wr_ready`: their clones lost the balance buffers that had
+  delayed their clock, and the threshold swap cannot speed a path of SLVT cells. After run P21 the routed repair stage
+  repairs setup too (`SETUP_MARGIN=5`); in a scratch run of that stage on run P21's swap database its setup repair took
+  the worst setup from -5.27 to +6.56 ps with six upsized cells (its own reading, before the stage's hold repair and
+  routing, which had not ended when this was written), but no clean build with it has run, so the top is not signed off
+  on this flow and release 1.1 stays the signed-off release. `signoff run --release` and `make handoff` were not run
+  on run P21.
+  - Top clock: the tree builder clusters the clock gates like the registers (16 within 40 um) under BUFx8 leaves,
+    balance delay that all groups below a tree buffer need is placed once ahead of it, the groups are raised to the
+    75th percentile within 16 ps, the read-return capture comb is aimed 20 ps earlier, and hold into the fabric
+    registers is repaired with 10 ps more. Trials on run P18's placement took the balance buffers from 2,016 to 285
+    and the clock network from 18.0 to 9.6 mW at SS on global routes (placement estimates, `runs/p20_clock_power.rst`).
+  - Lane clock: clones of up to 20 sinks within 24 um sized by their sinks, BUFx6f leaves and the ungated registers'
+    root buffer sized to the gated median. Its sign-off power check gives 11.04 mW with 3.23 mW of clock (12.22 and
+    4.39 mW in run P18), setup +11.3 ps and hold +4.6 ps (+13.9 and +2.2 ps in run P18).
+  - The clock structure had a fresh review (`doc/design_review.rst`, C6 to C11).
+  - Routed repair: a retry after a route that stopped on DRT-1231 starts from a cleared router state, a fresh rule
+    check of the routed database in 40 um tiles fails the stage on any marker away from the checker's own window
+    edges, and an overlap left by a resized fixed cell frees the cells it covers instead of placing every cell again.
+    The cause of DRT-1231 itself is not found.
+  - The threshold-swap stage reads its slacks from a path search (its log had read -1214.8 ps where the next stage
+    read +5.7 ps).
+  - Flat timing names every driver without parasitics and every untimed hop bit against
+    `flow/flat_timing_expected.txt` and fails on any other.
+- Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
-- Nothing is listed in `signoff/pending`, which is removed. Clean-checkout CI (`.ci/run`, empty HOME) passed 9 of 9
-  steps in 16.8 minutes on commit `d8fec02`, beside the release build, and in 13.6 minutes on commit `ea83cfe`; on a new
-  machine it passed 10 of 10 steps on commit `15dcb34` in 39 minutes, beside runs P16 and P17. On commit `d927d3d` (the flow
-  of `15dcb34`) it passed 10 of 10 steps in 15 minutes, from 21:30 to 21:45 UTC on 2026-12-22, beside the top's release
-  run; the commits after it change documents only.
+- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 14.5
+  minutes on commit `b2b221d` (run P21's commit), from 03:15 to 03:30 UTC on 2026-12-23, beside run P21; the later
+  commits change the routed repair stage, which CI does not run, and documents.
 
 The own checks and where they stand:
 
@@ -125,6 +142,9 @@ scan shift, four-state, flat timing, targets and IR split. `runs/signoff.csv` ho
 `runs/p18/release_*.txt`). Nothing is pending. `make handoff` on that build wrote `build/handoff/` (19 files; their
 list with sizes and SHA-256 is `runs/p18/handoff_manifest.txt`) and found every view equal to what sign-off read. A
 second empty build of the same commit (run P19) is identical to it at every stage, to the final databases and GDS.
+
+To rebuild release 1.1, clone the repository, check out commit `3bbc6c0` and run `make signoff` with no `build/`
+folder; on a 15-core machine with 48 GiB it takes about 2 h 46 min, and `make handoff` then writes its views.
 
 Release 1.0 was commit `d8fec02`, built as run P13 (`runs/p13_release_build.rst`) and signed off the same way. Release
 1.1 differs from it in the flow only: the four fixes that make a rebuild repeat (`runs/p16_repeat.rst`), and the
