@@ -97,6 +97,10 @@ What is closed and open at this commit:
     read +5.7 ps).
   - Flat timing names every driver without parasitics and every untimed hop bit against
     `flow/flat_timing_expected.txt` and fails on any other.
+- Open: the lane's setup margin is +11.3 ps in run P21 against +13.9 ps in release 1.1 (its hold rose from +2.2 to
+  +4.6 ps); the worst path is the chain input `ret_in_valid` to `ret_out_data[21]`, and its cause is not yet read.
+- Open: each SRAM is still hung by a vote of its input flops, so a holding SRAM can be clocked after the gated flops
+  that drive its address (design review C7); sign-off's hold passes at every SRAM pin (+5.3 ps at worst, run P21).
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
