@@ -105,8 +105,9 @@ What is closed and open at this commit:
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 14.5
-  minutes on commit `b2b221d` (run P21's commit), from 03:15 to 03:30 UTC on 2026-12-23, beside run P21; the later
-  commits change the routed repair stage, which CI does not run, and documents.
+  minutes on commit `b2b221d` (run P21's commit), from 03:15 to 03:30 UTC on 2026-12-23, beside run P21, and 10 of 10
+  in 15.5 minutes on commit `cdcc58c` (the flow of this commit, with the routed repair's setup repair), from 06:30 to
+  06:46 UTC; the commits after it change the README only.
 
 The own checks and where they stand:
 
