@@ -479,20 +479,21 @@ headers and sign-off reports of run P18 name OpenROAD 26Q2 and signoff 1.6d.
 Status
 ------
 
-Release 1.2 (design, flow and sign-off configuration of commit
-``e9d78f2``) is signed off and its views are the ones for integration. Its
-build, run P22, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
+Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
+commit ``e9d78f2``) is signed off and its views are the ones for
+integration. Its build, run P23, one ``make signoff`` from an empty build of
+the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,
 four-state reset, flat timing, targets and the IR split), and ``signoff run
 --release`` passes at both levels on the same build. It lowers the clock
 power of both levels: block 206.52 mW (227.07 mW in release 1.1), lane 11.05
 mW (12.22 mW). Top setup is +9.8 ps and hold +5.1 ps (release 1.1: +6.3 and
-+4.4 ps); the lane's are +22.35 and +4.6 ps (+13.9 and +2.2 ps). The top's
-routed repair and later stages of that build were rerun in its clone after a
-repair fix, so one empty build of the release from start to end is still to
-be run. Release 1.1 (commit ``3bbc6c0``, run P18) and release 1.0 (commit
++4.4 ps); the lane's are +22.35 and +4.6 ps (+13.9 and +2.2 ps). Run P22, the same
+flow built in three parts in one clone, equals run P23 at every stage, and
+its hand-off views differ from run P23's only in the dates in their GDS and
+SPEF files. Release 1.1 (commit ``3bbc6c0``, run P18) and release 1.0 (commit
 ``d8fec02``, run P13) were signed off the same way. The table below is
-release 1.1's (run P18); run P22's figures are in its run record.
+release 1.1's (run P18); run P23's figures are in its run record.
 
 .. list-table::
    :header-rows: 1

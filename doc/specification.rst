@@ -577,8 +577,8 @@ power check of run P18 and its power by instance:
      - 0.55
 
 Release 1.2 changes the clock trees of both levels for power (floorplan
-chapter, Clock structure) and meets the four targets. In its build, run
-P22, the lane takes 11.05 mW with a clock network of 3.23 mW, and the top's
+chapter, Clock structure) and meets the four targets. In its build from an
+empty build, run P23 (equal to run P22), the lane takes 11.05 mW with a clock network of 3.23 mW, and the top's
 own cells take 23.12 mW with a clock network of 9.30 mW, in a block of
 206.52 mW (183.40 mW of it in macros).
 
@@ -723,15 +723,14 @@ one ``make signoff``) gives SIGNOFF PASS at both levels and passes the
 project's own checks, ``signoff run --release`` passes at both levels, and a
 second empty build (run P19) is identical to it at every stage.
 
-Release 1.2 is the commit that names it in the project's README, with the
-design, flow and sign-off configuration of commit ``e9d78f2``: the RTL and
-outline of release 1.1 with the clock trees built for power. Its build (run
-P22) gives SIGNOFF PASS at both levels with the locked limits compared,
-passes the project's own checks, ``signoff run --release`` passes at both
-levels, and its hand-off views are written by ``make handoff``. The top's
-routed repair and later stages of that build were rerun in its clone after
-a repair fix; one empty build of the release from start to end has not been
-run.
+Release 1.2 is commit ``f075491``, with the design, flow and sign-off
+configuration of commit ``e9d78f2``: the RTL and outline of release 1.1 with
+the clock trees built for power. Its build from a clean checkout (run P23,
+one ``make signoff`` from an empty build) gives SIGNOFF PASS at both levels
+with the locked limits compared and passes the project's own checks,
+``signoff run --release`` passes at both levels, and its hand-off views are
+written by ``make handoff``. An earlier build of the same flow in three
+parts (run P22) equals it at every stage.
 
 Verification plan
 -----------------

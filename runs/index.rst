@@ -400,6 +400,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 9,389
      - 57,379
+   * - P23
+     - dru_lane
+     - ``make signoff`` from a clean checkout of ``f075491``, empty build, sign-off (PASS)
+     - +22.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P23
+     - dru_top (10 lanes)
+     - the same command, start to end, sign-off (PASS)
+     - +9.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,389
+     - 57,379
 
 Records:
 
@@ -437,3 +457,6 @@ Records:
 - P22: the release 1.2 build; SIGNOFF PASS at both levels and every own
   check passed, with the top's routed repair and later stages rerun in the
   same clone at commit ``e9d78f2`` (``p22_release_build.rst``)
+- P23: the release 1.2 build, one ``make signoff`` from an empty build of
+  commit ``f075491`` (SIGNOFF PASS at both levels, every own check passed),
+  equal to run P22 at every stage (``p23_release_build.rst``)

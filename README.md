@@ -8,13 +8,13 @@ flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) pla
 
 <img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P22, metal layers from the GDS">
 
-The routed top of run P22 (release 1.2) with its ten lanes, metal layers from the GDS (the routed lane alone is
+The routed top of run P22 (release 1.2; run P23's pictures of both levels are byte for byte the same) with its ten lanes, metal layers from the GDS (the routed lane alone is
 `runs/images/dru_lane_routed.png`).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um) and
-are signed off. Release 1.2 lowers the clock power of both levels: its build, run P22, gives SIGNOFF PASS at
-`dru_lane` and `dru_top` with the locked limits compared, passes every own check and meets the four power targets of
-the specification's Power section (see Release 1.2 build below). Release 1.1 (commit `3bbc6c0`, run P18) and release
+are signed off. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
+commit, run P23, gives SIGNOFF PASS at `dru_lane` and `dru_top` with the locked limits compared, passes every own
+check and meets the four power targets of the specification's Power section (see Release 1.2 build below). Release 1.1 (commit `3bbc6c0`, run P18) and release
 1.0 (commit `d8fec02`, run P13) were each signed off on one `make signoff` from an empty build. The RTL is frozen at commit `4459b9b`.
 
 ## Targets and results
@@ -49,7 +49,14 @@ parasitics at global route and extracted parasitics after routing.
 | scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P18 `make scan-shift` |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` (P13, P18) | P13, P18 |
 
-## Release 1.2 build (run P22)
+## Release 1.2 build (runs P23 and P22)
+
+Run P23 is one `make signoff` in a clean clone of the release commit `f075491` with no `build/` folder, beside the
+folder of the locked limits, so sign-off's lock check compared them. It ran from 12:46 to 15:42 UTC on 2026-12-23
+(2 h 56 min), exited 0 with all seven steps passed, and `signoff run --release` passed at both levels on its build,
+where `make handoff` wrote the 19 views. Every stage summary, the lane's views, both final DEFs and netlists and the
+recorded sign-off figures are byte for byte run P22's; the GDS and SPEF files differ only in their dates
+(`runs/gds_compare.py`). The record is `runs/p23_release_build.rst`; the figures below hold for both runs.
 
 Run P22 began as one `make signoff` from a clean checkout of commit `4690ac9` with an empty build, in a clone beside
 the folder of the locked limits, so sign-off's lock check compared them (07:06 UTC on 2026-12-23). Its top missed setup
@@ -59,7 +66,7 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 `runs/p22_release_build.rst`. Figures at TT are sign-off's power check on the workload run (the lane on its bench's
 `directed` run). The first clean build of this flow, run P21 (commit `b2b221d`), is in `runs/p21_release_build.rst`.
 
-| target (specification) | limit | release 1.1 (P18) | release 1.2 (P22) |
+| target (specification) | limit | release 1.1 (P18) | release 1.2 (P23, equal to P22) |
 |---|---|---|---|
 | lane power | 11.7 mW | 12.22 mW | 11.05 mW |
 | lane clock network | 3.9 mW | 4.39 mW | 3.23 mW |
@@ -70,14 +77,15 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 | flat timing | hops within 10 ps, insertion 595 ps, skew 100 ps | hops 5.2/3.2 ps, 451.3-529.9 ps, 78.6 ps | PASS: hops within 4.0 ps at SS and 2.5 ps at FF, 440.7-519.2 ps at SS, skew 78.4 ps, flat setup +9.8 ps, hold +4.6 ps at FF |
 | targets, IR split | | PASS | PASS: lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23%; IR 0.342% + 1.134% = 1.477% of 2% |
 | scan shift, four-state | pass | PASS | PASS (4 lane chains, 44 top chains) |
-| `signoff run --release` | PASS | PASS at both levels | PASS at both levels: lane 28 checks, top 30 (`runs/p22/release_*.txt`) |
+| `signoff run --release` | PASS | PASS at both levels | PASS at both levels on each build: lane 28 checks, top 30 (`runs/p23/release_*.txt`, `runs/p22/release_*.txt`) |
 
 ## Status
 
 What is closed and open at this commit:
 
 - Closed: release 1.2, the recovery of clock power at both levels (commit `e9d78f2` for design, flow and sign-off
-  configuration; run P22). Its four power targets are met, both levels pass sign-off and `signoff run --release` with
+  configuration; runs P22 and P23). Run P23 is one `make signoff` from an empty build of the release commit
+  `f075491`, start to end, and equals run P22 at every stage. Its four power targets are met, both levels pass sign-off and `signoff run --release` with
   the lock compared, every own check passes, and no margin is given away against release 1.1 (top setup +9.8 ps
   against +6.3, hold +5.1 against +4.4; lane +22.35 against +13.9 and +4.6 against +2.2).
   - Top clock: the tree builder clusters the clock gates like the registers (16 within 40 um) under BUFx8 leaves,
@@ -96,11 +104,8 @@ What is closed and open at this commit:
   - The threshold swap reads its slacks from a path search; flat timing names every driver without parasitics and
     every untimed hop bit against `flow/flat_timing_expected.txt`. The clock structure had a fresh review
     (`doc/design_review.rst`, C6 to C11).
-- Open: run P22 is not one `make signoff` from an empty build of a single commit: its top's routed repair and later
-  stages were rerun in the same clone after the fix, reusing the stages before it by their inputs' checksums. One empty
-  build of commit `e9d78f2` (or a later one with the same flow) from start to end has not been run.
-- Open: the cause of DRT-1231 in the routed repair (the same pin, `u_regs.payload_src_base[25]/SI`, in runs P21 and
-  P22); the retry routes clean.
+- Open: the cause of DRT-1231 in the routed repair (the same pin, `u_regs.payload_src_base[25]/SI`, in runs P21, P22
+  and P23, with no cell changed near it); the retry routes clean.
 - Open: each SRAM is still hung by a vote of its input flops, so a holding SRAM can be clocked after the gated flops
   that drive its address (design review C7); sign-off's hold passes at every SRAM pin.
 - Open: routed stages were compared on one machine only.
@@ -110,20 +115,21 @@ What is closed and open at this commit:
   minutes on commit `f075491` (the release 1.2 commit; 12:17 to 12:29 UTC on 2026-12-23); the commits after it change
   the README only.
 
-The own checks and where they stand (run P22 passed scan shift, four-state, flat timing, targets and IR split; figures
-under Release 1.2 build):
+The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
+timing, targets and IR split in its `make signoff`; figures under Release 1.2 build):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P18) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P18, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS (P18): hops within 5.2 ps at SS and 3.2 ps at FF, insertion 451.3 to 529.9 ps, skew 78.6 ps, setup +6.3 ps at SS, hold +3.2 ps at FF; its 104 drivers without parasitics (578 in the abstract run) and 2 untimed hop bits all match `flow/flat_timing_expected.txt` (scratch run of 2026-12-23 on the build of P18) |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P18) |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P18): lane 0.484%, top 1.246%, 1.730% together against 2% |
-| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P18, run by hand after its sign-off) |
+| scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P23): 4 lane chains, 44 top chains of 431 to 4,340 flops |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P23, and CI) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS (P23): hops within 4.0 ps at SS and 2.5 ps at FF, insertion 440.7 to 519.2 ps, skew 78.4 ps, setup +9.8 ps at SS, hold +4.6 ps at FF; every driver without parasitics and both untimed hop bits match `flow/flat_timing_expected.txt` |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P23): lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23% |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P23): lane 0.342%, top 1.134%, 1.477% together against 2% |
+| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P23, run by hand after its sign-off) |
 | mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
-| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P21's placed lane (script run by hand, 2026-12-23) |
-| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P12 and P13 (19 files) |
+| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P23's placed lane (`make overlap-fault` after its sign-off; first on run P21's) |
+| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P22 and P23 (19 files, `runs/p23/handoff_manifest.txt`) |
+| two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
 design,bench,coverage,mutants` at commit `1b1b817`). The bench bounds the delay from a command's last accepted line to
@@ -140,13 +146,16 @@ mutant run.
 
 ## Release
 
-Release 1.2 is the commit that names it here, whose design, flow and sign-off configuration are those of commit
-`e9d78f2`; the RTL and outline are release 1.1's. Its build is run P22 (`runs/p22_release_build.rst`, and Release 1.2
-build above): SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, every own check
-passed, `signoff run --release` passed at both levels on the same build (`runs/p22/release_*.txt`), and `make handoff`
-wrote that build's views (`runs/p22/handoff_manifest.txt`). The top's routed repair and later stages of that build were
-rerun in its clone after the repair fix, so an empty build of the release from start to end is still open (Status).
-To rebuild release 1.2, check out its commit and run `make signoff` with no `build/` folder.
+Release 1.2 is commit `f075491`, whose design, flow and sign-off configuration are those of commit `e9d78f2`; the RTL
+and outline are release 1.1's, and later commits change only documents, run records and `runs/gds_compare.py`. Its
+build is run P23 (`runs/p23_release_build.rst`, and Release 1.2 build above): one `make signoff` in a clean clone of
+that commit with no `build/` folder, beside the folder of the locked limits, ran from 12:46 to 15:42 UTC on 2026-12-23
+(2 h 56 min) and exited 0 with all seven steps passed: SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29
+checks) with the lock compared, then scan shift, four-state, flat timing, targets and IR split. `signoff run
+--release` passed at both levels on the same build (`runs/p23/release_*.txt`), and `make handoff` wrote that build's
+views (`runs/p23/handoff_manifest.txt`). Run P22 (`runs/p22_release_build.rst`), which reached the same results in three
+parts in one clone, equals it at every stage. To rebuild release 1.2, check out its commit and run `make signoff` with
+no `build/` folder.
 
 Release 1.1 is commit `3bbc6c0`: its design, flow and sign-off configuration are those of commit `15dcb34` and are
 the release, and later commits change only documents, run records and the excerpt script under `runs/`. Its build is
