@@ -111,9 +111,8 @@ What is closed and open at this commit:
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
   equivalent to the RTL by `make prove-refit`, which CI runs.
-- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 12
-  minutes on commit `f075491` (the release 1.2 commit; 12:17 to 12:29 UTC on 2026-12-23); the commits after it change
-  the README only.
+- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 15
+  minutes on commit `7a02971` (16:47 to 17:02 UTC on 2026-12-23); the commits after it change the README only.
 
 The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
 timing, targets and IR split in its `make signoff`; figures under Release 1.2 build):
