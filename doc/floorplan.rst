@@ -369,7 +369,7 @@ Pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - after the AHB port, ending at x = 49.644
+     - after the AHB port, ``scan_in`` from x = 32.940, ``scan_out`` ending at x = 51.948
 
 Every pin takes four tracks. The 1,111 west pins span y = 12.156 to 225.276.
 
@@ -512,13 +512,24 @@ taken afresh. Clock nets are marked untouchable while data is repaired,
 because setup repair had put a BUFx2 of 93 ps on a leaf net of the register
 tree (run P10).
 
-SRAM clock pins are taken off the tree builder. Each SRAM is hung on the
-tree net that clocks most of the flops feeding its inputs, or, where those
-flops sit behind a clock gate, on the net that clocks the gate, so the SRAM
-is never clocked after its sources. Hung on the nearest leaf instead, the
-SRAMs arrived 20 to 40 ps after their write-data flops at FF and hold at
-their inputs missed by 13 ps (run P10). An SRAM whose inputs reach no flop
-takes the nearest ungated leaf. The scripts are flow/clock_gates.tcl,
+SRAM clock pins are taken off the tree builder. An SRAM needs 50 ps of hold
+at its inputs, more than the clock-to-output and wire of the flops that feed
+it give, so no SRAM may be clocked after its earliest source flop. The SRAM
+first gets a buffer beside its clock pin, fed from the parent of the leaf
+that clocks most of its input flops. Once the tree is balanced, the buffer's
+input climbs the tree one level at a time until the SRAM's clock arrives at
+least 5 ps before the earliest clock of the flops that drive its address,
+enables and write data (found through any logic). It climbs further, for 15
+ps of hold at its inputs without repair, only while it stays within 15 ps of
+the earliest core register, because the SRAM clock pins count in the core
+domain's skew. A climb that takes setup at its inputs under the margin is
+undone. Hold repair at the tree stage then mends what hold the climb leaves,
+with real clocks. Before the tree exists, the hold repair at detailed
+placement sees the SRAM clock pins 60 ps early, as a negative ideal latency,
+so that it puts no hold buffer on an SRAM input for a skew that the tree
+removes. Up to release 1.2 each SRAM hung at the level of that vote leaf,
+came 32 to 40 ps after its sources at FF, and its hold rested on repair
+buffers (design review C7). The scripts are flow/clock_gates.tcl,
 flow/clock_spine.tcl and flow/cts.tcl, run from the tree stage.
 ``fabric_clk`` has its own tree over the control registers in the top
 region.
@@ -556,10 +567,15 @@ databases of run P10, before the clones went into the lane.
      - 470 to 530 ps
      - below 610.0 ps
      - 467.8 to 523.6 ps
-   * - top registers and SRAM clock pins
+   * - top registers
      - 470 to 540 ps
-     - 153.5 ps (fabric), 471.9 to 610.0 ps (core)
-     - 472.7 to 513.0 ps (registers), 483.2 to 505.3 ps (SRAMs)
+     - 153.5 ps (fabric), 471.9 to 610.0 ps (core, with the SRAMs)
+     - 472.7 to 513.0 ps
+   * - SRAM clock pins
+     - each no later than its earliest source flop, none more than 15 ps
+       before the earliest core register
+     - in the core figure above
+     - 483.2 to 505.3 ps
    * - insertion, latest sink
      - 540 ps (limit 595 ps)
      - 610.0 ps
@@ -667,21 +683,27 @@ Scan
 
 Every flop is an ``SDFHx1``. The flow swaps each ``DFFHQNx1`` for it before
 placement and stitches the chains by location after global placement. A
-lane has four core-clock chains. The top has three core-clock chains
-(``scan_in[4*LANES]`` to ``scan_in[4*LANES+2]``) and one fabric-clock chain
-(``scan_in[4*LANES+3]``). The ports of the lane chains go straight to the
+lane has four core-clock chains. The top has nine core-clock chains
+(``scan_in[4*LANES]`` to ``scan_in[4*LANES+8]``) and one fabric-clock chain
+(``scan_in[4*LANES+9]``). The ports of the lane chains go straight to the
 lanes' own scan pins.
 
 - A chain takes a vertical strip of its domain's flops, runs away from its
   scan-in pin along the west half of the strip and back along the east half
-  to its scan-out pin.
+  to its scan-out pin. The top's nine core strips each hold 1,446 or 1,447
+  of its 13,017 core flops, so that no top chain is longer than a lane chain
+  (1,494 flops). Where a synchronizer pair would overfill a strip by one, the
+  nearest single flop to the east takes its place.
+- At the top, each chain is ordered again by clock leaf once the tree
+  stands, so that most hops stay under one leaf.
 - A synchronizer's second stage always follows its first stage, so no chain
   ends on a first stage and a first stage feeds nothing but its second.
 - ``SDFHx1`` has only ``QN``, so every chain inverts at each flop.
 - ``scan_en`` reaches every scan flop and clock gate (about 6,000 pins in a
   lane, 13,000 at the top). It is given a tree of ``BUFx4_ASAP7_75t_R`` with
   at most 24 loads a buffer, built by location after global placement, and
-  each scan port gets a buffer of its own beside its pin.
+  each scan port gets a buffer of its own beside its pin. The tree does not
+  depend on the chain count.
 
 Synthesis
 ---------

@@ -59,7 +59,7 @@ north edges have no pins.
        L2 control pins and bits 256 to 511 north of them.
    * - south
      - M5
-     - 247 pins from x = 2.412 to 49.644 um, in this order: ``core_clk``,
+     - 259 pins from x = 2.412 to 51.948 um, in this order: ``core_clk``,
        ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``cmd_*``,
        ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``.
 
@@ -256,41 +256,56 @@ cycles old, so software should poll them rather than read them once.
 Test
 ----
 
-``NC`` is ``4 * LANES + 4``, 44 chains for the delivered 10 lanes. Every flop
-is an ``SDFHx1`` scan flop, and the chains were stitched by placement after
-global placement.
+``NC`` is ``4 * LANES + 10``, 50 chains for the delivered 10 lanes. Every
+flop is an ``SDFHx1`` scan flop, and the chains were stitched by placement
+after global placement. No chain of the top is longer than the lanes'
+longest, so a full load takes as many shift cycles as the longest lane
+chain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 15 55
 
    * - chains
      - clock
-     - flops a chain (run P18)
+     - flops a chain, region
    * - ``4n`` to ``4n + 3`` (0 to 39)
      - core
      - lane ``n``, 1,493 to 1,494
-   * - ``4 * LANES`` to ``4 * LANES + 2`` (40 to 42)
+   * - ``4 * LANES`` to ``4 * LANES + 8`` (40 to 48)
      - core
-     - the top's core-clock flops, 4,338 to 4,340
-   * - ``4 * LANES + 3`` (43)
+     - the top's 13,017 core-clock flops, 1,446 or 1,447 a chain, each chain
+       a vertical strip of them from west (40) to east (48)
+   * - ``4 * LANES + 9`` (49)
      - fabric
      - the top's fabric-clock flops, 431
 
+- The scan pins sit on M5 on the south edge after the AHB port, every pin on
+  four tracks: ``scan_en``, then ``scan_in[49]`` down to ``scan_in[0]`` from
+  x = 32.940 um, then ``scan_out[49]`` down to ``scan_out[0]``, ending at x
+  = 51.948 um. The pin order files list each position.
 - The lane chains run from ``scan_in[4n + c]`` straight to lane ``n``'s
   ``scan_in[c]`` and back out on ``scan_out[4n + c]``. Lane ``n`` sits in
   row A for ``n`` < 5 and in row B otherwise (interface specification, Lane
   ports).
-- All 73,198 scan flops of the block are on a chain (run P18). The order of
-  each chain is that of the final netlist, from ``SI`` to ``QN``. No scan DEF
-  is delivered.
+- A scan chain description of each level is delivered with the views. For
+  every chain it gives the ``scan_in`` and ``scan_out`` ports, the clock,
+  the length and the flops in order from ``SI`` to ``QN`` with the data's
+  inversion at each flop, and for the top's lane chains the lane instance
+  and lane chain that they pass through. It is written from the final
+  netlist, and the scan shift simulation reads it back against that
+  netlist. No scan DEF is delivered.
 - ``SDFHx1`` has only an inverted output, so the data inverts at every flop
   of a chain.
-- Both clocks shift at 100 MHz with ``scan_en`` at 1. The longest chain takes
-  43.4 us to load.
+- Both clocks shift at 100 MHz with ``scan_en`` at 1. The longest chain,
+  1,494 flops, takes 14.9 us to load.
+- In shift, the scan ports are timed like the other ports, from the mean
+  clock arrival at the port registers with 0 ps as the hold budget, and the
+  hops along a chain are timed at FF with 8 ps of hold uncertainty. The two
+  clocks have no hold relation, and no chain crosses between them.
 - Every clock gate takes ``scan_en`` on its test enable, so all gated clocks
   run during shift. The scan shift simulation shifts a pattern through every
-  chain of both final netlists (run P18).
+  chain of both final netlists.
 - Chains stay within one clock domain and have no lockup latches.
 - ``scan_en`` is held constant in each mode (0 in ``func``, 1 in ``shift``),
   so no path from it is timed, and the 444.5 ps budget that the ``func`` SDC

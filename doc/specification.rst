@@ -476,16 +476,25 @@ Scan
   before placement and stitches the chains by location after global
   placement, because the stock commands fail on this kit. ``SDFHx1`` has only
   an inverted output, and the data inverts along a chain.
-- A lane has four chains of about 1,250 flops. The top has three core-clock
-  chains and one fabric-clock chain, which makes ``4 * LANES + 4`` chains
-  (44 at 10 lanes). As built in release 1.1 (run P18), a lane chain holds
-  1,493 or 1,494 flops, a core-clock chain of the top 4,338 to 4,340 and the
-  fabric-clock chain 431.
+- A lane has four chains. As built in release 1.2 (run P23), a lane chain
+  holds 1,493 or 1,494 flops.
+- The top has nine core-clock chains and one fabric-clock chain of its own,
+  which makes ``4 * LANES + 10`` chains (50 at 10 lanes). No chain of the
+  top may hold more flops than the lanes' longest, so that the top adds no
+  shift cycles to a load. Its nine core chains hold 13,017 flops, 1,446 or
+  1,447 each, and its fabric chain 431.
+- Up to release 1.2 the top had three core chains of 4,338 to 4,340 flops,
+  which nearly tripled the block's test time (43.4 us against 14.9 us a
+  load). The scan ports of the top were widened after the RTL freeze for
+  that reason alone.
 - Clock gates take ``scan_en`` on their test pin.
 - Chains do not cross a clock domain, and no lockup latch is needed. No
   chain ends on the first stage of a synchronizer.
-- Both clocks shift at 100 MHz. Loading the longest chain, 4,340 flops,
-  takes 43.4 us.
+- Both clocks shift at 100 MHz. Loading the longest chain, 1,494 flops,
+  takes 14.9 us.
+- A scan chain description is written from each final netlist and delivered
+  with the views. It lists every chain's ports, clock, length and flops in
+  order, and the scan shift simulation reads it back against the netlist.
 
 Power
 -----
