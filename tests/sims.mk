@@ -1,5 +1,5 @@
 # SIMULATION CHECKS
-.PHONY: scan-shift scan-shift-lane scan-shift-fault xprop xprop-fault
+.PHONY: scan-shift scan-shift-lane scan-shift-fault scan-length-fault scan-description-fault xprop xprop-fault
 
 SIMS = $(BUILD)/sims
 LANES ?= 10
@@ -21,19 +21,27 @@ define write_netlist
 	  || { tail -20 $(basename $(2)).log; echo "scan shift FAIL: cannot write a netlist from $(1)"; exit 1; }
 endef
 
+# Each level's scan chain description is written from its netlist, the top's
+# with the lane's, and the shift reads it back and fails where they disagree.
+# Arguments: folder, module, netlists.
+describe_chains = mkdir -p $(dir $(2)) && $(sim_env) python3 tests/scan/scan_chains.py describe --top $(1) \
+  --description $(2) $(addprefix --netlist ,$(3))
+scan_level = $(call describe_chains,$(2),$(1)/$(2)_scan_chains.txt,$(3)) \
+  && $(sim_env) tests/scan/scan_shift.sh $(1) $(2) $(1)/$(2)_scan_chains.txt $(3)
+
 scan-shift: $(LANE_DB) $(TOP_DB)
 	$(call write_netlist,$(LANE_DB),$(SIMS)/scan/dru_lane.v,tests/scan/write_netlist.tcl)
 	$(call write_netlist,$(TOP_DB),$(SIMS)/scan/dru_top.v,tests/scan/write_netlist.tcl)
-	$(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan/lane dru_lane $(SIMS)/scan/dru_lane.v; \
+	$(call scan_level,$(SIMS)/scan/lane,dru_lane,$(SIMS)/scan/dru_lane.v); \
 	  lane=$$?; \
-	  $(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan/top dru_top $(SIMS)/scan/dru_top.v $(SIMS)/scan/dru_lane.v; \
+	  $(call scan_level,$(SIMS)/scan/top,dru_top,$(SIMS)/scan/dru_top.v $(SIMS)/scan/dru_lane.v); \
 	  top=$$?; \
 	  [ $$lane -eq 0 ] && [ $$top -eq 0 ]
 
 # The lane alone, for the landing checks.
 scan-shift-lane: $(LANE_DB)
 	$(call write_netlist,$(LANE_DB),$(SIMS)/scan/dru_lane.v,tests/scan/write_netlist.tcl)
-	$(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan/lane dru_lane $(SIMS)/scan/dru_lane.v
+	$(call scan_level,$(SIMS)/scan/lane,dru_lane,$(SIMS)/scan/dru_lane.v)
 
 # The check must fail on a lane whose first clock gate ignores scan_en, which
 # only the simulation can see, and on a lane with one flop bypassed, which
@@ -41,16 +49,60 @@ scan-shift-lane: $(LANE_DB)
 # that each failure comes from its fault alone.
 scan-shift-fault: $(LANE_DB)
 	$(call write_netlist,$(LANE_DB),$(SIMS)/scan_fault/clean.v,tests/scan/write_netlist.tcl)
-	$(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan_fault/clean dru_lane $(SIMS)/scan_fault/clean.v \
+	$(call scan_level,$(SIMS)/scan_fault/clean,dru_lane,$(SIMS)/scan_fault/clean.v) \
 	  || { echo "scan shift fault runs need a lane that passes"; exit 1; }
 	$(call write_netlist,$(LANE_DB),$(SIMS)/scan_fault/gate.v,tests/scan/fault_clock_gate.tcl)
-	if $(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan_fault/gate dru_lane $(SIMS)/scan_fault/gate.v; then \
+	if $(call scan_level,$(SIMS)/scan_fault/gate,dru_lane,$(SIMS)/scan_fault/gate.v); then \
 	  echo "scan shift passed a clock gate closed in shift"; exit 1; fi
 	@echo "scan shift failed on the closed clock gate, as it must"
 	$(call write_netlist,$(LANE_DB),$(SIMS)/scan_fault/bypass.v,tests/scan/fault_bypass.tcl)
-	if $(sim_env) tests/scan/scan_shift.sh $(SIMS)/scan_fault/bypass dru_lane $(SIMS)/scan_fault/bypass.v; then \
+	if $(call scan_level,$(SIMS)/scan_fault/bypass,dru_lane,$(SIMS)/scan_fault/bypass.v); then \
 	  echo "scan shift passed a chain one flop short"; exit 1; fi
 	@echo "scan shift failed on the bypassed flop, as it must"
+
+# The check must fail on a top whose first core chain of its own takes in
+# flops of the next until it is one flop longer than the lanes' longest
+# chain. The splice keeps every port and net of both chains connected and
+# goes into a top that passes as it is, so the failure comes from the
+# length alone.
+SCAN_LENGTH = $(SIMS)/scan_length
+scan-length-fault: export DESCRIPTION = $(SCAN_LENGTH)/clean/dru_top_scan_chains.txt
+scan-length-fault: $(LANE_DB) $(TOP_DB)
+	$(call write_netlist,$(LANE_DB),$(SCAN_LENGTH)/dru_lane.v,tests/scan/write_netlist.tcl)
+	$(call write_netlist,$(TOP_DB),$(SCAN_LENGTH)/clean.v,tests/scan/write_netlist.tcl)
+	$(call scan_level,$(SCAN_LENGTH)/clean,dru_top,$(SCAN_LENGTH)/clean.v $(SCAN_LENGTH)/dru_lane.v) \
+	  || { echo "scan length fault runs need a top that passes"; exit 1; }
+	$(call write_netlist,$(TOP_DB),$(SCAN_LENGTH)/long.v,tests/scan/fault_long_chain.tcl)
+	cat $(SCAN_LENGTH)/long.log
+	if $(call scan_level,$(SCAN_LENGTH)/long,dru_top,$(SCAN_LENGTH)/long.v $(SCAN_LENGTH)/dru_lane.v) \
+	  > $(SCAN_LENGTH)/long/shift.log 2>&1; then \
+	  echo "scan shift passed a top chain longer than the lanes' longest"; exit 1; fi
+	grep "longer than the lanes' longest" $(SCAN_LENGTH)/long/shift.log
+	grep -q "^chain $$(awk '/ takes / { print $$2 }' $(SCAN_LENGTH)/long.log) .*longer than" $(SCAN_LENGTH)/long/shift.log
+	@echo "scan shift failed on the long top chain, as it must"
+
+# The check must fail on a description with two flops swapped, with one
+# flop's inversion flipped, and with a lane chain given the wrong lane
+# instance. Each fault must be found as exactly the records it changed.
+SCAN_DESCRIPTION = $(SIMS)/scan_description
+define expect_description_failure
+	python3 tests/scan/fault_description.py $(1) $(SCAN_DESCRIPTION)/$(2)_scan_chains.txt $(SCAN_DESCRIPTION)/$(1).txt
+	if $(sim_env) tests/scan/scan_shift.sh $(SCAN_DESCRIPTION)/$(1) $(2) $(SCAN_DESCRIPTION)/$(1).txt $(3) \
+	  > $(SCAN_DESCRIPTION)/$(1).log 2>&1; then \
+	  echo "scan shift passed a description with $(4)"; exit 1; fi
+	grep "description has" $(SCAN_DESCRIPTION)/$(1).log
+	test "$$(grep -c 'description has' $(SCAN_DESCRIPTION)/$(1).log)" -eq $(5)
+	@echo "scan shift failed on the description with $(4), as it must"
+endef
+
+scan-description-fault: $(LANE_DB) $(TOP_DB)
+	$(call write_netlist,$(LANE_DB),$(SCAN_DESCRIPTION)/dru_lane.v,tests/scan/write_netlist.tcl)
+	$(call write_netlist,$(TOP_DB),$(SCAN_DESCRIPTION)/dru_top.v,tests/scan/write_netlist.tcl)
+	$(call describe_chains,dru_lane,$(SCAN_DESCRIPTION)/dru_lane_scan_chains.txt,$(SCAN_DESCRIPTION)/dru_lane.v)
+	$(call describe_chains,dru_top,$(SCAN_DESCRIPTION)/dru_top_scan_chains.txt,$(SCAN_DESCRIPTION)/dru_top.v $(SCAN_DESCRIPTION)/dru_lane.v)
+	$(call expect_description_failure,swap,dru_lane,$(SCAN_DESCRIPTION)/dru_lane.v,two flops swapped,2)
+	$(call expect_description_failure,flip,dru_lane,$(SCAN_DESCRIPTION)/dru_lane.v,an inversion flipped,1)
+	$(call expect_description_failure,passage,dru_top,$(SCAN_DESCRIPTION)/dru_top.v $(SCAN_DESCRIPTION)/dru_lane.v,a lane chain through another lane,1)
 
 # FOUR-STATE RESET
 xprop: $(LANE_NETLIST) $(TOP_NETLIST)

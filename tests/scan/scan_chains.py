@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import os
 import random
 import re
 import sys
@@ -292,24 +294,39 @@ class Connectivity:
 
 
 # CHAIN TRACING
-def trace_chain(name, net, traced, used, chain):
-    """Length, inversions and clock of one chain, from scan_in to scan_out."""
-    bit = f"scan_in[{chain}]"
-    length = 0
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.scan_in = f"scan_in[{index}]"
+        self.scan_out = f"scan_out[{index}]"
+        self.clock = None
+        self.length = 0
+        self.inversion = 0
+        self.stops = []       # description records of its flops and blocks, from scan_in on
+
+    def blocks(self):
+        return [stop for stop in self.stops if stop[0] == "block"]
+
+
+def trace_chain(name, net, traced, used, index):
+    """Every stop of one chain from scan_in to scan_out, with the polarity there."""
+    chain = Chain(index)
+    bit = chain.scan_in
     inversions = 0
     clocks = set()
     while True:
         kind, stop, inverted = net.next_stop(bit)
         inversions += inverted
         if kind == "port":
-            if stop != f"scan_out[{chain}]":
-                raise NetlistError(f"{name}: chain {chain} ends at {stop}")
+            if stop != chain.scan_out:
+                raise NetlistError(f"{name}: chain {index} ends at {stop}")
             break
         if stop in used:
-            raise NetlistError(f"{name}: chain {chain} passes {stop} a second time")
+            raise NetlistError(f"{name}: chain {index} passes {stop} a second time")
         used.add(stop)
         if kind == "flop":
-            length += 1
+            chain.length += 1
+            chain.stops.append(("flop", str(chain.length), str(inversions % 2), stop.lstrip("\\")))
             inversions += 1
             if (stop, "CLK") not in net.pins:
                 raise NetlistError(f"{name}: scan flop {stop} has no clock")
@@ -318,25 +335,31 @@ def trace_chain(name, net, traced, used, chain):
         else:
             instance, cell, k = stop
             if cell not in traced:
-                raise BrokenBlock(f"{name}: chain {chain} passes {cell} {instance}")
-            block_length, block_inversions, _ = traced[cell][k]
-            length += block_length
-            inversions += block_inversions
+                raise BrokenBlock(f"{name}: chain {index} passes {cell} {instance}")
+            inner = traced[cell][k]
+            chain.stops.append(("block", str(chain.length + 1), str(inversions % 2), instance.lstrip("\\"),
+                                cell, str(k), str(inner.length)))
+            chain.length += inner.length
+            inversions += inner.inversion
             if (instance, "core_clk") not in net.pins:
                 raise NetlistError(f"{name}: {cell} {instance} has no clock")
             clocks.add(net.clock_root(net.pins[(instance, "core_clk")]))
             bit = net.pins.get((instance, f"scan_out[{k}]"))
         if bit is None:
-            raise NetlistError(f"{name}: chain {chain} stops at an unconnected output of {stop}")
+            raise NetlistError(f"{name}: chain {index} stops at an unconnected output of {stop}")
     if len(clocks) != 1:
-        raise NetlistError(f"{name}: chain {chain} mixes clocks {sorted(clocks)}")
-    return length, inversions, clocks.pop()
+        raise NetlistError(f"{name}: chain {index} mixes clocks {sorted(clocks)}")
+    chain.clock = clocks.pop()
+    chain.inversion = inversions % 2
+    return chain
 
 
 def trace_module(name, modules, outputs, traced):
-    """Length, inversions and clock of every chain of a module, by its scan ports."""
+    """Every chain of a module, by its scan ports."""
     if name in traced:
         return traced[name]
+    if name not in modules:
+        raise NetlistError(f"no module {name} in the netlists")
     module = modules[name]
     blocks = {cell: modules[cell] for cell, _, _ in module.instances if cell in modules}
     problems = []
@@ -360,9 +383,9 @@ def trace_module(name, modules, outputs, traced):
         problems.append(f"{name}: {len(clashes)} instances share their name with a net, first {clashes[0]}")
 
     through_broken = 0
-    for chain in range(count):
+    for index in range(count):
         try:
-            chains.append(trace_chain(name, net, traced, used, chain))
+            chains.append(trace_chain(name, net, traced, used, index))
         except BrokenBlock:
             through_broken += 1
         except NetlistError as error:
@@ -383,27 +406,167 @@ def trace_module(name, modules, outputs, traced):
     return chains
 
 
+def trace(arguments):
+    modules = read_netlists(arguments.netlist)
+    traced = {}
+    chains = trace_module(arguments.top, modules, cell_outputs(arguments.models or default_models()), traced)
+    return chains, {name: traced[name] for name in traced if name != arguments.top}
+
+
+def default_models():
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        raise NetlistError("PLATFORM_DIR is not set, so the cell models cannot be found")
+    cells = Path(platform, "verilog", "stdcell")
+    models = sorted(cells.glob("asap7sc7p5t_*.v")) + [cells / "empty.v"]
+    here = Path(__file__).resolve().parent
+    return models + [here.parent / "models" / "fakeram.v", here.parent / "models" / "scan_flops.v"]
+
+
 def expected_clock(chain, count):
     return "fabric_clk" if count > 4 and chain == count - 1 else "core_clk"
 
 
-# PLAN
-def plan(arguments):
-    modules = read_netlists(arguments.netlist)
-    outputs = cell_outputs(arguments.models)
-    chains = trace_module(arguments.top, modules, outputs, {})
-    for chain, (_, _, clock) in enumerate(chains):
-        if clock != expected_clock(chain, len(chains)):
-            raise NetlistError(f"chain {chain} is clocked by {clock}, not {expected_clock(chain, len(chains))}")
+# DESCRIPTION
+FORMAT = """\
+# Records, one a line, fields separated by blanks:
+#   design MODULE CHAINS
+#   chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH INVERSION
+#   flop POSITION INVERSION INSTANCE
+#   block POSITION INVERSION INSTANCE MODULE CHAIN LENGTH
+# The flop and block records of a chain follow it in shift order from SCAN_IN to SCAN_OUT.
+# POSITION counts flops from SCAN_IN, so flop 1 is the one whose SI the SCAN_IN port drives.
+# A block record stands for LENGTH flops from POSITION on, those of chain CHAIN in the
+# description of MODULE.
+# INVERSION is 1 where the bit held in a flop, or seen at a block's scan input, is the
+# complement of the bit driven on SCAN_IN. On a chain record it is that of SCAN_OUT.
+"""
+FIELDS = {"design": 3, "chain": 7, "flop": 4, "block": 7}
 
-    cycles = max(length for length, _, _ in chains) + arguments.margin
+
+def chain_record(chain):
+    return ("chain", str(chain.index), chain.scan_in, chain.scan_out, chain.clock, str(chain.length),
+            str(chain.inversion))
+
+
+def records_of(top, chains):
+    records = [("design", top, str(len(chains)))]
+    for chain in chains:
+        records.append(chain_record(chain))
+        records += chain.stops
+    return records
+
+
+def netlist_name(path):
+    digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    return f"{Path(path).name} (sha256 {digest[:16]})"
+
+
+def describe(arguments):
+    chains, _ = trace(arguments)
+    sources = " with ".join(netlist_name(path) for path in arguments.netlist)
+    lines = [f"# {arguments.top} scan chains, written by tests/scan/scan_chains.py from {sources}", FORMAT.rstrip()]
+    lines += [" ".join(record) for record in records_of(arguments.top, chains)]
+    Path(arguments.description).write_text("\n".join(lines) + "\n")
+    print(f"{arguments.top}: {len(chains)} chains described in {arguments.description}")
+
+
+def read_description(path):
+    records = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = tuple(line.split("#", 1)[0].split())
+        if not fields:
+            continue
+        if FIELDS.get(fields[0]) != len(fields):
+            raise NetlistError(f"{path}: cannot read line {number}: {line.strip()}")
+        records.append(fields)
+    return records
+
+
+def chains_of(records):
+    """The records of a description grouped by chain, each chain's stops after it."""
+    grouped = {}
+    stops = None
+    for record in records[1:]:
+        if record[0] == "chain":
+            stops = grouped.setdefault(record[1], [record])
+        elif stops is None or record[0] == "design":
+            raise NetlistError(f"description record out of place: {' '.join(record)}")
+        else:
+            stops.append(record)
+    return grouped
+
+
+def differences(top, chains, path):
+    """Every way the description disagrees with the traced chains, at most a few a chain."""
+    try:
+        records = read_description(path)
+        described = chains_of(records)
+    except NetlistError as error:
+        return list(error.args)
+    design = ("design", top, str(len(chains)))
+    if not records or records[0] != design:
+        found = " ".join(records[0]) if records else "nothing"
+        return [f"description starts with {found}, the netlist gives {' '.join(design)}"]
+    problems = []
+    for chain in chains:
+        entries = described.pop(str(chain.index), None)
+        if entries is None:
+            problems.append(f"chain {chain.index} is not described")
+            continue
+        netlist = [chain_record(chain)] + chain.stops
+        wrong = [(theirs, ours) for theirs, ours in zip(entries, netlist) if theirs != ours]
+        for theirs, ours in wrong[:4]:
+            problems.append(f"chain {chain.index}: description has '{' '.join(theirs)}', "
+                            f"netlist has '{' '.join(ours)}'")
+        if len(wrong) > 4:
+            problems.append(f"chain {chain.index}: {len(wrong) - 4} more records differ")
+        if len(entries) != len(netlist):
+            problems.append(f"chain {chain.index}: description has {len(entries) - 1} flop and block records, "
+                            f"netlist has {len(netlist) - 1}")
+    problems += [f"description has chain {index}, which the netlist lacks" for index in described]
+    return problems
+
+
+# PLAN
+# A chain of the module's own (one through no block) may be no longer than
+# the longest chain of a block, so that the blocks set the shift cycles.
+def too_long(chains, blocks):
+    if not blocks:
+        return []
+    longest = max(chain.length for block in blocks.values() for chain in block)
+    return [f"chain {chain.index} ({chain.clock}): {chain.length} flops, longer than the lanes' longest chain "
+            f"({longest} flops)" for chain in chains if not chain.blocks() and chain.length > longest]
+
+
+def passage(chain):
+    through = ", ".join(f"{stop[3]} chain {stop[5]}" for stop in chain.blocks())
+    return f" through {through}" if through else ""
+
+
+def plan(arguments):
+    chains, blocks = trace(arguments)
+    for chain in chains:
+        print(f"chain {chain.index:2d} ({chain.clock}): {chain.length} flops{passage(chain)}")
+    for name, block in blocks.items():
+        lengths = [chain.length for chain in block]
+        print(f"{name}: {len(block)} chains of {min(lengths)} to {max(lengths)} flops")
+    problems = [f"chain {chain.index} is clocked by {chain.clock}, not {expected_clock(chain.index, len(chains))}"
+                for chain in chains if chain.clock != expected_clock(chain.index, len(chains))]
+    problems += too_long(chains, blocks)
+    problems += differences(arguments.top, chains, arguments.description)
+    if problems:
+        raise NetlistError(*problems)
+    print(f"{arguments.top}: the description {arguments.description} agrees with the netlist")
+
+    cycles = max(chain.length for chain in chains) + arguments.margin
     generator = random.Random(arguments.seed)
     rows = [[generator.randint(0, 1) for _ in chains] for _ in range(cycles)]
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "chains.txt", "w") as table:
-        for chain, (length, inversions, clock) in enumerate(chains):
-            table.write(f"{chain} {length} {inversions % 2} {clock}\n")
+        for chain in chains:
+            table.write(f"{chain.index} {chain.length} {chain.inversion} {chain.clock}\n")
     with open(out / "pattern.txt", "w") as pattern:
         for row in rows:
             pattern.write("".join(str(bit) for bit in reversed(row)) + "\n")
@@ -413,7 +576,7 @@ def plan(arguments):
             defines.write("-DTOP\n")
     with open(out / "run.args", "w") as plusargs:
         plusargs.write(f"+cycles={cycles} +pattern={out / 'pattern.txt'} +result={out / 'result.txt'}\n")
-    lengths = [length for length, _, _ in chains]
+    lengths = [chain.length for chain in chains]
     print(f"{arguments.top}: {len(chains)} chains, {sum(lengths)} scan flops, "
           f"lengths {min(lengths)} to {max(lengths)}, {cycles} shift cycles")
 
@@ -459,15 +622,24 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("plan", "check"))
+    parser.add_argument("step", choices=("describe", "plan", "check"))
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--models", action="append", default=[])
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--description")
+    parser.add_argument("--out")
     parser.add_argument("--margin", type=int, default=128)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    needed = {"describe": ["description"], "plan": ["description", "out"], "check": ["out"]}[arguments.step]
+    for option in needed:
+        if getattr(arguments, option) is None:
+            parser.error(f"{arguments.step} needs --{option}")
+    what = "scan chain description" if arguments.step == "describe" else "scan shift"
     try:
+        if arguments.step == "describe":
+            describe(arguments)
+            return 0
         if arguments.step == "plan":
             plan(arguments)
             return 0
@@ -475,10 +647,10 @@ def main():
     except NetlistError as error:
         for problem in error.args:
             print(problem)
-        print(f"scan shift FAIL ({arguments.top}): {len(error.args)} netlist problems")
+        print(f"{what} FAIL ({arguments.top}): {len(error.args)} problems")
         return 1
     except (OSError, ValueError, IndexError, KeyError) as error:
-        print(f"scan shift FAIL ({arguments.top}): {error!r}")
+        print(f"{what} FAIL ({arguments.top}): {error!r}")
         return 1
     if failures:
         print(f"scan shift FAIL ({arguments.top}): {failures} chains wrong")

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 set -u
-if [ $# -lt 3 ]; then
-  echo "usage: scan_shift.sh OUT_DIR TOP NETLIST [NETLIST...]"
+if [ $# -lt 4 ]; then
+  echo "usage: scan_shift.sh OUT_DIR TOP DESCRIPTION NETLIST [NETLIST...]"
   exit 1
 fi
 here=$(cd "$(dirname "$0")" && pwd)
 out=$1
 top=$2
-shift 2
+description=$3
+shift 3
 threads=${SIM_THREADS:-3}
 cells=${PLATFORM_DIR:?PLATFORM_DIR is not set}/verilog/stdcell
 start=$SECONDS
@@ -18,6 +19,7 @@ fail() {
 }
 
 command -v verilator > /dev/null || fail "verilator not found"
+[ -s "$description" ] || fail "missing scan chain description $description"
 [ -d "$cells" ] || fail "no cell models in $cells"
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -37,7 +39,8 @@ done
 models=("$cells"/asap7sc7p5t_*.v "$cells/empty.v" "$here/../models/fakeram.v" "$here/../models/scan_flops.v")
 
 # CHAINS AND PATTERN
-python3 "$here/scan_chains.py" plan --top "$top" --out "$out" \
+# The chains traced in the netlist must be those of the description.
+python3 "$here/scan_chains.py" plan --top "$top" --out "$out" --description "$description" \
   $(printf -- '--netlist %s ' "${netlists[@]}") $(printf -- '--models %s ' "${models[@]}") || exit 1
 
 # BUILD
