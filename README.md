@@ -119,7 +119,9 @@ timing, targets and IR split in its `make signoff`; figures under Release 1.2 bu
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop | PASS on both final netlists (P23): 4 lane chains, 44 top chains of 431 to 4,340 flops |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists (P23) before the length rule and the description: 4 lane chains, 44 top chains of 431 to 4,340 flops. An older build of the 44-chain design fails the length rule on its three top core chains of 4,338 to 4,340 flops against the lanes' 1,494 (scratch run, 2026-12-23) |
+| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | not yet run on a top that passes; the splice itself was checked on an older build of the 44-chain design (scratch run, 2026-12-23) |
+| scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on an older build of the 44-chain design (scratch run, 2026-12-23) |
 | four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P23, and CI) |
 | flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS (P23): hops within 4.0 ps at SS and 2.5 ps at FF, insertion 440.7 to 519.2 ps, skew 78.4 ps, setup +9.8 ps at SS, hold +4.6 ps at FF; every driver without parasitics and both untimed hop bits match `flow/flat_timing_expected.txt` |
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P23): lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23% |
