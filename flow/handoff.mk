@@ -27,9 +27,10 @@ pin-order: $(LANE)/floorplan/dru_lane.odb $(TOP)/floorplan/dru_top.odb
 
 # The hand-off must stop without a sign-off run, on a lane Liberty other than
 # the one the top was signed off with, on a lane GDS that differs from the
-# top's lanes, on an abstract with its supply pins off M6, and on a top
-# netlist without the lane module. The build is linked into a folder of its
-# own, so nothing of it is rebuilt or changed.
+# top's lanes, on an abstract with its supply pins off M6, on a top netlist
+# without the lane module, and on a scan chain description of the top that
+# differs by one inversion from the one the scan shift read. The build is
+# linked into a folder of its own, so nothing of it is rebuilt or changed.
 HANDOFF_FAULT = $(BUILD)/checks/fault/handoff
 expect_handoff_failure = if $(1) > $(HANDOFF_FAULT)/$(2).log 2>&1; then echo "handoff passed $(3)"; exit 1; fi; \
   grep -q "$(4)" $(HANDOFF_FAULT)/$(2).log || { tail -3 $(HANDOFF_FAULT)/$(2).log; exit 1; }; \
@@ -55,3 +56,11 @@ handoff-fault: $(HANDOFF_FILES)
 	  --netlist $(SIGNOFF_OUT)/dru_lane/layout/final.v,lef,an abstract with VDD on M5,supply pin VDD on M5)
 	@$(call expect_handoff_failure,PLATFORM_DIR=$(PLATFORM_DIR) bash flow/handoff_link.sh \
 	  $(SIGNOFF_OUT)/dru_top/layout/final.v,netlist,a top netlist without the lane module,dru_lane.* is not part of the design)
+	mkdir -p $(HANDOFF_FAULT)/scan_out $(HANDOFF_FAULT)/scan/lane $(HANDOFF_FAULT)/scan/top
+	ln -s $(abspath $(SIGNOFF_OUT))/dru_lane/layout/final.v $(HANDOFF_FAULT)/scan_out/dru_lane.v
+	ln -s $(abspath $(SIGNOFF_OUT))/dru_top/layout/final.v $(HANDOFF_FAULT)/scan_out/dru_top.v
+	cp $(BUILD)/sims/scan/lane/dru_lane_scan_chains.txt $(HANDOFF_FAULT)/scan/lane/
+	python3 tests/scan/fault_description.py flip $(BUILD)/sims/scan/top/dru_top_scan_chains.txt \
+	  $(HANDOFF_FAULT)/scan/top/dru_top_scan_chains.txt
+	@$(call expect_handoff_failure,bash flow/handoff_scan.sh $(HANDOFF_FAULT)/scan_out \
+	  $(HANDOFF_FAULT)/scan,scan,a description other than the scan shift's,differs from the description that the scan shift read)

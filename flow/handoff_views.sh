@@ -39,25 +39,7 @@ bash flow/handoff_link.sh "$out/dru_top_with_lane.v"
 bash flow/handoff_link.sh "$out/dru_top.v" "$out/dru_lane_ss.lib"
 
 # SCAN CHAINS
-# Each description is written from the netlists handed off, and its records
-# must equal those of the description that the scan shift simulation read.
-scan=${SCAN_DIR:-$build/sims/scan}
-for level in dru_lane dru_top; do
-  netlists=(--netlist "$out/$level.v")
-  if [ "$level" = dru_top ]; then
-    netlists+=(--netlist "$out/dru_lane.v")
-  fi
-  description=${level}_scan_chains.txt
-  simulated=$scan/${level#dru_}/$description
-  python3 tests/scan/scan_chains.py describe --top "$level" --description "$out/$description" "${netlists[@]}" \
-    > "$work/scan_$level.log" || fail "cannot describe the scan chains of $level: $(tail -1 "$work/scan_$level.log")"
-  [ -f "$simulated" ] || fail "no scan chain description in $simulated; run make scan-shift first"
-  if ! cmp -s <(grep -v '^#' "$simulated") <(grep -v '^#' "$out/$description"); then
-    diff <(grep -v '^#' "$simulated") <(grep -v '^#' "$out/$description") | head -6 >&2 || true
-    fail "$description differs from the description that the scan shift read, $simulated"
-  fi
-  echo "handoff: $description matches the netlist and $simulated"
-done
+bash flow/handoff_scan.sh "$out" "${SCAN_DIR:-$build/sims/scan}"
 
 # PIN ORDER
 # The committed pin order must be what the final databases hold.
