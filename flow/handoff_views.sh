@@ -38,6 +38,9 @@ klayout -zz -r flow/handoff_gds.py -rd lane="$out/dru_lane.gds" -rd top="$out/dr
 bash flow/handoff_link.sh "$out/dru_top_with_lane.v"
 bash flow/handoff_link.sh "$out/dru_top.v" "$out/dru_lane_ss.lib"
 
+# SCAN CHAINS
+bash flow/handoff_scan.sh "$out" "${SCAN_DIR:-$build/sims/scan}"
+
 # PIN ORDER
 # The committed pin order must be what the final databases hold.
 for level in dru_lane dru_top; do
