@@ -539,6 +539,18 @@ def too_long(chains, blocks):
             f"({longest} flops)" for chain in chains if not chain.blocks() and chain.length > longest]
 
 
+# The module's own chains of one clock share its flops within one flop.
+def unbalanced(chains):
+    problems = []
+    for clock in sorted({chain.clock for chain in chains}):
+        own = [chain for chain in chains if chain.clock == clock and not chain.blocks()]
+        lengths = [chain.length for chain in own]
+        if len(own) > 1 and max(lengths) - min(lengths) > 1:
+            problems.append(f"{len(own)} {clock} chains of {min(lengths)} to {max(lengths)} flops, "
+                            f"more than one flop apart")
+    return problems
+
+
 def passage(chain):
     through = ", ".join(f"{stop[3]} chain {stop[5]}" for stop in chain.blocks())
     return f" through {through}" if through else ""
@@ -554,6 +566,7 @@ def plan(arguments):
     problems = [f"chain {chain.index} is clocked by {chain.clock}, not {expected_clock(chain.index, len(chains))}"
                 for chain in chains if chain.clock != expected_clock(chain.index, len(chains))]
     problems += too_long(chains, blocks)
+    problems += unbalanced(chains)
     problems += differences(arguments.top, chains, arguments.description)
     if problems:
         raise NetlistError(*problems)
