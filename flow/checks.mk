@@ -179,3 +179,53 @@ ir-split-fault:
 	@if $(call ir_split,$(CHECKS)/fault/ir_lane.json,$(CHECKS)/fault/ir_top_missing.json); then \
 	  echo "ir-split passed a report without ir_drop_pct"; exit 1; fi
 	@echo "ir-split failed on both bad reports, as it must"
+
+# SRAM CLOCKS
+# Each SRAM's clock must arrive no later than the earliest clock of the flops
+# that drive its inputs, at SS and FF. The final stage's extraction is read
+# for every corner, as in flow/final.tcl. An earlier stage is judged on
+# placement estimates, for a trial of the clock tree.
+SRAM_CLOCK_STAGE ?= final
+SRAM_CLOCK_DB ?= $(BUILD)/dru_top/$(SRAM_CLOCK_STAGE)/dru_top.odb
+SRAM_CLOCK_PARASITICS ?= $(if $(filter final,$(SRAM_CLOCK_STAGE)),extracted,estimated)
+SRAM_CLOCK_SPEF ?= $(BUILD)/dru_top/final/dru_top.spef
+SRAM_CLOCK_DIR ?= $(CHECKS)/sram_clocks
+SRAM_COUNT = 10
+
+define sram_clock_session
+	@mkdir -p $(2)
+	@rm -f $(2)/sram_clocks.$(call lower,$(1)).txt $(2)/sram_clocks.$(call lower,$(1)).tsv
+	@echo "sram-clocks: $(SRAM_CLOCK_DB) at $(1), $(SRAM_CLOCK_PARASITICS) parasitics"
+	@LEVEL=dru_top CORNER=$(1) CORNERS=$(1) VT_TAGS="$(PLACE_VT_TAGS)" MACRO_LEFS="$(dru_top_MACRO_LEFS)" \
+	  MACRO_LIBS_$(1)="$(FAKERAM_LIBS) $(FLAT_LANE_VIEWS)/dru_lane_$(call lower,$(1)).lib" \
+	  INPUT_DB=$(SRAM_CLOCK_DB) PARASITICS=$(SRAM_CLOCK_PARASITICS) SPEF=$(3) SDC=constraints/dru_top.func.sdc \
+	  SRAM_COUNT=$(SRAM_COUNT) OUT_DIR=$(2) \
+	  openroad -no_splash -exit -threads 1 flow/sram_clocks.tcl > $(2)/sram_clocks.$(call lower,$(1)).log 2>&1; \
+	  status=$$?; grep -v '^path ' $(2)/sram_clocks.$(call lower,$(1)).txt 2>/dev/null \
+	  || tail -5 $(2)/sram_clocks.$(call lower,$(1)).log; exit $$status
+endef
+
+# Both corners report before the target fails, and their rows are joined in
+# one table.
+sram-clocks:
+	@status=0; \
+	$(MAKE) --no-print-directory sram-clocks-SS || status=1; \
+	$(MAKE) --no-print-directory sram-clocks-FF || status=1; \
+	{ cat $(SRAM_CLOCK_DIR)/sram_clocks.ss.tsv; tail -n +2 $(SRAM_CLOCK_DIR)/sram_clocks.ff.tsv; } \
+	  > $(SRAM_CLOCK_DIR)/sram_clocks.tsv 2>/dev/null || status=1; \
+	echo "sram-clocks table: $(SRAM_CLOCK_DIR)/sram_clocks.tsv"; \
+	exit $$status
+
+.PHONY: sram-clocks sram-clocks-SS sram-clocks-FF sram-clocks-fault sram-clocks-no-spef
+sram-clocks-SS sram-clocks-FF: sram-clocks-%:
+	$(call sram_clock_session,$*,$(SRAM_CLOCK_DIR),$(SRAM_CLOCK_SPEF))
+
+# The check must fail when the extraction it is told to read is missing.
+sram-clocks-fault:
+	@if $(MAKE) --no-print-directory sram-clocks-no-spef SRAM_CLOCK_PARASITICS=extracted; then \
+	  echo "sram-clocks passed without its parasitics"; exit 1; fi
+	@grep -q "^FAIL missing parasitics" $(CHECKS)/fault/sram_clocks/sram_clocks.ss.txt
+	@echo "sram-clocks failed without its parasitics, as it must"
+
+sram-clocks-no-spef:
+	$(call sram_clock_session,SS,$(CHECKS)/fault/sram_clocks,$(CHECKS)/fault/sram_clocks/missing.spef)
