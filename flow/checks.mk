@@ -184,10 +184,14 @@ ir-split-fault:
 # Each SRAM's clock must arrive no later than the earliest clock of the flops
 # that drive its inputs, at SS and FF. The final stage's extraction is read
 # for every corner, as in flow/final.tcl. An earlier stage is judged on
-# placement estimates, for a trial of the clock tree.
+# estimates, from its global routes once it has them, for a trial of the
+# clock tree. On a release 1.1 build's global route stage, the estimate from
+# its routes put the SRAMs 0.8 to 37.2 ps after their sources at SS, near the
+# extraction's 1.4 to 34.6 ps, and the placement estimate 7.4 to 81.3 ps
+# (scratch run of 2026-12-23).
 SRAM_CLOCK_STAGE ?= final
 SRAM_CLOCK_DB ?= $(BUILD)/dru_top/$(SRAM_CLOCK_STAGE)/dru_top.odb
-SRAM_CLOCK_PARASITICS ?= $(if $(filter final,$(SRAM_CLOCK_STAGE)),extracted,estimated)
+SRAM_CLOCK_PARASITICS ?= $(if $(filter final,$(SRAM_CLOCK_STAGE)),extracted,$(if $(filter cts,$(SRAM_CLOCK_STAGE)),placement,global_routing))
 SRAM_CLOCK_SPEF ?= $(BUILD)/dru_top/final/dru_top.spef
 SRAM_CLOCK_DIR ?= $(CHECKS)/sram_clocks
 SRAM_COUNT = 10
@@ -216,16 +220,24 @@ sram-clocks:
 	echo "sram-clocks table: $(SRAM_CLOCK_DIR)/sram_clocks.tsv"; \
 	exit $$status
 
-.PHONY: sram-clocks sram-clocks-SS sram-clocks-FF sram-clocks-fault sram-clocks-no-spef
+.PHONY: sram-clocks sram-clocks-SS sram-clocks-FF sram-clocks-fault sram-clocks-no-spef sram-clocks-no-routes
 sram-clocks-SS sram-clocks-FF: sram-clocks-%:
 	$(call sram_clock_session,$*,$(SRAM_CLOCK_DIR),$(SRAM_CLOCK_SPEF))
 
-# The check must fail when the extraction it is told to read is missing.
+# The check must fail when the extraction it is told to read is missing, and
+# on a tree-stage database that holds no global routes.
 sram-clocks-fault:
 	@if $(MAKE) --no-print-directory sram-clocks-no-spef SRAM_CLOCK_PARASITICS=extracted; then \
 	  echo "sram-clocks passed without its parasitics"; exit 1; fi
 	@grep -q "^FAIL missing parasitics" $(CHECKS)/fault/sram_clocks/sram_clocks.ss.txt
 	@echo "sram-clocks failed without its parasitics, as it must"
+	@if $(MAKE) --no-print-directory sram-clocks-no-routes SRAM_CLOCK_STAGE=cts SRAM_CLOCK_PARASITICS=global_routing; then \
+	  echo "sram-clocks passed on global-route estimates without global routes"; exit 1; fi
+	@grep -q "^FAIL no global routes" $(CHECKS)/fault/sram_clocks_routes/sram_clocks.ss.txt
+	@echo "sram-clocks failed on a tree-stage database without global routes, as it must"
 
 sram-clocks-no-spef:
 	$(call sram_clock_session,SS,$(CHECKS)/fault/sram_clocks,$(CHECKS)/fault/sram_clocks/missing.spef)
+
+sram-clocks-no-routes:
+	$(call sram_clock_session,SS,$(CHECKS)/fault/sram_clocks_routes,)

@@ -74,16 +74,29 @@ if {[catch {
   }
   if {$::env(PARASITICS) eq "extracted"} {
     read_spef $::env(SPEF)
-  } elseif {$::env(PARASITICS) eq "estimated"} {
+  } elseif {$::env(PARASITICS) in {placement global_routing}} {
+    # The estimate from global routes reads the guides kept in the database
+    # and gives no warning when there are none.
+    set guided 0
+    foreach net [$block getNets] {
+      if {[llength [$net getGuides]]} {
+        set guided 1
+        break
+      }
+    }
+    if {$::env(PARASITICS) eq "global_routing" && !$guided} {
+      lappend failures "no global routes in $::env(INPUT_DB)"
+      verdict
+    }
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    estimate_parasitics -$::env(PARASITICS)
   } else {
-    error "PARASITICS is $::env(PARASITICS), not extracted or estimated"
+    error "PARASITICS is $::env(PARASITICS), not extracted, placement or global_routing"
   }
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   say "database $::env(INPUT_DB)"
-  say "parasitics $::env(PARASITICS)[expr {$::env(PARASITICS) eq "extracted" ? " $::env(SPEF)" : " from placement"}]"
+  say "parasitics [expr {$::env(PARASITICS) eq "extracted" ? "extracted, $::env(SPEF)" : "estimated from $::env(PARASITICS)"}]"
   say "arrival measure: latest rising clock arrival at the clock pin (arrival_max_rise, derated), propagated clocks"
 
   # SRAMS

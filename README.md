@@ -128,7 +128,7 @@ timing, targets and IR split in its `make signoff`; figures under Release 1.2 bu
 | mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P23's placed lane (`make overlap-fault` after its sign-off; first on run P21's) |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P22 and P23 (19 files, `runs/p23/handoff_manifest.txt`) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` judges a tree-stage database on placement estimates) | a missing extraction (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on that build's final database, as it must (scratch run of 2026-12-23): all ten SRAMs are clocked 1.4 to 34.6 ps after their earliest source at SS and 2.5 to 23.4 ps at FF, worst SRAM input hold +4.4 ps at FF |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on that build's final database, as it must (scratch run of 2026-12-23): all ten SRAMs are clocked 1.4 to 34.6 ps after their earliest source at SS and 2.5 to 23.4 ps at FF, worst SRAM input hold +4.4 ps at FF |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
