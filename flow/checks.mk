@@ -183,7 +183,8 @@ ir-split-fault:
 # SRAM CLOCKS
 # Each SRAM's clock must arrive no later than the earliest clock of the flops
 # that drive its inputs, at SS and FF. The final stage's extraction is read
-# for every corner, as in flow/final.tcl. An earlier stage is judged on
+# for every corner, as in flow/final.tcl, unless a corner is given its own
+# (SRAM_CLOCK_SPEF_SS, SRAM_CLOCK_SPEF_FF). An earlier stage is judged on
 # estimates, from its global routes once it has them, for a trial of the
 # clock tree. On a release 1.1 build's global route stage, the estimate from
 # its routes put the SRAMs 0.8 to 37.2 ps after their sources at SS, near the
@@ -222,7 +223,7 @@ sram-clocks:
 
 .PHONY: sram-clocks sram-clocks-SS sram-clocks-FF sram-clocks-fault sram-clocks-no-spef sram-clocks-no-routes
 sram-clocks-SS sram-clocks-FF: sram-clocks-%:
-	$(call sram_clock_session,$*,$(SRAM_CLOCK_DIR),$(SRAM_CLOCK_SPEF))
+	$(call sram_clock_session,$*,$(SRAM_CLOCK_DIR),$(or $(SRAM_CLOCK_SPEF_$*),$(SRAM_CLOCK_SPEF)))
 
 # The check must fail when the extraction it is told to read is missing, and
 # on a tree-stage database that holds no global routes.
