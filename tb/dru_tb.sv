@@ -3,7 +3,7 @@ module dru_tb;
   timeprecision 1ps;
 
   localparam int LANES = 10;
-  localparam int CHAINS = 4 * LANES + 4;
+  localparam int CHAINS = 4 * LANES + 10;
   localparam int RECORD_LIMIT = 8192;
   localparam int ERROR_LIMIT = 20;
 
