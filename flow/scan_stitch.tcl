@@ -31,14 +31,19 @@ proc clock_source {net} {
 
 # CHAIN PLAN
 # The lane has four core chains. At the top, the lanes own the first 4 * LANES
-# chains through their own pins, and the last four are the top's: three core
-# chains and one fabric chain.
+# chains through their own pins, the top's core flops take every chain after
+# them but the last, and the fabric flops take the last.
 set ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-if {$ports == 4} {
+set lanes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] dru_lane]]
+if {$lanes == 0} {
   set plan [dict create core_clk {0 1 2 3}]
 } else {
-  set first [expr {$ports - 4}]
-  set plan [dict create core_clk [list $first [expr {$first + 1}] [expr {$first + 2}]] fabric_clk [list [expr {$first + 3}]]]
+  set first [expr {4 * $lanes}]
+  set core {}
+  for {set chain $first} {$chain < $ports - 1} {incr chain} {
+    lappend core $chain
+  }
+  set plan [dict create core_clk $core fabric_clk [list [expr {$ports - 1}]]]
 }
 
 # The flop whose D input a synchronizer's first stage reaches through at most
@@ -82,6 +87,10 @@ foreach inst [$block getInsts] {
     dict set followers [$inst getName] $second
     dict set followed [$second getName] 1
   }
+}
+
+proc flop_count {inst} {
+  return [expr {[dict exists $::followers [$inst getName]] ? 2 : 1}]
 }
 
 set flops [dict create]
@@ -177,11 +186,33 @@ dict for {domain chains} $plan {
   }
   set members [lsort -integer -index 1 $members]
   set count [llength $chains]
-  set total [llength $members]
+  set total 0
+  foreach member $members {
+    incr total [flop_count [lindex $member 0]]
+  }
 
+  # The strips hold equal flop counts within one. A synchronizer pair that
+  # would overfill a strip by one waits, and the nearest single flop to the
+  # east takes its place.
+  set taken 0
   for {set k 0} {$k < $count} {incr k} {
     set chain [lindex $chains $k]
-    set strip [lrange $members [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    set goal [expr {($k + 1) * $total / $count - $taken}]
+    set strip {}
+    set filled 0
+    while {$filled < $goal && [llength $members]} {
+      set index 0
+      if {$filled + [flop_count [lindex $members 0 0]] > $goal} {
+        set index [lsearch -exact [lmap member $members {flop_count [lindex $member 0]}] 1]
+        if {$index < 0} {
+          error "scan chain $chain cannot reach $goal flops"
+        }
+      }
+      lappend strip [lindex $members $index]
+      incr filled [flop_count [lindex $members $index 0]]
+      set members [lreplace $members $index $index]
+    }
+    incr taken $filled
     set half [expr {[llength $strip] / 2}]
     set scan_in [$block findBTerm scan_in\[$chain\]]
     set scan_out [$block findBTerm scan_out\[$chain\]]
@@ -223,7 +254,9 @@ dict for {domain chains} $plan {
       remove_constant $constant
     }
     port_buffer $scan_out $previous
-    puts "scan chain $chain ($domain): $length flops"
+    set xs [lmap entry $strip {lindex $entry 1}]
+    puts [format "scan chain %d (%s): %d flops, x %.1f to %.1f um" $chain $domain $length \
+      [expr {[tcl::mathfunc::min {*}$xs] / 1000.0}] [expr {[tcl::mathfunc::max {*}$xs] / 1000.0}]]
   }
 }
 
