@@ -173,7 +173,10 @@ proc sink_arrival {iterm} {
 }
 
 # Leaf drivers of the port's registers: buffers and clock gates whose output
-# net holds register or SRAM clock pins. Returns {inst input_iterm mean} each.
+# net holds register clock pins. Returns {inst input_iterm mean} each. SRAM
+# clock pins are left out, since the SRAMs are set ahead of their source
+# flops on their own (flow/cts.tcl), and balancing raised them towards the
+# registers' target.
 proc leaf_groups {port_net} {
   set groups {}
   set root [$port_net getName]
@@ -195,8 +198,7 @@ proc leaf_groups {port_net} {
     set count 0
     foreach iterm [$net getITerms] {
       set sink_master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && (([string match SDF* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "CLK")
-          || ([string match fakeram* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "clk"))} {
+      if {[$iterm isInputSignal] && [string match SDF* [$sink_master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         set sum [expr {$sum + [sink_arrival $iterm]}]
         incr count
       }

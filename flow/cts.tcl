@@ -294,6 +294,125 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
     estimate_parasitics -placement
   }
 }
+# SRAM CLOCK LEAD
+# An SRAM needs 50 ps of hold, more than its feeding flops' clock-to-output
+# and wires give, so its clock must not come after theirs, or hold buffers
+# pile up on its inputs. Each SRAM's buffer therefore climbs the tree, a
+# level a round, until the SRAM is clocked SRAM_CLOCK_LEAD ps before the
+# earliest of its source flops. It climbs further for hold at its inputs
+# (SRAM_HOLD_GOAL ps) only while it stays within SRAM_SKEW_ALLOWANCE ps of
+# the earliest core register, since the SRAM clock pins count in the core
+# domain's skew. A climb for hold that passes that floor is undone, and so is
+# a climb that takes setup at the SRAM's inputs under SRAM_SETUP_FLOOR ps.
+# That floor lies below zero, because placement estimates read the staging
+# SRAMs' input setup tens of picoseconds lower than global routes do (trial
+# tree stage of run P24), and setup repair follows.
+proc sram_data_pins {sram} {
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::find_pin "[$sram getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc sram_timing {sram} {
+  set pins [sram_data_pins $sram]
+  set earliest 1e9
+  foreach start [get_fanin -to $pins -flat -startpoints_only] {
+    if {[string match */CLK [get_full_name $start]]} {
+      set earliest [expr {min($earliest, [get_property $start arrival_max_rise])}]
+    }
+  }
+  if {$earliest == 1e9} {
+    error "no flop feeds [$sram getName]"
+  }
+  set hold 1e9
+  set setup 1e9
+  foreach pin $pins {
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  set arrival [get_property [sta::find_pin "[$sram getName]/clk"] arrival_max_rise]
+  return [list $arrival $earliest $hold $setup]
+}
+
+proc climb_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  set above [[$driver findITerm A] getNet]
+  if {[net_driver $above] eq "NULL"} {
+    return NULL
+  }
+  return $above
+}
+
+proc earliest_core_register {} {
+  set earliest 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set clock [$inst findITerm CLK]
+      if {[[clock_source_net [$clock getNet]] getName] eq "core_clk"} {
+        set earliest [expr {min($earliest, [sink_arrival $clock])}]
+      }
+    }
+  }
+  return $earliest
+}
+
+if {[llength $sram_clocks]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  set climbing [clock_buffers sram_clock_buffer]
+  if {[llength $climbing] != [llength $sram_clocks]} {
+    error "[llength $sram_clocks] SRAMs but [llength $climbing] SRAM clock buffers"
+  }
+  set previous [dict create]
+  set for_hold [dict create]
+  for {set round 0} {[llength $climbing] && $round < 12} {incr round} {
+    estimate_parasitics -placement
+    set floor [expr {[earliest_core_register] - $::env(SRAM_SKEW_ALLOWANCE)}]
+    set next {}
+    foreach buffer $climbing {
+      set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
+      lassign [sram_timing $sram] arrival earliest hold setup
+      set name [$buffer getName]
+      puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, floor %.1f ps, hold %.1f ps, setup %.1f ps" \
+        $round [$sram getName] $arrival $earliest $floor $hold $setup]
+      set input [$buffer findITerm A]
+      if {[dict exists $previous $name] && ($setup < $::env(SRAM_SETUP_FLOOR) || ([dict exists $for_hold $name] && $arrival < $floor))} {
+        $input disconnect
+        $input connect [dict get $previous $name]
+        puts "SRAM clock of [$sram getName] back one level"
+        continue
+      }
+      if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD)} {
+        if {$hold >= $::env(SRAM_HOLD_GOAL) || $arrival < $floor} {
+          continue
+        }
+        dict set for_hold $name 1
+      }
+      set above [climb_net [$input getNet]]
+      if {$above eq "NULL"} {
+        puts "SRAM clock of [$sram getName] at the top of its tree"
+        continue
+      }
+      dict set previous $name [$input getNet]
+      $input disconnect
+      $input connect $above
+      lappend next $buffer
+    }
+    set climbing $next
+  }
+  if {[llength $climbing]} {
+    error "SRAM clocks still climbing after 12 rounds"
+  }
+  estimate_parasitics -placement
+}
+
 if {[llength $lane_clocks]} {
   set lane_liberty [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]
   set internal [lane_internal_latency $lane_liberty]

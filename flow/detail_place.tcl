@@ -31,19 +31,21 @@ if {$slvt_share > $::env(SLVT_MAX_PCT)} {
 }
 
 # HOLD REPAIR
-# Ideal clocks hide the skew between an SRAM and the flops that feed it, so
-# the SRAM clock pins take extra hold uncertainty for this repair alone. A
-# pin's uncertainty replaces the clock's, so it carries both.
+# The tree stage clocks each SRAM ahead of the flops that feed it and repairs
+# what hold is left with real clocks. Ideal clocks put every pin at the same
+# time, so the SRAM clock pins are seen early by a negative latency for this
+# repair alone, and no hold buffer goes onto an SRAM input for a skew that
+# the tree removes.
 set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 if {[llength $srams]} {
   set sram_clocks [get_pins -of_objects $srams -filter "name == clk"]
   set sram_inputs [get_pins -of_objects $srams -filter "direction == input && name != clk"]
-  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
+  set_clock_latency [expr {-$::env(SRAM_IDEAL_LEAD)}] $sram_clocks
 }
 repair_timing -hold -max_passes $::env(REPAIR_PASSES) -verbose
 if {[llength $srams]} {
   report_checks -path_delay min -to $sram_inputs -group_path_count 10 -digits 1 > $::env(STAGE_DIR)/sram_hold.rpt
-  unset_clock_uncertainty -hold $sram_clocks
+  unset_clock_latency $sram_clocks
 }
 
 # DETAILED PLACEMENT

@@ -51,9 +51,8 @@ dru_top_PLACE_DENSITY = 0.63
 
 # TIMING REPAIR
 # The setup margin stands for the OCV on the unshared part of the clock tree,
-# which ideal clocks leave out. The SRAM hold margin stands for the skew
-# between an SRAM and its neighbouring flops once the tree is built.
-detail_place_ENV = SETUP_MARGIN=20 SRAM_HOLD_MARGIN=40 HOLD_UNCERTAINTY=8 SLVT_MAX_PCT=28 \
+# which ideal clocks leave out.
+detail_place_ENV = SETUP_MARGIN=20 SLVT_MAX_PCT=28 \
   REPAIR_ENDPOINTS=200 REPAIR_PASSES=5
 # At the top, electrical repair cuts nets longer than 200 um and keeps 20% of
 # slew in hand for the routed wires.
@@ -61,7 +60,13 @@ TOP_REPAIR = REPAIR_SLEW_MARGIN=20 REPAIR_MAX_WIRE=200
 # Once the tree stands, hold into the lanes and into the fabric registers is
 # repaired with 10 ps more (lane_hold_margin in flow/clock_spine.tcl).
 TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
-dru_top_detail_place_ENV = $(TOP_REPAIR)
+# The tree clocks each SRAM at least 5 ps ahead of the flops that feed it, and
+# further for 15 ps of hold at its inputs while it stays within 15 ps of the
+# earliest core register and its input setup above -30 ps on placement
+# estimates. Hold repair at detailed placement, on ideal clocks, sees the SRAM
+# clock pins 60 ps early and leaves their hold to the tree.
+SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_SKEW_ALLOWANCE=15 SRAM_SETUP_FLOOR=-30 SRAM_IDEAL_LEAD=60
+dru_top_detail_place_ENV = $(TOP_REPAIR) $(SRAM_CLOCKS)
 
 # CLOCK TREE
 # Clusters of 20 flops within 40 um keep the clock-pin slew near 30 ps. The
@@ -109,7 +114,7 @@ dru_lane_cts_ENV = CLOCK_GATE_SINKS=20 CLOCK_GATE_EXTENT=24 \
 TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL
 TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16 CAPTURE_LEAD=20
 dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD) \
-  $(TOP_CLOCK) $(TOP_BALANCE)
+  $(TOP_CLOCK) $(TOP_BALANCE) $(SRAM_CLOCKS)
 
 # ROUTING
 # Pins and rails take much of M2 and M3.

@@ -17,5 +17,6 @@ step xprop make xprop
 step flat-timing make flat-timing
 step targets make targets
 step ir-split make ir-split
+step sram-clocks make sram-clocks
 
 finish
