@@ -522,9 +522,14 @@ least 5 ps before the earliest clock of the flops that drive its address,
 enables and write data (found through any logic). It climbs further, for 15
 ps of hold at its inputs without repair, only while it stays within 15 ps of
 the earliest core register, because the SRAM clock pins count in the core
-domain's skew. A climb that takes setup at its inputs under the margin is
-undone. Hold repair at the tree stage then mends what hold the climb leaves,
-with real clocks. Before the tree exists, the hold repair at detailed
+domain's skew. A climb that takes the setup at its inputs below -30 ps on
+placement estimates is undone; those estimates read the staging SRAMs' input
+setup tens of picoseconds lower than global routes (trial tree stage of run
+P24), and setup repair follows. The SRAM clock pins are left out of the leaf
+groups that balancing raises to the registers' target, which had put up to
+seven balance buffers in front of a staging SRAM (release 1.1 database).
+Hold repair at the tree stage then mends what hold the climb leaves, with
+real clocks. Before the tree exists, the hold repair at detailed
 placement sees the SRAM clock pins 60 ps early, as a negative ideal latency,
 so that it puts no hold buffer on an SRAM input for a skew that the tree
 removes. Up to release 1.2 each SRAM hung at the level of that vote leaf,
