@@ -304,6 +304,10 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
 # the earliest core register, since the SRAM clock pins count in the core
 # domain's skew. A climb for hold that passes that floor is undone, and so is
 # a climb that takes setup at the SRAM's inputs under SRAM_SETUP_FLOOR ps.
+# An SRAM that its vote leaf puts more than a balance step ahead, as the
+# read-return staging SRAMs under the early capture comb, takes delay buffers
+# in front of its pin for its input setup, as far as its hold allows at FF
+# (SRAM_FAST_RATIO of the step).
 # That floor lies below zero, because placement estimates read the staging
 # SRAMs' input setup tens of picoseconds lower than global routes do (trial
 # tree stage of run P24), and setup repair follows.
@@ -372,6 +376,7 @@ if {[llength $sram_clocks]} {
   }
   set previous [dict create]
   set for_hold [dict create]
+  set delayed [dict create]
   for {set round 0} {[llength $climbing] && $round < 12} {incr round} {
     estimate_parasitics -placement
     set floor [expr {[earliest_core_register] - $::env(SRAM_SKEW_ALLOWANCE)}]
@@ -389,7 +394,23 @@ if {[llength $sram_clocks]} {
         puts "SRAM clock of [$sram getName] back one level"
         continue
       }
-      if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD)} {
+      set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
+      if {$lead >= $::env(BALANCE_STEP) && ![dict exists $for_hold $name] && ![dict exists $delayed $name]} {
+        set count [expr {min(int($lead / $::env(BALANCE_STEP)),
+          int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $::env(BALANCE_STEP))))}]
+        if {$count > 0} {
+          lassign [$buffer getLocation] x y
+          for {set i 0} {$i < $count} {incr i} {
+            set clock [$sram findITerm clk]
+            delay_pins [$clock getNet] [list $clock] $::env(BALANCE_BUFFER) $x $y sram_clock_delay
+          }
+          dict set delayed $name 1
+          puts "SRAM clock of [$sram getName] takes $count delay buffers"
+          lappend next $buffer
+          continue
+        }
+      }
+      if {$lead >= 0} {
         if {$hold >= $::env(SRAM_HOLD_GOAL) || $arrival < $floor} {
           continue
         }

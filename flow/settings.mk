@@ -63,9 +63,12 @@ TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
 # The tree clocks each SRAM at least 5 ps ahead of the flops that feed it, and
 # further for 15 ps of hold at its inputs while it stays within 15 ps of the
 # earliest core register and its input setup above -30 ps on placement
-# estimates. Hold repair at detailed placement, on ideal clocks, sees the SRAM
-# clock pins 60 ps early and leaves their hold to the tree.
-SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_SKEW_ALLOWANCE=15 SRAM_SETUP_FLOOR=-30 SRAM_IDEAL_LEAD=60
+# estimates. An SRAM more than a balance step ahead takes delay buffers while
+# its hold allows, each counted at 0.7 of the step at FF. Hold repair at
+# detailed placement, on ideal clocks, sees the SRAM clock pins 60 ps early
+# and leaves their hold to the tree.
+SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_SKEW_ALLOWANCE=15 SRAM_SETUP_FLOOR=-30 SRAM_FAST_RATIO=0.7 \
+  SRAM_IDEAL_LEAD=60
 dru_top_detail_place_ENV = $(TOP_REPAIR) $(SRAM_CLOCKS)
 
 # CLOCK TREE
