@@ -381,6 +381,8 @@ if {[llength $sram_clocks]} {
     estimate_parasitics -placement
     set floor [expr {[earliest_core_register] - $::env(SRAM_SKEW_ALLOWANCE)}]
     set next {}
+    set delays {}
+    set moves {}
     foreach buffer $climbing {
       set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
       lassign [sram_timing $sram] arrival earliest hold setup
@@ -389,8 +391,7 @@ if {[llength $sram_clocks]} {
         $round [$sram getName] $arrival $earliest $floor $hold $setup]
       set input [$buffer findITerm A]
       if {[dict exists $previous $name] && ($setup < $::env(SRAM_SETUP_FLOOR) || ([dict exists $for_hold $name] && $arrival < $floor))} {
-        $input disconnect
-        $input connect [dict get $previous $name]
+        lappend moves [list $input [dict get $previous $name]]
         puts "SRAM clock of [$sram getName] back one level"
         continue
       }
@@ -399,13 +400,8 @@ if {[llength $sram_clocks]} {
         set count [expr {min(int($lead / $::env(BALANCE_STEP)),
           int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $::env(BALANCE_STEP))))}]
         if {$count > 0} {
-          lassign [$buffer getLocation] x y
-          for {set i 0} {$i < $count} {incr i} {
-            set clock [$sram findITerm clk]
-            delay_pins [$clock getNet] [list $clock] $::env(BALANCE_BUFFER) $x $y sram_clock_delay
-          }
+          lappend delays [list $sram $buffer $count]
           dict set delayed $name 1
-          puts "SRAM clock of [$sram getName] takes $count delay buffers"
           lappend next $buffer
           continue
         }
@@ -422,9 +418,25 @@ if {[llength $sram_clocks]} {
         continue
       }
       dict set previous $name [$input getNet]
-      $input disconnect
-      $input connect $above
+      lappend moves [list $input $above]
       lappend next $buffer
+    }
+
+    # The delay buffers go in ahead of the moves, because the resizer stops
+    # on parasitics that a database edit has left stale (EST-0104).
+    foreach entry $delays {
+      lassign $entry sram buffer count
+      lassign [$buffer getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set clock [$sram findITerm clk]
+        delay_pins [$clock getNet] [list $clock] $::env(BALANCE_BUFFER) $x $y sram_clock_delay
+      }
+      puts "SRAM clock of [$sram getName] takes $count delay buffers"
+    }
+    foreach entry $moves {
+      lassign $entry input net
+      $input disconnect
+      $input connect $net
     }
     set climbing $next
   }
