@@ -516,20 +516,19 @@ SRAM clock pins are taken off the tree builder. An SRAM needs 50 ps of hold
 at its inputs, more than the clock-to-output and wire of the flops that feed
 it give, so no SRAM may be clocked after its earliest source flop. The SRAM
 first gets a buffer beside its clock pin, fed from the parent of the leaf
-that clocks most of its input flops. Once the tree is balanced, the buffer's
-input climbs the tree one level at a time until the SRAM's clock arrives at
-least 5 ps before the earliest clock of the flops that drive its address,
-enables and write data (found through any logic). It climbs further, for 15
-ps of hold at its inputs without repair, only while it stays within 15 ps of
-the earliest core register, because the SRAM clock pins count in the core
-domain's skew. A climb that takes the setup at its inputs below -30 ps on
-placement estimates is undone; those estimates read the staging SRAMs' input
-setup tens of picoseconds lower than global routes (trial tree stage of run
-P24), and setup repair follows. The SRAM clock pins are left out of the leaf
-groups that balancing raises to the registers' target, which had put up to
-seven balance buffers in front of a staging SRAM (release 1.1 database).
-Hold repair at the tree stage then mends what hold the climb leaves, with
-real clocks. Before the tree exists, the hold repair at detailed
+that clocks most of its input flops. Once the tree is balanced, each SRAM is
+set 5 to 25 ps ahead of the earliest clock of the flops that drive its
+address, enables and write data (found through any logic), on placement
+estimates at SS. An SRAM that comes later climbs the tree one level a round,
+its buffer moving beside the driver of its new net, so that the long wire to
+the SRAM hangs on the SRAM's own buffer and not on an upper tree net. An SRAM
+that comes earlier takes delay buffers in front of its pin, as far as its
+hold at FF allows. The read-return staging SRAMs, under the capture comb that
+is aimed 20 ps early, are the ones that take delay. The SRAM clock pins are
+left out of the leaf groups that balancing raises to the registers' target,
+which had put up to seven balance buffers in front of a staging SRAM
+(release 1.1 database). Hold repair at the tree stage then mends what hold is
+left, with real clocks. Before the tree exists, the hold repair at detailed
 placement sees the SRAM clock pins 60 ps early, as a negative ideal latency,
 so that it puts no hold buffer on an SRAM input for a skew that the tree
 removes. Up to release 1.2 each SRAM hung at the level of that vote leaf,
@@ -577,8 +576,7 @@ databases of run P10, before the clones went into the lane.
      - 153.5 ps (fabric), 471.9 to 610.0 ps (core, with the SRAMs)
      - 472.7 to 513.0 ps
    * - SRAM clock pins
-     - each no later than its earliest source flop, none more than 15 ps
-       before the earliest core register
+     - each 5 to 25 ps ahead of its earliest source flop
      - in the core figure above
      - 483.2 to 505.3 ps
    * - insertion, latest sink

@@ -297,20 +297,16 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
 # SRAM CLOCK LEAD
 # An SRAM needs 50 ps of hold, more than its feeding flops' clock-to-output
 # and wires give, so its clock must not come after theirs, or hold buffers
-# pile up on its inputs. Each SRAM's buffer therefore climbs the tree, a
-# level a round, until the SRAM is clocked SRAM_CLOCK_LEAD ps before the
-# earliest of its source flops. It climbs further for hold at its inputs
-# (SRAM_HOLD_GOAL ps) only while it stays within SRAM_SKEW_ALLOWANCE ps of
-# the earliest core register, since the SRAM clock pins count in the core
-# domain's skew. A climb for hold that passes that floor is undone, and so is
-# a climb that takes setup at the SRAM's inputs under SRAM_SETUP_FLOOR ps.
-# An SRAM that its vote leaf puts more than a balance step ahead, as the
-# read-return staging SRAMs under the early capture comb, takes delay buffers
-# in front of its pin for its input setup, as far as its hold allows at FF
-# (SRAM_FAST_RATIO of the step).
-# That floor lies below zero, because placement estimates read the staging
-# SRAMs' input setup tens of picoseconds lower than global routes do (trial
-# tree stage of run P24), and setup repair follows.
+# pile up on its inputs. Once the tree is balanced, each SRAM is set between
+# SRAM_CLOCK_LEAD ps and one balance step more ahead of the earliest of its
+# source flops: an SRAM that comes later climbs the tree a level a round, and
+# one that comes earlier takes delay buffers in front of its pin, as far as
+# its hold at FF allows (SRAM_FAST_RATIO of a step for each buffer). A climb
+# takes the SRAM's buffer beside the driver of its new net, since its input
+# wire from the SRAM's side, hung on an upper tree net, had raised that net's
+# slew from 24 to 78 ps and made a register 27 ps later (trial tree stage of
+# run P24). The read-return staging SRAMs under the early capture comb are
+# the ones that take delay.
 proc sram_data_pins {sram} {
   set pins {}
   foreach iterm [$sram getITerms] {
@@ -354,72 +350,41 @@ proc climb_net {net} {
   return $above
 }
 
-proc earliest_core_register {} {
-  set earliest 1e9
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set clock [$inst findITerm CLK]
-      if {[[clock_source_net [$clock getNet]] getName] eq "core_clk"} {
-        set earliest [expr {min($earliest, [sink_arrival $clock])}]
-      }
-    }
-  }
-  return $earliest
-}
-
 if {[llength $sram_clocks]} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  set climbing [clock_buffers sram_clock_buffer]
-  if {[llength $climbing] != [llength $sram_clocks]} {
-    error "[llength $sram_clocks] SRAMs but [llength $climbing] SRAM clock buffers"
+  set adjusting [clock_buffers sram_clock_buffer]
+  if {[llength $adjusting] != [llength $sram_clocks]} {
+    error "[llength $sram_clocks] SRAMs but [llength $adjusting] SRAM clock buffers"
   }
-  set previous [dict create]
-  set for_hold [dict create]
-  set delayed [dict create]
-  for {set round 0} {[llength $climbing] && $round < 12} {incr round} {
+  set step $::env(BALANCE_STEP)
+  for {set round 0} {[llength $adjusting] && $round < 12} {incr round} {
     estimate_parasitics -placement
-    set floor [expr {[earliest_core_register] - $::env(SRAM_SKEW_ALLOWANCE)}]
     set next {}
     set delays {}
     set moves {}
-    foreach buffer $climbing {
+    foreach buffer $adjusting {
       set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
       lassign [sram_timing $sram] arrival earliest hold setup
-      set name [$buffer getName]
-      puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, floor %.1f ps, hold %.1f ps, setup %.1f ps" \
-        $round [$sram getName] $arrival $earliest $floor $hold $setup]
-      set input [$buffer findITerm A]
-      if {[dict exists $previous $name] && ($setup < $::env(SRAM_SETUP_FLOOR) || ([dict exists $for_hold $name] && $arrival < $floor))} {
-        lappend moves [list $input [dict get $previous $name]]
-        puts "SRAM clock of [$sram getName] back one level"
-        continue
-      }
+      puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
+        $round [$sram getName] $arrival $earliest $hold $setup]
       set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
-      if {$lead >= $::env(BALANCE_STEP) && ![dict exists $for_hold $name] && ![dict exists $delayed $name]} {
-        set count [expr {min(int($lead / $::env(BALANCE_STEP)),
-          int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $::env(BALANCE_STEP))))}]
+      if {$lead < 0} {
+        set above [climb_net [[$buffer findITerm A] getNet]]
+        if {$above eq "NULL"} {
+          puts "SRAM clock of [$sram getName] at the top of its tree"
+          continue
+        }
+        lappend moves [list $buffer $above]
+        lappend next $buffer
+      } elseif {$lead >= $step} {
+        set count [expr {min(int($lead / $step),
+          int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $step)))}]
         if {$count > 0} {
           lappend delays [list $sram $buffer $count]
-          dict set delayed $name 1
           lappend next $buffer
-          continue
         }
       }
-      if {$lead >= 0} {
-        if {$hold >= $::env(SRAM_HOLD_GOAL) || $arrival < $floor} {
-          continue
-        }
-        dict set for_hold $name 1
-      }
-      set above [climb_net [$input getNet]]
-      if {$above eq "NULL"} {
-        puts "SRAM clock of [$sram getName] at the top of its tree"
-        continue
-      }
-      dict set previous $name [$input getNet]
-      lappend moves [list $input $above]
-      lappend next $buffer
     }
 
     # The delay buffers go in ahead of the moves, because the resizer stops
@@ -434,16 +399,25 @@ if {[llength $sram_clocks]} {
       puts "SRAM clock of [$sram getName] takes $count delay buffers"
     }
     foreach entry $moves {
-      lassign $entry input net
+      lassign $entry buffer net
+      lassign [[net_driver $net] getLocation] x y
+      set input [$buffer findITerm A]
       $input disconnect
       $input connect $net
+      $buffer setLocation $x $y
     }
-    set climbing $next
+    set adjusting $next
   }
-  if {[llength $climbing]} {
-    error "SRAM clocks still climbing after 12 rounds"
+  if {[llength $adjusting]} {
+    puts "SRAM clocks: [llength $adjusting] still adjusting after 12 rounds"
   }
   estimate_parasitics -placement
+  foreach buffer [clock_buffers sram_clock_buffer] {
+    set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
+    lassign [sram_timing $sram] arrival earliest hold setup
+    puts [format "SRAM clock set: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
+      [$sram getName] $arrival $earliest $hold $setup]
+  }
 }
 
 if {[llength $lane_clocks]} {

@@ -60,15 +60,11 @@ TOP_REPAIR = REPAIR_SLEW_MARGIN=20 REPAIR_MAX_WIRE=200
 # Once the tree stands, hold into the lanes and into the fabric registers is
 # repaired with 10 ps more (lane_hold_margin in flow/clock_spine.tcl).
 TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
-# The tree clocks each SRAM at least 5 ps ahead of the flops that feed it, and
-# further for 15 ps of hold at its inputs while it stays within 15 ps of the
-# earliest core register and its input setup above -30 ps on placement
-# estimates. An SRAM more than a balance step ahead takes delay buffers while
-# its hold allows, each counted at 0.7 of the step at FF. Hold repair at
-# detailed placement, on ideal clocks, sees the SRAM clock pins 60 ps early
-# and leaves their hold to the tree.
-SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_SKEW_ALLOWANCE=15 SRAM_SETUP_FLOOR=-30 SRAM_FAST_RATIO=0.7 \
-  SRAM_IDEAL_LEAD=60
+# The tree sets each SRAM 5 to 25 ps ahead of the flops that feed it; delay
+# buffers count at 0.7 of their step at FF against 15 ps of hold at its
+# inputs. Hold repair at detailed placement, on ideal clocks, sees the SRAM
+# clock pins 60 ps early and leaves their hold to the tree.
+SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_FAST_RATIO=0.7 SRAM_IDEAL_LEAD=60
 dru_top_detail_place_ENV = $(TOP_REPAIR) $(SRAM_CLOCKS)
 
 # CLOCK TREE
