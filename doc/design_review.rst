@@ -384,3 +384,140 @@ ps, on a core path, and no fabric path is the worst; C9, register clock
 slew at TT is 38.0 ps at most against 60 ps (44.1 ps in run P18). The same
 build misses setup by 5.0 ps at four enables of the L2 write data gates,
 which the review had not named (``runs/p21_release_build.rst``).
+
+Review of the release 1.3 scan and SRAM clock plan
+--------------------------------------------------
+
+Release 1.3 puts the top's 13,017 core flops on nine chains of 1,446 or
+1,447 in vertical strips, adds twelve scan pins on the south edge, and lets
+each SRAM's clock buffer climb the register tree until the SRAM is clocked
+ahead of the flops that feed it. The plan stands in the specification
+(Scan), the integration notes (Test) and the floorplan chapter (Pins, Clock
+structure and Scan). We worked the cases on the floorplan, global placement
+and tree stage of the trial build of run P24, against the same stages of a
+rebuild of release 1.2, with placement estimates of the wires in our own
+timing sessions. Shift timing
+was read with ``scan_en`` released after the shift constraints were read,
+because with it held at 1 the clock does not propagate through the clock
+gates in these sessions (9,726 of 13,468 register clock pins had no arrival).
+The trial's global route did not complete, so no case below rests on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C12
+     - The floor of 15 ps under the earliest core register is checked only
+       on a climb for hold, not on the climb for the 5 ps lead, and one
+       level of the tree took 15 to 72 ps off an SRAM's clock. The row-0
+       holding SRAM went from 0.7 ps after its earliest source to 32.6 ps
+       ahead in one climb, and four SRAMs ended 0.1 to 9.9 ps under the
+       floor. At the end of the tree stage the top's earliest core sink is
+       the row-0 holding SRAM at 446.5 ps at SS, 16.8 ps before the earliest
+       register (463.3 ps) and 98.4 ps before the latest (544.9 ps). The
+       release 1.2 rebuild's tree stage spans 61.0 ps and its routed build
+       78.4 ps (run P23). Should routing add the same 17.4 ps, the trial
+       comes to about 116 ps against the 100 ps limit.
+     - high
+     - Every climb is bounded by the floor, and a climb that passes it is
+       undone whatever its reason. The floor counts from the latest sink of
+       the core domain, lanes' flops included, less the skew that the
+       routed build adds over the tree stage, not from the earliest
+       register.
+     - trial tree stage of run P24 (``SRAM clock round`` lines), and on
+       run P25 ``make flat-timing`` skew at SS and FF and ``make
+       sram-clocks``
+   * - C13
+     - A climbed SRAM buffer hangs its long input wire on an upper tree net
+       after balancing. Both metadata SRAMs climbed onto
+       ``clknet_2_2_0_core_clk``, driven from (44, 148) um, with their
+       buffers at y = 43 and 235 um. That net's slew went from 24.4 to 77.5
+       ps at SS, and the registers below ``clkbuf_3_4__f_core_clk`` came
+       about 27 ps later at SS and 15 ps at FF
+       (``u_dispatch.image_high[216]`` at 542.7 against 515.7 ps). Its scan
+       hop holds at -19.2 ps at FF, against -4.5 ps with the two SRAMs back
+       on their first net. With all six climbed SRAMs back, the latest
+       register moves from 544.9 to 519.6 ps at SS, and the scan inputs
+       under 0 ps at FF fall from 44 to 22 (5 on the release 1.2 rebuild).
+       The row-1 holding SRAM, whose climb stopped 20.9 ps ahead of its
+       earliest source, ends the stage 22.2 ps after it, and no SRAM is
+       checked again after the last round.
+     - medium
+     - The climbed SRAM gets a buffer of its own beside the driver of the
+       net it climbs to, so that its wire loads that buffer and not the
+       tree net. After the last round every SRAM's lead and the register
+       groups are measured again, and the stage fails on an SRAM clocked
+       after its earliest source.
+     - trial tree stage of run P24, and on run P25 ``make sram-clocks``
+       and sign-off ``hold/shift/FF`` and ``hold/func/FF``
+   * - C14
+     - The staging SRAMs hang on the capture comb's branches. Before setup
+       repair their inputs had -8.2 to 58.2 ps of setup at SS, and one level
+       up took setup to 10.4, -50.6, -11.2 and -76.7 ps for staging SRAMs 0
+       to 3, under the 15 ps margin, so every climb was undone. All four end
+       20.0 to 35.2 ps after their earliest source at SS and 10.0 to 33.3 ps
+       at FF. The -30 ps setup floor that the flow has taken since the trial
+       lets staging SRAMs 0 and 2 climb, but not 1 and 3.
+     - medium
+     - Setup at the SRAM inputs is repaired before the climb, and the
+       staging SRAMs are given a step smaller than a comb level, such as a
+       sized buffer from the comb's root. Where the lead still cannot be
+       had, the specification names the SRAM as an exception to the lead,
+       with its hold at FF.
+     - run P25 ``make sram-clocks`` (the table of all ten SRAMs at SS and
+       FF), sign-off ``hold/func/FF`` at the staging SRAM pins
+   * - C15
+     - The trial's balance groups still held the SRAM clock pins. At the
+       global-route stage the early groups are raised to the 75th
+       percentile, 510.8 ps at SS on the trial's tree stage, which would put
+       3, 3, 2, 2, 0, 3, 1, 0, 0 and 1 delay buffers of 20 ps ahead of the
+       ten SRAM buffers and undo the climb (the flow's own arithmetic on
+       placement estimates).
+     - medium
+     - The SRAM clock pins are now left out of the balance groups. A
+       rebalance run with that flow on the trial's tree stage put no buffer
+       ahead of an SRAM buffer, and since it raised the sources, the climbed
+       SRAMs that stayed ahead led by 31.9 to 49.4 ps at SS, which C12 must
+       allow for.
+     - run P25 global-route ``clock_balance.rpt`` and ``make sram-clocks``
+
+Cases that held on the same databases:
+
+- Pins. The south edge holds 259 pins from x = 2.412 to 51.948 um at 0.192
+  um, four M5 tracks each, about 50 um of its 516.672 um. The twelve new
+  pins are the only additions. The 88 old scan pins moved east by 1.152 um
+  (``scan_in``) or 2.304 um (``scan_out``), and no other pin, lane or SRAM
+  moved.
+- Shift hold at FF. The top's scan-in hops hold at -0.5 to 31.7 ps (-1.7 to
+  22.8 ps on the release 1.2 rebuild) and the scan-out hops at 51.2 to 140.9
+  ps, the lane chains' port hops at 71.5 ps or more. The fabric chain stays
+  on its own clock with no hop to the core clock. Its worst hop is -6.3 ps
+  (+14.8 ps before), left by a tree-stage hold repair that ended with
+  violations on both builds, for the later repair stages as in C8.
+- ``scan_en``. Global placement builds the same tree of 576, 25 and 2
+  buffers as release 1.2. Its sinks are the flops and clock gates, so the
+  chain count does not change it.
+- Chain wire. The strips are 18.1, 33.0, 10.6, 8.6, 8.8, 28.4, 17.2, 10.9 and
+  12.4 um wide. The top's core chains need 34.2 mm of flop-to-flop wire
+  against 87.4 mm for the three release 1.2 chains. The longest hop is 80.3
+  um, across the staging pair, and the longest run from a scan pin to its
+  chain's first flop is 130.3 um, to the east strips. Both are under the
+  200 um that electrical repair cuts.
+- SRAM hold. No hold buffer stands on an SRAM input at the tree stage (68 on
+  the release 1.2 rebuild), the worst SRAM input holds at 9.7 ps at FF, and
+  detailed placement added one hold buffer against 307. Paths launched by an
+  SRAM keep their hold with the 60 ps ideal lead, since the SRAM's read takes
+  196 ps at the early derate. The leads shrink with the tree from SS to FF
+  (31.9 to 20.8 ps at the row-0 holding SRAM, 14.0 to 3.9 ps at the row-0
+  metadata SRAM) while the SRAM's 50 ps hold stays the same, so the climb,
+  which reads its lead at SS, leaves FF the smaller margin.
+- Chain hops. The lane clock pins arrive at 350.2 to 355.7 ps at SS and 261.2
+  to 267.0 ps at FF (350.3 to 355.8 and 261.3 to 267.1 ps before). The
+  lane-to-lane hops are unchanged (hold 78.0 ps at FF, setup 228.0 ps at
+  SS), and the top-to-lane and lane-to-top hops hold at 23.7 and 9.0 ps at
+  FF (36.8 and 3.5 ps before).
