@@ -302,11 +302,16 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
 # source flops: an SRAM that comes later climbs the tree a level a round, and
 # one that comes earlier takes delay buffers in front of its pin, as far as
 # its hold at FF allows (SRAM_FAST_RATIO of a step for each buffer). A climb
-# takes the SRAM's buffer beside the driver of its new net, since its input
-# wire from the SRAM's side, hung on an upper tree net, had raised that net's
-# slew from 24 to 78 ps and made a register 27 ps later (trial tree stage of
-# run P24). The read-return staging SRAMs under the early capture comb are
-# the ones that take delay.
+# hangs a tap buffer of the leaf's kind beside the driver of the new net,
+# which drives the wire to the SRAM's own buffer, since that wire hung on an
+# upper tree net had raised the net's slew from 24 to 78 ps and made a
+# register 27 ps later (trial tree stage of run P24). Moving the SRAM's
+# buffer to the driver instead left it a wire of up to 200 um to drive, and
+# the SRAM 100 ps later than before the climb. A climb whose level gains no
+# more than the tap costs is not taken; the SRAM then moves once to the net
+# above the clock of its earliest source and climbs from there, since the
+# vote can put it on another tree, as the capture comb for a staging SRAM
+# whose earliest source is a register.
 proc sram_data_pins {sram} {
   set pins {}
   foreach iterm [$sram getITerms] {
@@ -320,9 +325,11 @@ proc sram_data_pins {sram} {
 proc sram_timing {sram} {
   set pins [sram_data_pins $sram]
   set earliest 1e9
+  set first ""
   foreach start [get_fanin -to $pins -flat -startpoints_only] {
-    if {[string match */CLK [get_full_name $start]]} {
-      set earliest [expr {min($earliest, [get_property $start arrival_max_rise])}]
+    if {[string match */CLK [get_full_name $start]] && [get_property $start arrival_max_rise] < $earliest} {
+      set earliest [get_property $start arrival_max_rise]
+      set first [string range [get_full_name $start] 0 end-4]
     }
   }
   if {$earliest == 1e9} {
@@ -335,7 +342,35 @@ proc sram_timing {sram} {
     set setup [expr {min($setup, [get_property $pin slack_max])}]
   }
   set arrival [get_property [sta::find_pin "[$sram getName]/clk"] arrival_max_rise]
-  return [list $arrival $earliest $hold $setup]
+  return [list $arrival $earliest $hold $setup $first]
+}
+
+# The net one level above the clock pin of a flop: the input of its leaf
+# buffer, or the clock of its clock gate.
+proc source_parent {name} {
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL"} {
+    return NULL
+  }
+  set leaf [net_driver [[$flop findITerm CLK] getNet]]
+  if {$leaf eq "NULL"} {
+    return NULL
+  }
+  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+  set parent [$input getNet]
+  if {$parent eq "NULL" || [net_driver $parent] eq "NULL"} {
+    return NULL
+  }
+  return $parent
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sink_arrival $iterm]
+    }
+  }
+  error "clock net [$net getName] has no driver"
 }
 
 proc climb_net {net} {
@@ -358,6 +393,8 @@ if {[llength $sram_clocks]} {
     error "[llength $sram_clocks] SRAMs but [llength $adjusting] SRAM clock buffers"
   }
   set step $::env(BALANCE_STEP)
+  set taps [dict create]
+  set switched [dict create]
   for {set round 0} {[llength $adjusting] && $round < 12} {incr round} {
     estimate_parasitics -placement
     set next {}
@@ -365,15 +402,28 @@ if {[llength $sram_clocks]} {
     set moves {}
     foreach buffer $adjusting {
       set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
-      lassign [sram_timing $sram] arrival earliest hold setup
+      lassign [sram_timing $sram] arrival earliest hold setup first
       puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
         $round [$sram getName] $arrival $earliest $hold $setup]
       set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
       if {$lead < 0} {
-        set above [climb_net [[$buffer findITerm A] getNet]]
-        if {$above eq "NULL"} {
-          puts "SRAM clock of [$sram getName] at the top of its tree"
-          continue
+        set from [$buffer findITerm A]
+        if {[dict exists $taps [$buffer getName]]} {
+          set from [[dict get $taps [$buffer getName]] findITerm A]
+        }
+        set above [climb_net [$from getNet]]
+        set cost [expr {[dict exists $taps [$buffer getName]] ? 0 : $step}]
+        if {$above eq "NULL" || [net_arrival [$from getNet]] - [net_arrival $above] <= $cost} {
+          set above NULL
+          if {![dict exists $switched [$buffer getName]]} {
+            set above [source_parent $first]
+            dict set switched [$buffer getName] 1
+          }
+          if {$above eq "NULL"} {
+            puts "SRAM clock of [$sram getName] gains nothing from a climb"
+            continue
+          }
+          puts "SRAM clock of [$sram getName] moves to the tree of $first"
         }
         lappend moves [list $buffer $above]
         lappend next $buffer
@@ -401,10 +451,25 @@ if {[llength $sram_clocks]} {
     foreach entry $moves {
       lassign $entry buffer net
       lassign [[net_driver $net] getLocation] x y
-      set input [$buffer findITerm A]
-      $input disconnect
+      set name [$buffer getName]
+      if {![dict exists $taps $name]} {
+        set tap [odb::dbInst_create $block [$buffer getMaster] [string map {buffer tap} $name]]
+        set tap_net [odb::dbNet_create $block [string map {buffer tap_net} $name]]
+        $tap_net setSigType CLOCK
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $tap_net
+        [$tap findITerm Y] connect $tap_net
+        $tap setPlacementStatus PLACED
+        dict set taps $name $tap
+      }
+      set tap [dict get $taps $name]
+      set input [$tap findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
       $input connect $net
-      $buffer setLocation $x $y
+      $tap setLocation $x $y
     }
     set adjusting $next
   }
@@ -414,7 +479,7 @@ if {[llength $sram_clocks]} {
   estimate_parasitics -placement
   foreach buffer [clock_buffers sram_clock_buffer] {
     set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
-    lassign [sram_timing $sram] arrival earliest hold setup
+    lassign [sram_timing $sram] arrival earliest hold setup first
     puts [format "SRAM clock set: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
       [$sram getName] $arrival $earliest $hold $setup]
   }
