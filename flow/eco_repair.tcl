@@ -131,30 +131,131 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Routed nets whose wire ends without extension, or has a via, on a gcell
+# boundary inside a standard cell pin of the same net, away from that pin's
+# preferred access point. The router leaves a wire cut where it crossed the
+# edge of one of its worker windows, which are whole gcells, so such an end
+# is a cut left inside the pin.
+proc nets_cut_on_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines x$x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set lines y$y 1
+  }
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Wire ends without extension and vias on a gcell boundary
+    set ends {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set point {}
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      }
+      if {$step == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+        continue
+      }
+      if {$step == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        set point [list $x $y]
+        if {$extension != 0} {
+          continue
+        }
+        set layers [list $layer]
+      } elseif {$step in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+        set via [expr {$step == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set layer [lindex [lsearch -inline -all -not -exact $layers $layer] 0]
+      } else {
+        continue
+      }
+      lassign $point x y
+      if {[dict exists $lines x$x] || [dict exists $lines y$y]} {
+        foreach name $layers {
+          lappend ends [list $name $x $y]
+        }
+      }
+    }
+    if {![llength $ends]} {
+      continue
+    }
+
+    # Pin shapes of the net that hold such an end
+    set cut ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      set access {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] x y
+        lappend access [list [[$ap getLayer] getName] [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape pin_layer box
+        foreach end $ends {
+          lassign $end name x y
+          if {$name eq [$pin_layer getName] && $end ni $access
+              && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set cut "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $name ($x $y)"
+          }
+        }
+      }
+    }
+    if {$cut ne ""} {
+      puts "wire of [$net getName] cut on $cut"
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # STALE WIRES
+# A wire that the earlier route cut at the edge of one of its worker windows
+# inside a pin of its own net stops the router with DRT-1231, when every
+# access point of that pin lies on the far side of the cut: the window on the
+# near side takes in the pin at the cut end and finds no access point in its
+# box. This stopped runs P21 to P23 on u_regs.payload_src_base[25]/SI (in
+# the router's third iteration in run P22), and run P18 on a scan enable pin
+# in its first. Those wires are taken out with the stale ones, so that the
+# router reaches the pin from an access point again.
+set cut [nets_cut_on_pins]
 set stale 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] || $net in $cut} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr stale
   }
 }
-puts "nets to reroute: $stale"
+puts "nets to reroute: $stale, [llength $cut] of them cut inside their own pins"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # ROUTE
-# The router can stop on a pin that has no access point left among the old
-# wires around it (DRT-1231 on a scan enable pin, in a trial on run P10's
-# routed top). The wires of that cell's nets are then taken out too and the
-# router runs again. Pin access is run first, since it clears the router's
-# state: the retry of run P18 kept the 1,820 markers of the stopped attempt
-# and ran 64 iterations on them.
+# Should the router still stop on a pin without an access point (DRT-1231),
+# the wires of that cell's nets are taken out too and the router runs again.
+# Pin access is run first, since it clears the router's state: the retry of
+# run P18 kept the 1,820 markers of the stopped attempt and ran 64 iterations
+# on them.
 for {set attempt 0} {1} {incr attempt} {
   if {$attempt} {
     pin_access
@@ -216,6 +317,7 @@ set summary [open $::env(STAGE_DIR)/summary.txt w]
 puts $summary "before $before"
 puts $summary "after_estimated [violations]"
 puts $summary "nets_rerouted $stale"
+puts $summary "nets_cut_on_pins [llength $cut]"
 puts $summary "router_violations $count"
 puts $summary "rule_check_markers $markers"
 puts $summary "rule_check_edge_markers $edge_markers"
