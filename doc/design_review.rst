@@ -424,11 +424,12 @@ The trial's global route did not complete, so no case below rests on it.
        78.4 ps (run P23). Should routing add the same 17.4 ps, the trial
        comes to about 116 ps against the 100 ps limit.
      - high
-     - Every climb is bounded by the floor, and a climb that passes it is
-       undone whatever its reason. The floor counts from the latest sink of
-       the core domain, lanes' flops included, less the skew that the
-       routed build adds over the tree stage, not from the earliest
-       register.
+     - The floor and the climb for hold are gone. An SRAM that a climb
+       leaves more than a balance step (20 ps) ahead now takes delay buffers
+       in front of its pin, so each SRAM ends 5 to 25 ps ahead of its
+       earliest source and no further below the registers than its sources
+       are. On the trial tree stage, nine SRAMs ended 6.1 to 29.1 ps ahead
+       (placement estimates at SS).
      - trial tree stage of run P24 (``SRAM clock round`` lines), and on
        run P25 ``make flat-timing`` skew at SS and FF and ``make
        sram-clocks``
@@ -448,11 +449,12 @@ The trial's global route did not complete, so no case below rests on it.
        earliest source, ends the stage 22.2 ps after it, and no SRAM is
        checked again after the last round.
      - medium
-     - The climbed SRAM gets a buffer of its own beside the driver of the
-       net it climbs to, so that its wire loads that buffer and not the
-       tree net. After the last round every SRAM's lead and the register
-       groups are measured again, and the stage fails on an SRAM clocked
-       after its earliest source.
+     - A climb hangs a tap buffer beside the driver of the net it climbs
+       to, which drives the wire to the SRAM's own buffer, and is taken only
+       where the level gains more than the tap costs. After the last round
+       every SRAM is measured again (``SRAM clock set`` lines). The stage
+       does not fail on a late SRAM; ``make sram-clocks`` does, on the
+       final database.
      - trial tree stage of run P24, and on run P25 ``make sram-clocks``
        and sign-off ``hold/shift/FF`` and ``hold/func/FF``
    * - C14
@@ -464,11 +466,14 @@ The trial's global route did not complete, so no case below rests on it.
        at FF. The -30 ps setup floor that the flow has taken since the trial
        lets staging SRAMs 0 and 2 climb, but not 1 and 3.
      - medium
-     - Setup at the SRAM inputs is repaired before the climb, and the
-       staging SRAMs are given a step smaller than a comb level, such as a
-       sized buffer from the comb's root. Where the lead still cannot be
-       had, the specification names the SRAM as an exception to the lead,
-       with its hold at FF.
+     - With the SRAM pins out of the balance groups (C15) the staging SRAMs
+       start 74 to 113 ps ahead instead, and take three to five delay
+       buffers. Staging SRAMs 0 to 2 ended 7.7 to 9.2 ps ahead on the trial
+       tree stage, with -49.1 to 6.1 ps of input setup on placement
+       estimates before setup repair. Staging SRAM 3 ended 42.1 ps after
+       its earliest source, a capture flop under the same comb: a climb to
+       the comb's trunk made it later, and the comb has no level above.
+       Not fixed in this release.
      - run P25 ``make sram-clocks`` (the table of all ten SRAMs at SS and
        FF), sign-off ``hold/func/FF`` at the staging SRAM pins
    * - C15
