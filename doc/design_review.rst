@@ -428,7 +428,7 @@ The trial's global route did not complete, so no case below rests on it.
        leaves more than a balance step (20 ps) ahead now takes delay buffers
        in front of its pin, so each SRAM ends 5 to 25 ps ahead of its
        earliest source and no further below the registers than its sources
-       are. On the trial tree stage, nine SRAMs ended 6.1 to 29.1 ps ahead
+       are. On the trial tree stage, nine SRAMs ended 6.1 to 22.0 ps ahead
        (placement estimates at SS).
      - trial tree stage of run P24 (``SRAM clock round`` lines), and on
        run P25 ``make flat-timing`` skew at SS and FF and ``make
