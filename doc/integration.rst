@@ -496,7 +496,12 @@ Status
 
 Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
 commit ``e9d78f2``) is signed off and its views are the ones for
-integration. Its build, run P23, one ``make signoff`` from an empty build of
+integration. The release 1.3 work, which widens the top's scan
+ports to ``4 * LANES + 10`` chains and delivers a scan chain description,
+is built as run P25 and passes sign-off at both levels, but its core clock
+skew (115.2 ps against 100 ps) and the SRAM clock ordering are still open,
+so its views are not yet for integration. The Test section above describes
+that design. Its build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,
 four-state reset, flat timing, targets and the IR split), and ``signoff run

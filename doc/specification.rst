@@ -741,6 +741,12 @@ with the locked limits compared and passes the project's own checks,
 written by ``make handoff``. An earlier build of the same flow in three
 parts (run P22) equals it at every stage.
 
+Release 1.3 (the top's scan chains cut to the lanes' length, a scan chain
+description, SRAM clocks ahead of their source flops) is in progress. Its
+build, run P25, gives SIGNOFF PASS at both levels with the locked limits
+compared, but fails the core domain's 100 ps skew and the SRAM clock
+ordering, so release 1.2 stays the signed-off release.
+
 Verification plan
 -----------------
 

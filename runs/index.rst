@@ -420,6 +420,36 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 9,389
      - 57,379
+   * - P24
+     - dru_top (10 lanes)
+     - trial of the 50-chain top and the SRAM clock step, through the tree stage, working build
+     - +16.3
+     - 0
+     - -28.8
+     - n/a
+     - n/a
+     - 9,219
+     - 55,897
+   * - P25
+     - dru_lane
+     - ``make signoff`` in a clean clone, empty build, from ``20244ea`` with ``5fda0ea`` and ``2293770`` pulled during the run, sign-off (PASS)
+     - +22.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P25
+     - dru_top (10 lanes)
+     - the same command, sign-off (PASS); flat timing (skew) and SRAM clock checks fail
+     - +8.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 9,309
+     - 56,946
 
 Records:
 
@@ -460,3 +490,7 @@ Records:
 - P23: the release 1.2 build, one ``make signoff`` from an empty build of
   commit ``f075491`` (SIGNOFF PASS at both levels, every own check passed),
   equal to run P22 at every stage (``p23_release_build.rst``)
+- P24 and P25: release 1.3, the top's scan chains cut to the lanes' length,
+  the scan chain description, the SRAM clock step and the cause of DRT-1231;
+  SIGNOFF PASS at both levels, core skew and SRAM ordering still open
+  (``p25_release_build.rst``)

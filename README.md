@@ -12,7 +12,9 @@ The routed top of run P22 (release 1.2; run P23's pictures of both levels are by
 `runs/images/dru_lane_routed.png`).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um) and
-are signed off. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
+are signed off. Release 1.2 (commit `f075491`) is the signed-off release. The release 1.3 work (top scan chains of
+the lanes' length, a scan chain description, SRAM clocks ahead of their sources, the cause of DRT-1231) is built as
+run P25, which passes sign-off at both levels but not every own check; see Status. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
 commit, run P23, gives SIGNOFF PASS at `dru_lane` and `dru_top` with the locked limits compared, passes every own
 check and meets the four power targets of the specification's Power section (see Release 1.2 build below). Release 1.1 (commit `3bbc6c0`, run P18) and release
 1.0 (commit `d8fec02`, run P13) were each signed off on one `make signoff` from an empty build. The RTL is frozen at commit `4459b9b`.
@@ -83,54 +85,61 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 What is closed and open at this commit:
 
-- Closed: release 1.2, the recovery of clock power at both levels (commit `e9d78f2` for design, flow and sign-off
-  configuration; runs P22 and P23). Run P23 is one `make signoff` from an empty build of the release commit
-  `f075491`, start to end, and equals run P22 at every stage. Its four power targets are met, both levels pass sign-off and `signoff run --release` with
-  the lock compared, every own check passes, and no margin is given away against release 1.1 (top setup +9.8 ps
-  against +6.3, hold +5.1 against +4.4; lane +22.35 against +13.9 and +4.6 against +2.2).
-  - Top clock: the tree builder clusters the clock gates like the registers (16 within 40 um) under BUFx8 leaves,
-    balance delay that all groups below a tree buffer need is placed once ahead of it, the groups are raised to the
-    75th percentile within 16 ps, the read-return capture comb is aimed 20 ps earlier, and hold into the fabric
-    registers is repaired with 10 ps more. Top balance buffers fell from 2,016 to 363 and the top's clock network from
-    18.06 to 9.30 mW (`runs/p22/power_parts.txt`).
-  - Lane clock: clones of up to 20 sinks within 24 um sized by their sinks, BUFx6f leaves and the ungated registers'
-    root buffer sized to the gated median: 11.05 mW with 3.23 mW of clock (12.22 and 4.39 mW in release 1.1). The
-    lane's threshold swap works to a 17 ps margin (12 cells), which took its setup from +11.8 to +22.4 ps.
-  - Routed repair at the top: it repairs setup to 8 ps, and times the nets that it touches from their placement over
-    the extraction (without that it had read +6.56 ps where the routed result read -3.1 ps). A retry after DRT-1231
-    starts from a cleared router state; a fresh tiled rule check fails the stage on any marker; an overlap left by a
-    resized fixed cell frees the cells it covers; `make overlap-fault` shows that the stage's placement check stops on
-    an overlap.
-  - The threshold swap reads its slacks from a path search; flat timing names every driver without parasitics and
-    every untimed hop bit against `flow/flat_timing_expected.txt`. The clock structure had a fresh review
-    (`doc/design_review.rst`, C6 to C11).
-- Open: the cause of DRT-1231 in the routed repair (the same pin, `u_regs.payload_src_base[25]/SI`, in runs P21, P22
-  and P23, with no cell changed near it); the retry routes clean.
-- Open: each SRAM is still hung by a vote of its input flops, so a holding SRAM can be clocked after the gated flops
-  that drive its address (design review C7); sign-off's hold passes at every SRAM pin.
+- Release 1.3, the top's scan test time, a scan chain description and the SRAM clocks (design and flow of commit
+  `5fda0ea`, later commits change documents, run records and test benches only; run P25, record
+  `runs/p25_release_build.rst`). It stays open on the items below.
+  - Closed: chains. The top's own core flops take nine chains of 1,446 or 1,447 flops and its fabric flops one of
+    431, so `scan_in` and `scan_out` are 50 wide (`4 * LANES + 10`; the RTL's port width changed after the freeze for
+    test time alone). No top chain is longer than the lanes' 1,494 flops, and a full load takes 1,494 shift cycles
+    where it took 4,340. `make scan-shift` lists every chain and fails on a top chain longer than the lanes' longest or
+    on own chains of one clock more than one flop apart; it failed on the release 1.1 build's 44-chain top.
+  - Closed: scan chain description. `tests/scan/scan_chains.py describe` writes each level's description from its
+    final netlist; the scan shift reads it back and fails on any disagreement (`make scan-description-fault`), and
+    `make handoff` delivers both with the views.
+  - Closed: DRT-1231. A first-route wire cut at a router window edge inside a pin of its own net, past the pin's
+    last access point, stopped the routed repair's incremental route when a marker brought that window into play.
+    The routed repair now reroutes such nets (6 in run P25), and its detailed route ran without a stop for the
+    first time since run P18; the retry stays as fallback.
+  - Open: SRAM clocks (design review C7, C12 to C15). Nine SRAMs are set ahead of their earliest source flop at the
+    tree stage; staging SRAM 3 stays after its earliest source, a capture flop under the same comb, because a climb
+    to the comb's trunk made it later. On run P25's final database five SRAMs at SS and three at FF still come after
+    their earliest source (`runs/p25/sram_clocks.txt`), since the step reads placement estimates and the staging SRAMs'
+    earliest source is a control flop; the hold repair buffers on SRAM inputs fell from 379 to 133 (0 on eight
+    SRAMs). This is the first attempt at the target.
+  - Open: core clock skew. Run P25's flat timing fails: the SRAMs set ahead are now the domain's earliest sinks, and
+    the skew is 115.2 ps against 100 ps (406.9 to 522.1 ps at SS, `runs/p25/flat_timing.txt`). Design review C12 had
+    named the risk; the SRAM lead must be bounded by the skew budget.
+  - Open: margin. Top sign-off passes (SIGNOFF PASS, 29 checks, lock compared) at setup +8.8 ps and hold +2.6 ps
+    against release 1.2's +9.8 and +5.1 ps; the hold loss is staging SRAM 3's write data
+    (`runs/p25_release_build.rst`). Power targets hold: top own 23.57 mW, clock 9.83 mW, lane 11.05 mW.
+  - Open: run P25 is not one `make signoff` from a clean checkout of a single commit. It started from `20244ea`,
+    and `5fda0ea` (the SRAM step's tap buffer, and the routed repair) was pulled into its clone before the top's tree
+    stage, then `2293770` (the four-state bench's chain count, which CI had found) before its own checks. The lane's
+    views equal run P23's byte for byte.
+- Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
 - Open: routed stages were compared on one machine only.
-- Closed: top mutant 102 (`rtl/dru_lane_refit.sv`, line 102, the refit position written during a bubble) is proven
-  equivalent to the RTL by `make prove-refit`, which CI runs.
-- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 15
-  minutes on commit `7a02971` (16:47 to 17:02 UTC on 2026-12-23); the commits after it change the README only.
+- Closed: top mutant 102 is proven equivalent to the RTL by `make prove-refit`, which CI runs.
+- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 21
+  minutes on commit `2293770` (21:58 to 22:19 UTC on 2026-12-23, at low priority beside run P25); on `3843083` it
+  had failed its four-state step on the bench's old chain count.
 
 The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
 timing, targets and IR split in its `make signoff`; figures under Release 1.2 build):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists (P23) before the length rule and the description: 4 lane chains, 44 top chains of 431 to 4,340 flops. An older build of the 44-chain design fails the length rule on its three top core chains of 4,338 to 4,340 flops against the lanes' 1,494 (scratch run, 2026-12-23) |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists of run P25: 4 lane chains of 1,493 to 1,494 flops, 50 top chains (nine core chains of 1,446 or 1,447, fabric 431), both descriptions agree; FAIL on the release 1.1 build's 44-chain top (3 chains over 1,494 and more than one flop apart, scratch run of 2026-12-23) |
 | top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | not yet run on a top that passes; the splice itself was checked on an older build of the 44-chain design (scratch run, 2026-12-23) |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on an older build of the 44-chain design (scratch run, 2026-12-23) |
 | four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P23, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS (P23): hops within 4.0 ps at SS and 2.5 ps at FF, insertion 440.7 to 519.2 ps, skew 78.4 ps, setup +9.8 ps at SS, hold +4.6 ps at FF; every driver without parasitics and both untimed hop bits match `flow/flat_timing_expected.txt` |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | FAIL on run P25: skew 115.2 ps against 100 ps (SRAM clock at 406.9 ps to a lane flop at 522.1 ps); hops within 4.1 ps, flat setup +8.8 ps and hold +18.0 ps at SS passed. PASS on run P23 (hops within 4.0/2.5 ps, 440.7 to 519.2 ps, skew 78.4 ps) |
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P23): lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23% |
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P23): lane 0.342%, top 1.134%, 1.477% together against 2% |
 | floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P23, run by hand after its sign-off) |
 | mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P23's placed lane (`make overlap-fault` after its sign-off; first on run P21's) |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P22 and P23 (19 files, `runs/p23/handoff_manifest.txt`) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on that build's final database, as it must (scratch run of 2026-12-23): all ten SRAMs are clocked 1.4 to 34.6 ps after their earliest source at SS and 2.5 to 23.4 ps at FF, worst SRAM input hold +4.4 ps at FF |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on run P25 (5 SRAMs after their earliest source at SS, 3 at FF, `runs/p25/sram_clocks.txt`); FAIL as it must on a release 1.1 build (all ten after, scratch run of 2026-12-23) and on the release 1.2 rebuild (all ten after at SS and FF) |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
