@@ -51,7 +51,7 @@ steps failed (``p25/make_signoff.txt``):
   clocked after their earliest source (below).
 
 ``signoff run --release`` passed at ``dru_lane`` (28 checks,
-``p25/release_dru_lane.txt``). The release run of ``dru_top`` was still running when this record was written.
+``p25/release_dru_lane.txt``). After the make command, ``signoff run --release`` on the same build gave SIGNOFF PASS at ``dru_top`` (30 checks, ``p25/release_dru_top.txt``).
 
 Trial P24
 ---------

@@ -115,7 +115,8 @@ What is closed and open at this commit:
   - Open: run P25 is not one `make signoff` from a clean checkout of a single commit. It started from `20244ea`,
     and `5fda0ea` (the SRAM step's tap buffer, and the routed repair) was pulled into its clone before the top's tree
     stage, then `2293770` (the four-state bench's chain count, which CI had found) before its own checks. The lane's
-    views equal run P23's byte for byte.
+    views equal run P23's byte for byte. `signoff run --release` passed on its build at `dru_lane` (28 checks) and
+    `dru_top` (30 checks; `runs/p25/release_*.txt`); `make handoff` was not run on it.
 - Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 is proven equivalent to the RTL by `make prove-refit`, which CI runs.
