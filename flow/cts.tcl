@@ -133,15 +133,6 @@ proc tree_root {net} {
   return $net
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc leaf_nets {root} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -295,194 +286,14 @@ if {[info exists ::env(BALANCE_FRACTION)]} {
   }
 }
 # SRAM CLOCK LEAD
-# An SRAM needs 50 ps of hold, more than its feeding flops' clock-to-output
-# and wires give, so its clock must not come after theirs, or hold buffers
-# pile up on its inputs. Once the tree is balanced, each SRAM is set between
-# SRAM_CLOCK_LEAD ps and one balance step more ahead of the earliest of its
-# source flops: an SRAM that comes later climbs the tree a level a round, and
-# one that comes earlier takes delay buffers in front of its pin, as far as
-# its hold at FF allows (SRAM_FAST_RATIO of a step for each buffer). A climb
-# hangs a tap buffer of the leaf's kind beside the driver of the new net,
-# which drives the wire to the SRAM's own buffer, since that wire hung on an
-# upper tree net had raised the net's slew from 24 to 78 ps and made a
-# register 27 ps later (trial tree stage of run P24). Moving the SRAM's
-# buffer to the driver instead left it a wire of up to 200 um to drive, and
-# the SRAM 100 ps later than before the climb. A climb whose level gains no
-# more than the tap costs is not taken; the SRAM then moves once to the net
-# above the clock of its earliest source and climbs from there, since the
-# vote can put it on another tree, as the capture comb for a staging SRAM
-# whose earliest source is a register.
-proc sram_data_pins {sram} {
-  set pins {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend pins [sta::find_pin "[$sram getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $pins
-}
-
-proc sram_timing {sram} {
-  set pins [sram_data_pins $sram]
-  set earliest 1e9
-  set first ""
-  foreach start [get_fanin -to $pins -flat -startpoints_only] {
-    if {[string match */CLK [get_full_name $start]] && [get_property $start arrival_max_rise] < $earliest} {
-      set earliest [get_property $start arrival_max_rise]
-      set first [string range [get_full_name $start] 0 end-4]
-    }
-  }
-  if {$earliest == 1e9} {
-    error "no flop feeds [$sram getName]"
-  }
-  set hold 1e9
-  set setup 1e9
-  foreach pin $pins {
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-  }
-  set arrival [get_property [sta::find_pin "[$sram getName]/clk"] arrival_max_rise]
-  return [list $arrival $earliest $hold $setup $first]
-}
-
-# The net one level above the clock pin of a flop: the input of its leaf
-# buffer, or the clock of its clock gate.
-proc source_parent {name} {
-  set flop [[ord::get_db_block] findInst $name]
-  if {$flop eq "NULL"} {
-    return NULL
-  }
-  set leaf [net_driver [[$flop findITerm CLK] getNet]]
-  if {$leaf eq "NULL"} {
-    return NULL
-  }
-  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
-  set parent [$input getNet]
-  if {$parent eq "NULL" || [net_driver $parent] eq "NULL"} {
-    return NULL
-  }
-  return $parent
-}
-
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [sink_arrival $iterm]
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
-
-proc climb_net {net} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    return NULL
-  }
-  set above [[$driver findITerm A] getNet]
-  if {[net_driver $above] eq "NULL"} {
-    return NULL
-  }
-  return $above
-}
-
+# Each SRAM is set ahead of its earliest source flop, above the skew floor
+# (flow/sram_lead.tcl).
 if {[llength $sram_clocks]} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  set adjusting [clock_buffers sram_clock_buffer]
-  if {[llength $adjusting] != [llength $sram_clocks]} {
-    error "[llength $sram_clocks] SRAMs but [llength $adjusting] SRAM clock buffers"
-  }
-  set step $::env(BALANCE_STEP)
-  set taps [dict create]
-  set switched [dict create]
-  for {set round 0} {[llength $adjusting] && $round < 12} {incr round} {
-    estimate_parasitics -placement
-    set next {}
-    set delays {}
-    set moves {}
-    foreach buffer $adjusting {
-      set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
-      lassign [sram_timing $sram] arrival earliest hold setup first
-      puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
-        $round [$sram getName] $arrival $earliest $hold $setup]
-      set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
-      if {$lead < 0} {
-        set from [$buffer findITerm A]
-        if {[dict exists $taps [$buffer getName]]} {
-          set from [[dict get $taps [$buffer getName]] findITerm A]
-        }
-        set above [climb_net [$from getNet]]
-        set cost [expr {[dict exists $taps [$buffer getName]] ? 0 : $step}]
-        if {$above eq "NULL" || [net_arrival [$from getNet]] - [net_arrival $above] <= $cost} {
-          set above NULL
-          if {![dict exists $switched [$buffer getName]]} {
-            set above [source_parent $first]
-            dict set switched [$buffer getName] 1
-          }
-          if {$above eq "NULL"} {
-            puts "SRAM clock of [$sram getName] gains nothing from a climb"
-            continue
-          }
-          puts "SRAM clock of [$sram getName] moves to the tree of $first"
-        }
-        lappend moves [list $buffer $above]
-        lappend next $buffer
-      } elseif {$lead >= $step} {
-        set count [expr {min(int($lead / $step),
-          int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $step)))}]
-        if {$count > 0} {
-          lappend delays [list $sram $buffer $count]
-          lappend next $buffer
-        }
-      }
-    }
-
-    # The delay buffers go in ahead of the moves, because the resizer stops
-    # on parasitics that a database edit has left stale (EST-0104).
-    foreach entry $delays {
-      lassign $entry sram buffer count
-      lassign [$buffer getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set clock [$sram findITerm clk]
-        delay_pins [$clock getNet] [list $clock] $::env(BALANCE_BUFFER) $x $y sram_clock_delay
-      }
-      puts "SRAM clock of [$sram getName] takes $count delay buffers"
-    }
-    foreach entry $moves {
-      lassign $entry buffer net
-      lassign [[net_driver $net] getLocation] x y
-      set name [$buffer getName]
-      if {![dict exists $taps $name]} {
-        set tap [odb::dbInst_create $block [$buffer getMaster] [string map {buffer tap} $name]]
-        set tap_net [odb::dbNet_create $block [string map {buffer tap_net} $name]]
-        $tap_net setSigType CLOCK
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $tap_net
-        [$tap findITerm Y] connect $tap_net
-        $tap setPlacementStatus PLACED
-        dict set taps $name $tap
-      }
-      set tap [dict get $taps $name]
-      set input [$tap findITerm A]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      $tap setLocation $x $y
-    }
-    set adjusting $next
-  }
-  if {[llength $adjusting]} {
-    puts "SRAM clocks: [llength $adjusting] still adjusting after 12 rounds"
-  }
-  estimate_parasitics -placement
-  foreach buffer [clock_buffers sram_clock_buffer] {
-    set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
-    lassign [sram_timing $sram] arrival earliest hold setup first
-    puts [format "SRAM clock set: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
-      [$sram getName] $arrival $earliest $hold $setup]
-  }
+  source flow/sram_lead.tcl
+  set internal [lane_internal_latency [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]]
+  lead_sram_clocks -placement $lane_clocks $internal 12
 }
 
 if {[llength $lane_clocks]} {

@@ -67,6 +67,12 @@ if {$::env(CLOCK_REBALANCE)} {
     legalize
     estimate_parasitics -global_routing
   }
+  # The SRAMs are set again on the routed clock wires (flow/sram_lead.tcl).
+  if {[llength [clock_buffers sram_clock_buffer]]} {
+    source flow/sram_lead.tcl
+    lead_sram_clocks -global_routing $lane_clocks $internal 6
+    legalize
+  }
   align_lanes $root_net $lane_clocks $internal $::env(ALIGN_FRACTION) 14 BUFx12f_ASAP7_75t_SL
   legalize
   hold_clock_nets 1

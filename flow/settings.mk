@@ -62,9 +62,12 @@ TOP_REPAIR = REPAIR_SLEW_MARGIN=20 REPAIR_MAX_WIRE=200
 TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
 # The tree sets each SRAM 5 to 25 ps ahead of the flops that feed it; delay
 # buffers count at 0.7 of their step at FF against 15 ps of hold at its
-# inputs. Hold repair at detailed placement, on ideal clocks, sees the SRAM
-# clock pins 60 ps early and leaves their hold to the tree.
-SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_FAST_RATIO=0.7 SRAM_IDEAL_LEAD=60
+# inputs. No SRAM is set more than 85 ps ahead of the core domain's latest
+# sink, which leaves 15 ps of the 100 ps skew limit to the difference between
+# the global routes and the extraction. Hold repair at detailed placement, on
+# ideal clocks, sees the SRAM clock pins 60 ps early and leaves their hold to
+# the tree.
+SRAM_CLOCKS = SRAM_CLOCK_LEAD=5 SRAM_HOLD_GOAL=15 SRAM_FAST_RATIO=0.7 SRAM_IDEAL_LEAD=60 SRAM_SKEW_ROOM=85
 dru_top_detail_place_ENV = $(TOP_REPAIR) $(SRAM_CLOCKS)
 
 # CLOCK TREE
@@ -140,7 +143,7 @@ dru_lane_global_route_ENV = HOLD_MARGIN=8
 # congestion iterations took two minutes each, so eight are run and what
 # overflow is left goes to detailed routing.
 dru_top_global_route_ENV = $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) HOLD_MEND=1 GRT_ADJUST_UPPER=0 GRT_ITERATIONS=8 GRT_ALLOW_CONGESTION=1 \
-  CLOCK_REBALANCE=1 $(CLOCK_BALANCE) $(TOP_BALANCE)
+  CLOCK_REBALANCE=1 $(CLOCK_BALANCE) $(TOP_BALANCE) $(SRAM_CLOCKS)
 detail_route_ENV = ROUTE_ITERATIONS=64
 dru_top_detail_route_ENV = $(TOP_CLOCK_LAYERS)
 

@@ -1,0 +1,304 @@
+# SRAM CLOCK LEAD
+# Sourced by the tree stage (flow/cts.tcl, placement estimates) and by the
+# global-route stage's clock balance (flow/global_route.tcl, global routes).
+#
+# An SRAM needs 50 ps of hold, more than its feeding flops' clock-to-output
+# and wires give, so its clock must not come after theirs, or hold buffers
+# pile up on its inputs. Once the tree is balanced, each SRAM is set between
+# SRAM_CLOCK_LEAD ps and one balance step more ahead of the earliest of its
+# source flops: an SRAM that comes later climbs the tree a level a round, and
+# one that comes earlier takes delay buffers in front of its pin, as far as
+# its hold at FF allows (SRAM_FAST_RATIO of a step for each buffer). A climb
+# hangs a tap buffer of the leaf's kind beside the driver of the new net,
+# which drives the wire to the SRAM's own buffer, since that wire hung on an
+# upper tree net had raised the net's slew from 24 to 78 ps and made a
+# register 27 ps later (trial tree stage of run P24). Moving the SRAM's
+# buffer to the driver instead left it a wire of up to 200 um to drive, and
+# the SRAM 100 ps later than before the climb. A climb whose level gains no
+# more than the tap costs is not taken; the SRAM then moves once to the net
+# above the clock of its earliest source and climbs from there, since the
+# vote can put it on another tree, as the capture comb for a staging SRAM
+# whose earliest source is a register.
+#
+# SKEW FLOOR
+# The SRAM clock pins are sinks of the core domain, whose skew is limited to
+# 100 ps. Run P25 set them on placement estimates alone, with no bound, and
+# its final database had row 1's holding SRAM 0 at 406.9 ps against a lane
+# flop at 522.1 ps (skew 115.2 ps). No SRAM is now set earlier than the
+# latest sink of the domain (a top register, or a lane's latest internal
+# flop) less SRAM_SKEW_ROOM ps: an SRAM under that floor takes delay buffers
+# whatever its lead or hold, and one within a step of it climbs no further.
+# The floor comes before the lead: an SRAM whose earliest source lies under
+# the floor stays after that source. The step runs again on the global
+# routes, where the clock wires are routed, so that the estimates' error is
+# taken back before detailed routing.
+
+proc sram_data_pins {sram} {
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::find_pin "[$sram getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc sram_timing {sram} {
+  set pins [sram_data_pins $sram]
+  set earliest 1e9
+  set first ""
+  foreach start [get_fanin -to $pins -flat -startpoints_only] {
+    if {[string match */CLK [get_full_name $start]] && [get_property $start arrival_max_rise] < $earliest} {
+      set earliest [get_property $start arrival_max_rise]
+      set first [string range [get_full_name $start] 0 end-4]
+    }
+  }
+  if {$earliest == 1e9} {
+    error "no flop feeds [$sram getName]"
+  }
+  set hold 1e9
+  set setup 1e9
+  foreach pin $pins {
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  set arrival [get_property [sta::find_pin "[$sram getName]/clk"] arrival_max_rise]
+  return [list $arrival $earliest $hold $setup $first]
+}
+
+# The net one level above the clock pin of a flop: the input of its leaf
+# buffer, or the clock of its clock gate.
+proc source_parent {name} {
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL"} {
+    return NULL
+  }
+  set leaf [net_driver [[$flop findITerm CLK] getNet]]
+  if {$leaf eq "NULL"} {
+    return NULL
+  }
+  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+  set parent [$input getNet]
+  if {$parent eq "NULL" || [net_driver $parent] eq "NULL"} {
+    return NULL
+  }
+  return $parent
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sink_arrival $iterm]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+proc climb_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  set above [[$driver findITerm A] getNet]
+  if {[net_driver $above] eq "NULL"} {
+    return NULL
+  }
+  return $above
+}
+
+# The latest clock sink of the core domain, as {arrival name}: a top
+# register, or a lane's latest internal flop (the arrival at its clock pin
+# and the internal insertion of the lane's view).
+proc latest_core_sink {lane_pins internal} {
+  set latest {-1e9 none}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+  }
+  foreach iterm $lane_pins {
+    set arrival [expr {[sink_arrival $iterm] + $internal}]
+    if {$arrival > [lindex $latest 0]} {
+      set latest [list $arrival "[[$iterm getInst] getName] internal flops"]
+    }
+  }
+  if {[lindex $latest 1] eq "none"} {
+    error "no clock sink of core_clk has an arrival"
+  }
+  return $latest
+}
+
+# Top registers of the core domain under the floor: each clock net's
+# registers under it share delay buffers on their own clock pins, enough for
+# the earliest of them, so that no register breaks the skew limit by itself
+# and no SRAM source lies under the floor. Returns the count of registers
+# raised and the earliest arrival before, as {count arrival name}.
+proc raise_registers_under {floor} {
+  set block [ord::get_db_block]
+  set step $::env(BALANCE_STEP)
+  set nets [dict create]
+  set count 0
+  set earliest {1e9 none}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || [[clock_source_net $net] getName] ne "core_clk"} {
+      continue
+    }
+    set arrival [sink_arrival $clock]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "register [$inst getName] has no clock arrival"
+    }
+    if {$arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [$inst getName]]
+    }
+    if {$arrival < $floor} {
+      dict lappend nets [$net getName] [list $clock $arrival]
+      incr count
+    }
+  }
+  dict for {name entries} $nets {
+    set net [$block findNet $name]
+    set first [lindex [lsort -real -index 1 $entries] 0 1]
+    set buffers [expr {int(ceil(($floor - $first) / $step))}]
+    set iterms [lmap entry $entries {lindex $entry 0}]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    for {set i 0} {$i < $buffers} {incr i} {
+      delay_pins [[lindex $iterms 0] getNet] $iterms $::env(BALANCE_BUFFER) $x $y register_floor_delay
+    }
+    puts [format "registers under the floor: %d on %s from %.1f ps take %d delay buffers" \
+      [llength $iterms] $name $first $buffers]
+  }
+  return [list $count {*}$earliest]
+}
+
+# Sets every SRAM clock, in up to the given rounds, on the given parasitics
+# (-placement or -global_routing).
+proc lead_sram_clocks {parasitics lane_pins internal rounds} {
+  set block [ord::get_db_block]
+  set adjusting [clock_buffers sram_clock_buffer]
+  set step $::env(BALANCE_STEP)
+  set taps [dict create]
+  foreach buffer $adjusting {
+    set tap [$block findInst [string map {buffer tap} [$buffer getName]]]
+    if {$tap ne "NULL"} {
+      dict set taps [$buffer getName] $tap
+    }
+  }
+  set switched [dict create]
+  estimate_parasitics $parasitics
+  lassign [latest_core_sink $lane_pins $internal] latest latest_name
+  set floor [expr {$latest - $::env(SRAM_SKEW_ROOM)}]
+  lassign [raise_registers_under $floor] under first_arrival first_name
+  puts [format "clock floor %.1f ps: latest core sink %.1f ps (%s) less %s ps; %d registers under it, earliest %.1f ps (%s)" \
+    $floor $latest $latest_name $::env(SRAM_SKEW_ROOM) $under $first_arrival $first_name]
+  for {set round 0} {[llength $adjusting] && $round < $rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set next {}
+    set delays {}
+    set moves {}
+    foreach buffer $adjusting {
+      set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
+      lassign [sram_timing $sram] arrival earliest hold setup first
+      puts [format "SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, hold %.1f ps, setup %.1f ps" \
+        $round [$sram getName] $arrival $earliest $hold $setup]
+      set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
+      if {$arrival < $floor} {
+        set count [expr {int(ceil(($floor - $arrival) / $step))}]
+        lappend delays [list $sram $buffer $count]
+        lappend next $buffer
+        puts [format "SRAM clock of %s is %.1f ps under the floor" [$sram getName] [expr {$floor - $arrival}]]
+      } elseif {$lead < 0} {
+        if {$arrival - $floor < $step} {
+          puts "SRAM clock of [$sram getName] is held at the floor"
+          continue
+        }
+        set from [$buffer findITerm A]
+        if {[dict exists $taps [$buffer getName]]} {
+          set from [[dict get $taps [$buffer getName]] findITerm A]
+        }
+        set above [climb_net [$from getNet]]
+        set cost [expr {[dict exists $taps [$buffer getName]] ? 0 : $step}]
+        if {$above eq "NULL" || [net_arrival [$from getNet]] - [net_arrival $above] <= $cost} {
+          set above NULL
+          if {![dict exists $switched [$buffer getName]]} {
+            set above [source_parent $first]
+            dict set switched [$buffer getName] 1
+          }
+          if {$above eq "NULL"} {
+            puts "SRAM clock of [$sram getName] gains nothing from a climb"
+            continue
+          }
+          puts "SRAM clock of [$sram getName] moves to the tree of $first"
+        }
+        lappend moves [list $buffer $above]
+        lappend next $buffer
+      } elseif {$lead >= $step} {
+        set count [expr {min(int($lead / $step),
+          int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $step)))}]
+        if {$count > 0} {
+          lappend delays [list $sram $buffer $count]
+          lappend next $buffer
+        }
+      }
+    }
+
+    # The delay buffers go in ahead of the moves, because the resizer stops
+    # on parasitics that a database edit has left stale (EST-0104).
+    foreach entry $delays {
+      lassign $entry sram buffer count
+      lassign [$buffer getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set clock [$sram findITerm clk]
+        delay_pins [$clock getNet] [list $clock] $::env(BALANCE_BUFFER) $x $y sram_clock_delay
+      }
+      puts "SRAM clock of [$sram getName] takes $count delay buffers"
+    }
+    foreach entry $moves {
+      lassign $entry buffer net
+      lassign [[net_driver $net] getLocation] x y
+      set name [$buffer getName]
+      if {![dict exists $taps $name]} {
+        set tap [odb::dbInst_create $block [$buffer getMaster] [string map {buffer tap} $name]]
+        set tap_net [odb::dbNet_create $block [string map {buffer tap_net} $name]]
+        $tap_net setSigType CLOCK
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $tap_net
+        [$tap findITerm Y] connect $tap_net
+        $tap setPlacementStatus PLACED
+        dict set taps $name $tap
+      }
+      set tap [dict get $taps $name]
+      set input [$tap findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      $tap setLocation $x $y
+    }
+    set adjusting $next
+  }
+  if {[llength $adjusting]} {
+    puts "SRAM clocks: [llength $adjusting] still adjusting after $rounds rounds"
+  }
+  estimate_parasitics $parasitics
+  foreach buffer [clock_buffers sram_clock_buffer] {
+    set sram [[lindex [buffered_sinks [[$buffer findITerm Y] getNet]] 0] getInst]
+    lassign [sram_timing $sram] arrival earliest hold setup first
+    puts [format "SRAM clock set: %s clock %.1f ps, earliest source %.1f ps (%s), floor %.1f ps, hold %.1f ps, setup %.1f ps" \
+      [$sram getName] $arrival $earliest $first $floor $hold $setup]
+  }
+}
