@@ -533,8 +533,24 @@ placement sees the SRAM clock pins 60 ps early, as a negative ideal latency,
 so that it puts no hold buffer on an SRAM input for a skew that the tree
 removes. Up to release 1.2 each SRAM hung at the level of that vote leaf,
 came 32 to 40 ps after its sources at FF, and its hold rested on repair
-buffers (design review C7). The scripts are flow/clock_gates.tcl,
-flow/clock_spine.tcl and flow/cts.tcl, run from the tree stage.
+buffers (design review C7). Release 1.3 bounds the lead by the skew budget
+of the next section: no SRAM, and no top register of the core domain, is
+set earlier than the top's latest core register less 85 ps, which leaves 15
+ps of the 100 ps for the difference between global routes and extraction.
+The floor counts from the top's registers because the step comes before the
+lanes are aligned, and the alignment then brings the lanes' latest internal
+flop (pin arrival plus the view's insertion) to the top's latest register
+group, moving the register trees with their SRAMs, or the spine, as a whole.
+An SRAM
+under that floor takes delay buffers whatever its lead, one within a balance
+step of it climbs no further, and the top registers under it share delay
+buffers on their own clock pins, so that an SRAM whose earliest source lay
+under the floor can again be set ahead of it. Run P25, whose step had no
+such bound and read placement estimates alone, put an SRAM 115.2 ps before
+a lane flop. The step runs at the tree stage on placement estimates and
+again on global routes, before the lanes are aligned there. The scripts are
+flow/clock_gates.tcl, flow/clock_spine.tcl, flow/sram_lead.tcl and
+flow/cts.tcl, run from the tree stage, and flow/global_route.tcl.
 ``fabric_clk`` has its own tree over the control registers in the top
 region.
 

@@ -292,8 +292,7 @@ if {[llength $sram_clocks]} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   source flow/sram_lead.tcl
-  set internal [lane_internal_latency [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]]
-  lead_sram_clocks -placement $lane_clocks $internal 12
+  lead_sram_clocks -placement 12
 }
 
 if {[llength $lane_clocks]} {

@@ -62,8 +62,8 @@ TOP_REPAIR = REPAIR_SLEW_MARGIN=20 REPAIR_MAX_WIRE=200
 TOP_HOLD = LANE_HOLD_MARGIN=10 FABRIC_HOLD_MARGIN=10
 # The tree sets each SRAM 5 to 25 ps ahead of the flops that feed it; delay
 # buffers count at 0.7 of their step at FF against 15 ps of hold at its
-# inputs. No SRAM is set more than 85 ps ahead of the core domain's latest
-# sink, which leaves 15 ps of the 100 ps skew limit to the difference between
+# inputs. No SRAM is set more than 85 ps ahead of the top's latest core
+# register, to which the lanes are aligned, which leaves 15 ps of the 100 ps skew limit to the difference between
 # the global routes and the extraction. Hold repair at detailed placement, on
 # ideal clocks, sees the SRAM clock pins 60 ps early and leaves their hold to
 # the tree.

@@ -25,9 +25,10 @@
 # 100 ps. Run P25 set them on placement estimates alone, with no bound, and
 # its final database had row 1's holding SRAM 0 at 406.9 ps against a lane
 # flop at 522.1 ps (skew 115.2 ps). No SRAM is now set earlier than the
-# latest sink of the domain (a top register, or a lane's latest internal
-# flop) less SRAM_SKEW_ROOM ps: an SRAM under that floor takes delay buffers
-# whatever its lead or hold, and one within a step of it climbs no further.
+# top's latest core register less SRAM_SKEW_ROOM ps, to which the lanes'
+# latest internal flops are aligned afterwards: an SRAM under that floor
+# takes delay buffers whatever its lead or hold, one within a step of it
+# climbs no further, and top registers under it take delay buffers too.
 # The floor comes before the lead: an SRAM whose earliest source lies under
 # the floor stays after that source. The step runs again on the global
 # routes, where the clock wires are routed, so that the estimates' error is
@@ -106,41 +107,11 @@ proc climb_net {net} {
   return $above
 }
 
-# The latest clock sink of the core domain, as {arrival name}: a top
-# register, or a lane's latest internal flop (the arrival at its clock pin
-# and the internal insertion of the lane's view).
-proc latest_core_sink {lane_pins internal} {
-  set latest {-1e9 none}
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > [lindex $latest 0]} {
-      set latest [list $arrival [get_full_name $pin]]
-    }
-  }
-  foreach iterm $lane_pins {
-    set arrival [expr {[sink_arrival $iterm] + $internal}]
-    if {$arrival > [lindex $latest 0]} {
-      set latest [list $arrival "[[$iterm getInst] getName] internal flops"]
-    }
-  }
-  if {[lindex $latest 1] eq "none"} {
-    error "no clock sink of core_clk has an arrival"
-  }
-  return $latest
-}
-
-# Top registers of the core domain under the floor: each clock net's
-# registers under it share delay buffers on their own clock pins, enough for
-# the earliest of them, so that no register breaks the skew limit by itself
-# and no SRAM source lies under the floor. Returns the count of registers
-# raised and the earliest arrival before, as {count arrival name}.
-proc raise_registers_under {floor} {
-  set block [ord::get_db_block]
-  set step $::env(BALANCE_STEP)
-  set nets [dict create]
-  set count 0
-  set earliest {1e9 none}
-  foreach inst [$block getInsts] {
+# The clock pins of the top's core-domain registers, as {iterm arrival} each.
+proc core_register_clocks {} {
+  set clocks {}
+  set unclocked 0
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
@@ -151,18 +122,37 @@ proc raise_registers_under {floor} {
     }
     set arrival [sink_arrival $clock]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "register [$inst getName] has no clock arrival"
+      incr unclocked
+      continue
     }
-    if {$arrival < [lindex $earliest 0]} {
-      set earliest [list $arrival [$inst getName]]
-    }
+    lappend clocks [list $clock $arrival]
+  }
+  if {$unclocked} {
+    puts "$unclocked core registers have no clock arrival and are left out of the floor"
+  }
+  if {![llength $clocks]} {
+    error "no core register has a clock arrival"
+  }
+  return $clocks
+}
+
+# Top registers under the floor: each clock net's registers under it share
+# delay buffers on their own clock pins, enough for the earliest of them, so
+# that no register breaks the skew limit by itself and no SRAM source lies
+# under the floor. Returns the count of registers raised.
+proc raise_registers_under {clocks floor} {
+  set step $::env(BALANCE_STEP)
+  set nets [dict create]
+  set count 0
+  foreach entry $clocks {
+    lassign $entry clock arrival
     if {$arrival < $floor} {
-      dict lappend nets [$net getName] [list $clock $arrival]
+      dict lappend nets [[$clock getNet] getName] $entry
       incr count
     }
   }
+  set block [ord::get_db_block]
   dict for {name entries} $nets {
-    set net [$block findNet $name]
     set first [lindex [lsort -real -index 1 $entries] 0 1]
     set buffers [expr {int(ceil(($floor - $first) / $step))}]
     set iterms [lmap entry $entries {lindex $entry 0}]
@@ -181,12 +171,16 @@ proc raise_registers_under {floor} {
     puts [format "registers under the floor: %d on %s from %.1f ps take %d delay buffers" \
       [llength $iterms] $name $first $buffers]
   }
-  return [list $count {*}$earliest]
+  return $count
 }
 
 # Sets every SRAM clock, in up to the given rounds, on the given parasitics
-# (-placement or -global_routing).
-proc lead_sram_clocks {parasitics lane_pins internal rounds} {
+# (-placement or -global_routing). The floor counts from the top's latest
+# register, not from the lanes: the step runs before the lanes are aligned,
+# and the alignment then brings the lanes' latest internal flop to the top's
+# latest register group, and moves the register trees, SRAMs included, or
+# the spine as a whole.
+proc lead_sram_clocks {parasitics rounds} {
   set block [ord::get_db_block]
   set adjusting [clock_buffers sram_clock_buffer]
   set step $::env(BALANCE_STEP)
@@ -199,11 +193,14 @@ proc lead_sram_clocks {parasitics lane_pins internal rounds} {
   }
   set switched [dict create]
   estimate_parasitics $parasitics
-  lassign [latest_core_sink $lane_pins $internal] latest latest_name
+  set clocks [lsort -real -index 1 [core_register_clocks]]
+  lassign [lindex $clocks end] latest_pin latest
+  lassign [lindex $clocks 0] earliest_pin earliest
   set floor [expr {$latest - $::env(SRAM_SKEW_ROOM)}]
-  lassign [raise_registers_under $floor] under first_arrival first_name
-  puts [format "clock floor %.1f ps: latest core sink %.1f ps (%s) less %s ps; %d registers under it, earliest %.1f ps (%s)" \
-    $floor $latest $latest_name $::env(SRAM_SKEW_ROOM) $under $first_arrival $first_name]
+  puts [format "clock floor %.1f ps: latest core register %.1f ps (%s) less %s ps; earliest register %.1f ps (%s)" \
+    $floor $latest [[$latest_pin getInst] getName] $::env(SRAM_SKEW_ROOM) $earliest [[$earliest_pin getInst] getName]]
+  set under [raise_registers_under $clocks $floor]
+  puts "clock floor: $under registers under it"
   for {set round 0} {[llength $adjusting] && $round < $rounds} {incr round} {
     estimate_parasitics $parasitics
     set next {}
