@@ -537,10 +537,12 @@ buffers (design review C7). Release 1.3 bounds the lead by the skew budget
 of the next section: no SRAM, and no top register of the core domain, is
 set earlier than the top's latest core register less 85 ps, which leaves 15
 ps of the 100 ps for the difference between global routes and extraction.
-The floor counts from the top's registers because the step comes before the
-lanes are aligned, and the alignment then brings the lanes' latest internal
-flop (pin arrival plus the view's insertion) to the top's latest register
-group, moving the register trees with their SRAMs, or the spine, as a whole.
+At the tree stage the floor counts from the top's registers alone, because
+the step comes before the lanes are first aligned, and the alignment then
+brings the lanes' latest internal flop (pin arrival plus the view's
+insertion) to the top's latest register group, moving the register trees
+with their SRAMs, or the spine, as a whole. On global routes the lanes stand
+aligned, and their latest internal flop counts too where it is later.
 An SRAM
 under that floor takes delay buffers whatever its lead, one within a balance
 step of it climbs no further, and the top registers under it share delay

@@ -292,7 +292,7 @@ if {[llength $sram_clocks]} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   source flow/sram_lead.tcl
-  lead_sram_clocks -placement 12
+  lead_sram_clocks -placement 12 0
 }
 
 if {[llength $lane_clocks]} {

@@ -70,7 +70,7 @@ if {$::env(CLOCK_REBALANCE)} {
   # The SRAMs are set again on the routed clock wires (flow/sram_lead.tcl).
   if {[llength [clock_buffers sram_clock_buffer]]} {
     source flow/sram_lead.tcl
-    lead_sram_clocks -global_routing 6
+    lead_sram_clocks -global_routing 6 1
     legalize
   }
   align_lanes $root_net $lane_clocks $internal $::env(ALIGN_FRACTION) 14 BUFx12f_ASAP7_75t_SL

@@ -25,14 +25,12 @@
 # 100 ps. Run P25 set them on placement estimates alone, with no bound, and
 # its final database had row 1's holding SRAM 0 at 406.9 ps against a lane
 # flop at 522.1 ps (skew 115.2 ps). No SRAM is now set earlier than the
-# top's latest core register less SRAM_SKEW_ROOM ps, to which the lanes'
-# latest internal flops are aligned afterwards: an SRAM under that floor
-# takes delay buffers whatever its lead or hold, one within a step of it
-# climbs no further, and top registers under it take delay buffers too.
-# The floor comes before the lead: an SRAM whose earliest source lies under
-# the floor stays after that source. The step runs again on the global
-# routes, where the clock wires are routed, so that the estimates' error is
-# taken back before detailed routing.
+# domain's latest sink less SRAM_SKEW_ROOM ps (see lead_sram_clocks): an
+# SRAM under that floor takes delay buffers whatever its lead or hold, one
+# within a step of it climbs no further, and the top registers under it take
+# delay buffers on their own clock pins, so that no SRAM source lies under
+# it. The step runs again on the global routes, where the clock wires are
+# routed, so that the estimates' error is taken back before detailed routing.
 
 proc sram_data_pins {sram} {
   set pins {}
@@ -176,11 +174,14 @@ proc raise_registers_under {clocks floor} {
 
 # Sets every SRAM clock, in up to the given rounds, on the given parasitics
 # (-placement or -global_routing). The floor counts from the top's latest
-# register, not from the lanes: the step runs before the lanes are aligned,
-# and the alignment then brings the lanes' latest internal flop to the top's
-# latest register group, and moves the register trees, SRAMs included, or
-# the spine as a whole.
-proc lead_sram_clocks {parasitics rounds} {
+# core register and, with with_lanes, from the lanes' latest internal flop
+# (pin arrival and the internal insertion of the lane's SS view) if that is
+# later. The tree stage's step runs before the lanes are first aligned, when
+# their spine is not yet set against the register trees, so it counts from
+# the registers alone; the alignment then brings the lanes' latest internal
+# flop to the top's latest register group. On global routes the lanes stand
+# aligned from the tree stage and count too.
+proc lead_sram_clocks {parasitics rounds with_lanes} {
   set block [ord::get_db_block]
   set adjusting [clock_buffers sram_clock_buffer]
   set step $::env(BALANCE_STEP)
@@ -195,10 +196,23 @@ proc lead_sram_clocks {parasitics rounds} {
   estimate_parasitics $parasitics
   set clocks [lsort -real -index 1 [core_register_clocks]]
   lassign [lindex $clocks end] latest_pin latest
+  set latest_name [[$latest_pin getInst] getName]
   lassign [lindex $clocks 0] earliest_pin earliest
+  if {$with_lanes} {
+    set internal [lane_internal_latency [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "dru_lane"} {
+        set arrival [expr {[sink_arrival [$inst findITerm core_clk]] + $internal}]
+        if {$arrival > $latest} {
+          set latest $arrival
+          set latest_name "[$inst getName] internal flops"
+        }
+      }
+    }
+  }
   set floor [expr {$latest - $::env(SRAM_SKEW_ROOM)}]
-  puts [format "clock floor %.1f ps: latest core register %.1f ps (%s) less %s ps; earliest register %.1f ps (%s)" \
-    $floor $latest [[$latest_pin getInst] getName] $::env(SRAM_SKEW_ROOM) $earliest [[$earliest_pin getInst] getName]]
+  puts [format "clock floor %.1f ps: latest core sink %.1f ps (%s) less %s ps; earliest register %.1f ps (%s)" \
+    $floor $latest $latest_name $::env(SRAM_SKEW_ROOM) $earliest [[$earliest_pin getInst] getName]]
   set under [raise_registers_under $clocks $floor]
   puts "clock floor: $under registers under it"
   for {set round 0} {[llength $adjusting] && $round < $rounds} {incr round} {
