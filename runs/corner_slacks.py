@@ -4,10 +4,16 @@
 Reads <signoff out>/timing/<mode>/<corner>/sta.tsv of one or more runs, as the
 sign-off command writes them, and prints one table row per mode, corner and check.
 
+A run whose build is gone is NAME=EARLIER.txt, its column of a table that
+this script wrote before.
+
 Usage: runs/corner_slacks.py NAME=SIGNOFF_OUT [NAME=SIGNOFF_OUT ...] > runs/RUN/corner_slacks.txt
 """
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rst_table import column  # noqa: E402
 
 CHECKS = {"max": "setup", "min": "hold"}
 
@@ -45,7 +51,11 @@ def main():
     for name, _ in runs:
         print(f"     - {name}")
     tables = {name: {} for name, _ in runs}
+    earlier = {}
     for name, out in runs:
+        if out.endswith(".txt"):
+            earlier[name] = column(out, name)
+            continue
         for mode in ("func", "shift"):
             for corner in ("SS", "TT", "FF"):
                 path = Path(out) / "timing" / mode / corner / "sta.tsv"
@@ -57,6 +67,12 @@ def main():
             for delay, check in CHECKS.items():
                 print(f"   * - {mode}, {corner}, {check}")
                 for name, _ in runs:
+                    if name in earlier:
+                        label = f"{mode}, {corner}, {check}"
+                        if label not in earlier[name]:
+                            raise SystemExit(f"no row '{label}' for run {name}")
+                        print(f"     - {earlier[name][label]}")
+                        continue
                     value, endpoint = tables[name][(mode, corner)][delay]
                     print(f"     - {1000 * value:+.1f} (``{endpoint}``)")
 

@@ -1,10 +1,18 @@
 #!/usr/bin/env python3
-"""Before-and-after table of the SRAM clocks from two make sram-clocks tables.
+"""Before-and-after table of the SRAM clocks from make sram-clocks tables.
 
-Usage: runs/sram_table.py BEFORE_NAME BEFORE.tsv AFTER_NAME AFTER.tsv > runs/RUN/sram_clocks.txt
+Each run is NAME=TABLE.tsv (make sram-clocks' sram_clocks.tsv) or
+NAME=EARLIER.txt (that run's SS and FF columns of a table that this script
+wrote before, for a run whose build is gone).
+
+Usage: runs/sram_table.py NAME=SOURCE NAME=SOURCE [...] > runs/RUN/sram_clocks.txt
 """
 import csv
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from rst_table import column  # noqa: E402
 
 SHORT = {
     "g_row[0].u_row.g_holding[0].u_holding.u_ram": "row 0 holding 0",
@@ -37,10 +45,30 @@ def cell(row):
             f"({when}), hold {float(row['hold_ps']):+.1f}, {row['hold_buffers']}")
 
 
+def cells(name_, source):
+    """{(row label, corner): cell} of one run."""
+    if source.endswith(".tsv"):
+        return {(name(sram), corner): cell(row) for (sram, corner), row in rows(source).items()}
+    found = {}
+    for corner in ("SS", "FF"):
+        for label, text in column(source, f"{name_} {corner}").items():
+            found[(label, corner)] = text
+    if len(found) != 20:
+        raise SystemExit(f"{source}: {len(found)} cells for {name_}, not 10 SRAMs at SS and FF")
+    return found
+
+
 def main():
-    before_name, before_path, after_name, after_path = sys.argv[1:5]
-    before, after = rows(before_path), rows(after_path)
-    print(f"SRAM clocks, runs {before_name} and {after_name}, from make sram-clocks on the final databases")
+    runs = [argument.split("=", 1) for argument in sys.argv[1:]]
+    if len(runs) < 2 or any(len(run) != 2 for run in runs):
+        raise SystemExit(__doc__)
+    tables = {run: cells(run, source) for run, source in runs}
+    labels = sorted({label for table in tables.values() for label, _ in table})
+    for run, table in tables.items():
+        if sorted({label for label, _ in table}) != labels:
+            raise SystemExit(f"run {run} has other SRAMs than the rest")
+    names = [run for run, _ in runs]
+    print(f"SRAM clocks, runs {', '.join(names)}, from make sram-clocks on the final databases")
     print("with their extraction (sram_clocks.tsv). Each cell gives the SRAM's clock arrival, the earliest")
     print("and latest clock of its source flops, how far the SRAM comes after or ahead of the earliest, the")
     print("worst hold at its input pins and the hold repair buffers on its inputs (ps; late arrival,")
@@ -49,13 +77,13 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    headers = ["SRAM"] + [f"{run} {corner}" for corner in ("SS", "FF") for run in (before_name, after_name)]
+    headers = ["SRAM"] + [f"{run} {corner}" for corner in ("SS", "FF") for run in names]
     print("\n".join(["   * - " + headers[0]] + [f"     - {h}" for h in headers[1:]]))
-    for sram in sorted({key[0] for key in after}):
-        cells = [cell(table[(sram, corner)]) for corner in ("SS", "FF") for table in (before, after)]
-        print(f"   * - {name(sram)}")
-        for text in cells:
-            print(f"     - {text}")
+    for label in labels:
+        print(f"   * - {label}")
+        for corner in ("SS", "FF"):
+            for run in names:
+                print(f"     - {tables[run][(label, corner)]}")
 
 
 if __name__ == "__main__":
