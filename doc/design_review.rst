@@ -429,10 +429,17 @@ The trial's global route did not complete, so no case below rests on it.
        in front of its pin, so each SRAM ends 5 to 25 ps ahead of its
        earliest source and no further below the registers than its sources
        are. On the trial tree stage, nine SRAMs ended 6.1 to 22.0 ps ahead
-       (placement estimates at SS).
-     - trial tree stage of run P24 (``SRAM clock round`` lines), and on
-       run P25 ``make flat-timing`` skew at SS and FF and ``make
-       sram-clocks``
+       (placement estimates at SS). Run P25 still failed the skew (115.2
+       ps). Second attempt: a floor at the domain's latest sink less 85 ps,
+       under which no SRAM is set and no top register stays, and the step
+       run again on global routes (flow/sram_lead.tcl). On run P28's global
+       routes the span was 79.4 ps, but from there to the extraction the
+       register trees came up to 24 ps earlier and the lanes 13 ps later,
+       and the skew is 113.6 ps. Not fixed: the step must also run on the
+       routed, extracted database.
+     - trial tree stage of run P24 (``SRAM clock round`` lines), runs P25
+       and P28 ``make flat-timing`` skew at SS and FF (FAIL at SS, 115.2
+       and 113.6 ps) and ``make sram-clocks``
    * - C13
      - A climbed SRAM buffer hangs its long input wire on an upper tree net
        after balancing. Both metadata SRAMs climbed onto
@@ -473,9 +480,12 @@ The trial's global route did not complete, so no case below rests on it.
        estimates before setup repair. Staging SRAM 3 ended 42.1 ps after
        its earliest source, a capture flop under the same comb: a climb to
        the comb's trunk made it later, and the comb has no level above.
-       Not fixed in this release.
-     - run P25 ``make sram-clocks`` (the table of all ten SRAMs at SS and
-       FF), sign-off ``hold/func/FF`` at the staging SRAM pins
+       On run P28, with the step run again on global routes, all four
+       staging SRAMs end ahead of their earliest source on the extraction
+       (3.7 to 30.7 ps at SS, 3.6 to 17.7 ps at FF) with no hold buffer on
+       their inputs.
+     - runs P25 and P28 ``make sram-clocks`` (the table of all ten SRAMs at
+       SS and FF), sign-off ``hold/func/FF`` at the staging SRAM pins
    * - C15
      - The trial's balance groups still held the SRAM clock pins. At the
        global-route stage the early groups are raised to the 75th

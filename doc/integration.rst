@@ -260,7 +260,8 @@ Test
 flop is an ``SDFHx1`` scan flop, and the chains were stitched by placement
 after global placement. No chain of the top is longer than the lanes'
 longest, so a full load takes as many shift cycles as the longest lane
-chain.
+chain. The chain lengths below are those of run P28's final netlists, as
+its scan shift simulation read them (the release 1.3 build).
 
 .. list-table::
    :header-rows: 1
@@ -498,9 +499,10 @@ Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
 commit ``e9d78f2``) is signed off and its views are the ones for
 integration. The release 1.3 work, which widens the top's scan
 ports to ``4 * LANES + 10`` chains and delivers a scan chain description,
-is built as run P25 and passes sign-off at both levels, but its core clock
-skew (115.2 ps against 100 ps) and the SRAM clock ordering are still open,
-so its views are not yet for integration. The Test section above describes
+is built from a clean checkout as run P28 and passes sign-off at both
+levels with every SRAM clocked ahead of its source flops, but its core
+clock skew (113.6 ps against 100 ps) is still open, so its views are not
+yet for integration. The Test section above describes
 that design. Its build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,

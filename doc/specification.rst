@@ -743,9 +743,12 @@ parts (run P22) equals it at every stage.
 
 Release 1.3 (the top's scan chains cut to the lanes' length, a scan chain
 description, SRAM clocks ahead of their source flops) is in progress. Its
-build, run P25, gives SIGNOFF PASS at both levels with the locked limits
-compared, but fails the core domain's 100 ps skew and the SRAM clock
-ordering, so release 1.2 stays the signed-off release.
+build from a clean checkout of commit ``fbf1eaf`` (run P28, one ``make
+signoff`` from an empty build) gives SIGNOFF PASS at both levels with the
+locked limits compared and clocks every SRAM ahead of its source flops, but
+fails the core domain's 100 ps skew (113.6 ps) and gives away top setup
+margin (+5.4 ps against +9.8 ps), so release 1.2 stays the signed-off
+release.
 
 Verification plan
 -----------------

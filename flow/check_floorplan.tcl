@@ -395,7 +395,15 @@ foreach inst [$block getInsts] {
 }
 
 set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-set lane_chains [expr {$level eq "dru_top" ? $chains - 4 : 0}]
+# At the top the lanes' chains come first, four for each lane instance, and
+# the top's own chains after them (4 * LANES + 10 in all since release 1.3).
+set lane_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dru_lane"} {
+    incr lane_count
+  }
+}
+set lane_chains [expr {$level eq "dru_top" ? 4 * $lane_count : 0}]
 set on_chains 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {

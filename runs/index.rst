@@ -494,3 +494,11 @@ Records:
   the scan chain description, the SRAM clock step and the cause of DRT-1231;
   SIGNOFF PASS at both levels, core skew and SRAM ordering still open
   (``p25_release_build.rst``)
+- P26 and P27: clean builds of commits ``3d455a5`` and ``649f21d``, stopped
+  during the lane and the top's placement once a trial of the SRAM clock
+  floor on the working build showed each commit's fault; no results
+  (``p28_release_build.rst``)
+- P28: the release 1.3 build, one ``make signoff`` from an empty build of
+  commit ``fbf1eaf`` (SIGNOFF PASS at both levels, every SRAM ahead of its
+  sources with no hold buffer on its inputs; flat timing fails the core
+  skew at 113.6 ps) (``p28_release_build.rst``)

@@ -6,15 +6,17 @@ four samples by min, max or sample 0, refits the result as a single-sample compr
 and writes it back with its destination tile status. It is hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a
 flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) placed as hard macros in two rows.
 
-<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P22, metal layers from the GDS">
+<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P28, metal layers from the GDS">
 
-The routed top of run P22 (release 1.2; run P23's pictures of both levels are byte for byte the same) with its ten lanes, metal layers from the GDS (the routed lane alone is
-`runs/images/dru_lane_routed.png`).
+The routed top of run P28 (the release 1.3 build) with its ten lanes, metal layers from the GDS (the routed lane alone
+is `runs/images/dru_lane_routed.png`, the same in runs P22, P23 and P28).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um) and
 are signed off. Release 1.2 (commit `f075491`) is the signed-off release. The release 1.3 work (top scan chains of
-the lanes' length, a scan chain description, SRAM clocks ahead of their sources, the cause of DRT-1231) is built as
-run P25, which passes sign-off at both levels but not every own check; see Status. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
+the lanes' length, a scan chain description, SRAM clocks ahead of their sources, the cause of DRT-1231) is built from
+a clean checkout of commit `fbf1eaf` as run P28, which passes sign-off at both levels with the lock compared and
+clocks every SRAM ahead of its sources, but fails the core domain's skew limit (113.6 ps against 100 ps); see
+Status. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
 commit, run P23, gives SIGNOFF PASS at `dru_lane` and `dru_top` with the locked limits compared, passes every own
 check and meets the four power targets of the specification's Power section (see Release 1.2 build below). Release 1.1 (commit `3bbc6c0`, run P18) and release
 1.0 (commit `d8fec02`, run P13) were each signed off on one `make signoff` from an empty build. The RTL is frozen at commit `4459b9b`.
@@ -85,62 +87,61 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 What is closed and open at this commit:
 
-- Release 1.3, the top's scan test time, a scan chain description and the SRAM clocks (design and flow of commit
-  `5fda0ea`, later commits change documents, run records and test benches only; run P25, record
-  `runs/p25_release_build.rst`). It stays open on the items below.
+- Release 1.3, the top's scan test time, a scan chain description and the SRAM clocks. Its build is run P28
+  (`runs/p28_release_build.rst`): one `make signoff` in a clean clone of commit `fbf1eaf` with no `build/` folder,
+  beside the folder of the locked limits, from 03:29 to 06:17 UTC on 2026-12-24 (2 h 48 min), nothing pulled in during the run.
+  SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared; scan shift, four-state,
+  targets, the IR split and the SRAM clock check passed; flat timing failed on skew. `signoff run --release` passed at `dru_lane` (28 checks) on the same build;
+  the top's release run had not ended when this was written.
+  The issue stays open on the items below.
   - Closed: chains. The top's own core flops take nine chains of 1,446 or 1,447 flops and its fabric flops one of
     431, so `scan_in` and `scan_out` are 50 wide (`4 * LANES + 10`; the RTL's port width changed after the freeze for
     test time alone). No top chain is longer than the lanes' 1,494 flops, and a full load takes 1,494 shift cycles
     where it took 4,340. `make scan-shift` lists every chain and fails on a top chain longer than the lanes' longest or
     on own chains of one clock more than one flop apart; it failed on the release 1.1 build's 44-chain top.
+    `make scan-length-fault` failed as it must on run P28's top (its chain 40 spliced to 1,495 flops).
   - Closed: scan chain description. `tests/scan/scan_chains.py describe` writes each level's description from its
     final netlist; the scan shift reads it back and fails on any disagreement (`make scan-description-fault`), and
-    `make handoff` delivers both with the views.
+    `make handoff` delivers both with the views (21 files on run P28's build, `runs/p28/handoff_manifest.txt`).
+  - Closed: SRAM clocks (design review C7, C12 to C15), at the second attempt. The step now keeps every SRAM and top
+    register above a skew floor and runs again on global routes (`flow/sram_lead.tcl`). On run P28's final database
+    and extraction every SRAM is clocked 1.9 to 30.7 ps ahead of its earliest source flop at SS and 3.6 to 17.7 ps at
+    FF, and no SRAM input has a hold repair buffer (379 in release 1.2, 133 in run P25; `runs/p28/sram_clocks.txt`).
   - Closed: DRT-1231. A first-route wire cut at a router window edge inside a pin of its own net, past the pin's
     last access point, stopped the routed repair's incremental route when a marker brought that window into play.
-    The routed repair now reroutes such nets (6 in run P25), and its detailed route ran without a stop for the
-    first time since run P18; the retry stays as fallback.
-  - Open: SRAM clocks (design review C7, C12 to C15). Nine SRAMs are set ahead of their earliest source flop at the
-    tree stage; staging SRAM 3 stays after its earliest source, a capture flop under the same comb, because a climb
-    to the comb's trunk made it later. On run P25's final database five SRAMs at SS and three at FF still come after
-    their earliest source (`runs/p25/sram_clocks.txt`), since the step reads placement estimates and the staging SRAMs'
-    earliest source is a control flop; the hold repair buffers on SRAM inputs fell from 379 to 133 (0 on eight
-    SRAMs). This is the first attempt at the target.
-  - Open: core clock skew. Run P25's flat timing fails: the SRAMs set ahead are now the domain's earliest sinks, and
-    the skew is 115.2 ps against 100 ps (406.9 to 522.1 ps at SS, `runs/p25/flat_timing.txt`). Design review C12 had
-    named the risk; the SRAM lead must be bounded by the skew budget.
-  - Open: margin. Top sign-off passes (SIGNOFF PASS, 29 checks, lock compared) at setup +8.8 ps and hold +2.6 ps
-    against release 1.2's +9.8 and +5.1 ps; the hold loss is staging SRAM 3's write data
-    (`runs/p25_release_build.rst`). Power targets hold: top own 23.57 mW, clock 9.83 mW, lane 11.05 mW.
-  - Open: run P25 is not one `make signoff` from a clean checkout of a single commit. It started from `20244ea`,
-    and `5fda0ea` (the SRAM step's tap buffer, and the routed repair) was pulled into its clone before the top's tree
-    stage, then `2293770` (the four-state bench's chain count, which CI had found) before its own checks. The lane's
-    views equal run P23's byte for byte. `signoff run --release` passed on its build at `dru_lane` (28 checks) and
-    `dru_top` (30 checks; `runs/p25/release_*.txt`); `make handoff` was not run on it.
+    The routed repair reroutes such nets (6 in run P25, 4 in run P28), and its detailed route ran without a stop in
+    both; the retry stays as fallback.
+  - Open: core clock skew. Run P28's flat timing fails at 113.6 ps against 100 ps (407.7 ps at staging SRAM 1 to
+    521.3 ps at a lane flop, `runs/p28/flat_timing.txt`). The floor held the span to 79.4 ps on global routes, but
+    from there to the extraction the register trees and SRAMs came up to 24 ps earlier and the lanes 13 ps later.
+    The step must also run on the routed, extracted database (the routed repair).
+  - Open: margin. Top setup is +5.4 ps at SS (`l2_rreq_addr[20]`, from an input that carries a hold buffer, with the
+    register trees early after routing) against release 1.2's +9.8 ps; hold is +4.0 ps against +5.1 ps. Power
+    targets hold: top own 23.52 mW, clock 9.76 mW, lane 11.05 mW.
 - Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 is proven equivalent to the RTL by `make prove-refit`, which CI runs.
-- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 21
-  minutes on commit `2293770` (21:58 to 22:19 UTC on 2026-12-23, at low priority beside run P25); on `3843083` it
+- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 13
+  min 26 s on commit `fbf1eaf` (03:49 to 04:02 UTC on 2026-12-24, at low priority beside run P28); on `3843083` it
   had failed its four-state step on the bench's old chain count.
 
 The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
-timing, targets and IR split in its `make signoff`; figures under Release 1.2 build):
+timing, targets and IR split in its `make signoff`; run P28, the release 1.3 build, passed all but flat timing):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists of run P25: 4 lane chains of 1,493 to 1,494 flops, 50 top chains (nine core chains of 1,446 or 1,447, fabric 431), both descriptions agree; FAIL on the release 1.1 build's 44-chain top (3 chains over 1,494 and more than one flop apart, scratch run of 2026-12-23) |
-| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | not yet run on a top that passes; the splice itself was checked on an older build of the 44-chain design (scratch run, 2026-12-23) |
-| scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on an older build of the 44-chain design (scratch run, 2026-12-23) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P23, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | FAIL on run P25: skew 115.2 ps against 100 ps (SRAM clock at 406.9 ps to a lane flop at 522.1 ps); hops within 4.1 ps, flat setup +8.8 ps and hold +18.0 ps at SS passed. PASS on run P23 (hops within 4.0/2.5 ps, 440.7 to 519.2 ps, skew 78.4 ps) |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P23): lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23% |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P23): lane 0.342%, top 1.134%, 1.477% together against 2% |
-| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases (P23, run by hand after its sign-off) |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists of run P28: 4 lane chains of 1,493 to 1,494 flops, 50 top chains (nine core chains of 1,446 or 1,447, fabric 431), both descriptions agree (also P25); FAIL on the release 1.1 build's 44-chain top (3 chains over 1,494 and more than one flop apart, scratch run of 2026-12-23) |
+| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P28's top (chain 40 at 1,495 flops) |
+| scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P28, and CI) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | FAIL on run P28: skew 113.6 ps against 100 ps at SS (staging SRAM 1 at 407.7 ps to a lane flop at 521.3 ps); hops within 4.1/2.5 ps, flat setup +5.4 ps, hold +4.0 ps at FF and FF skew 93.2 ps passed. FAIL on run P25 (115.2 ps); PASS on run P23 (hops within 4.0/2.5 ps, 440.7 to 519.2 ps, skew 78.4 ps) |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P28): lane utilization 57.05%, SLVT 2.20% and 4.85%, hold buffers 3.75% and 1.98% |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P28): lane 0.342%, top 1.179%, 1.522% together against 2% |
+| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases of run P28 with the corrected check (four lane chains for each lane instance), and `make check-floorplan-fault` failed as it must; the check of `fbf1eaf` FAILED on that top, since it still took all but the last four chains for lane chains (the 44-chain plan) |
 | mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
-| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P23's placed lane (`make overlap-fault` after its sign-off; first on run P21's) |
-| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on the builds of P22 and P23 (19 files, `runs/p23/handoff_manifest.txt`) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on run P25 (5 SRAMs after their earliest source at SS, 3 at FF, `runs/p25/sram_clocks.txt`); FAIL as it must on a release 1.1 build (all ten after, scratch run of 2026-12-23) and on the release 1.2 rebuild (all ten after at SS and FF) |
+| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P28's placed lane (`make overlap-fault` after its sign-off) |
+| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P28's build (21 files with both scan chain descriptions, `runs/p28/handoff_manifest.txt`); P22, P23 (19 files) |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | PASS on run P28 at SS and FF (every SRAM 1.9 to 30.7 ps ahead at SS, 3.6 to 17.7 ps at FF, no hold buffer on an SRAM input, `runs/p28/sram_clocks.txt`); FAIL on run P25 (5 after at SS, 3 at FF); FAIL as it must on a release 1.1 build and the release 1.2 rebuild (all ten after); `make sram-clocks-fault` failed as it must on run P28's build |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
@@ -157,6 +158,11 @@ counterexample 21 steps after power-up). No test can kill the mutant, and it sta
 mutant run.
 
 ## Release
+
+Release 1.3 is not released. Its build so far is run P28 of commit `fbf1eaf` (`runs/p28_release_build.rst`), which
+passes sign-off at both levels and every own check but flat timing: the core domain's skew is 113.6 ps against 100 ps,
+and top setup gives away 4.4 ps of release 1.2's margin. Until a build of release 1.3 passes all of them, release 1.2
+below is the signed-off release.
 
 Release 1.2 is commit `f075491`, whose design, flow and sign-off configuration are those of commit `e9d78f2`; the RTL
 and outline are release 1.1's, and later commits change only documents, run records and `runs/gds_compare.py`. Its
@@ -198,7 +204,7 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 | `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the proof of mutant 102, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
 | `make lane` | the lane to GDS (clock tree, routing, threshold-swap ECO), its abstract and its Liberty views at SS, TT and FF |
 | `make top` | the top to GDS on the lane views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target and IR split checks |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make prove-refit` | the equivalence proof of top mutant 102 and its failing control |
 | `make overlap-fault` | the routed repair's placement check seen to fail on an overlap |
