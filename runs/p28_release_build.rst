@@ -45,8 +45,8 @@ one of its eight steps failed, flat timing (``p28/make_signoff.txt``):
 After the make command, on the same build and in the same clone:
 
 - ``signoff run --release`` gave SIGNOFF PASS at ``dru_lane`` (28 checks,
-  ``p28/release_dru_lane.txt``); the top's release run had not ended when
-  this record was first written.
+  ``p28/release_dru_lane.txt``) and at ``dru_top`` (30 checks,
+  ``p28/release_dru_top.txt``).
 - ``make handoff`` wrote the 21 hand-off files with both scan chain
   descriptions, each checked against its netlist and the scan shift's copy
   (``p28/handoff_manifest.txt``).

@@ -91,8 +91,8 @@ What is closed and open at this commit:
   (`runs/p28_release_build.rst`): one `make signoff` in a clean clone of commit `fbf1eaf` with no `build/` folder,
   beside the folder of the locked limits, from 03:29 to 06:17 UTC on 2026-12-24 (2 h 48 min), nothing pulled in during the run.
   SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared; scan shift, four-state,
-  targets, the IR split and the SRAM clock check passed; flat timing failed on skew. `signoff run --release` passed at `dru_lane` (28 checks) on the same build;
-  the top's release run had not ended when this was written.
+  targets, the IR split and the SRAM clock check passed; flat timing failed on skew. `signoff run --release` passed at `dru_lane` (28 checks) and `dru_top`
+  (30 checks) on the same build (`runs/p28/release_*.txt`).
   The issue stays open on the items below.
   - Closed: chains. The top's own core flops take nine chains of 1,446 or 1,447 flops and its fabric flops one of
     431, so `scan_in` and `scan_out` are 50 wide (`4 * LANES + 10`; the RTL's port width changed after the freeze for
