@@ -77,6 +77,19 @@ set extracted [sta::worst_slack -max]
 if {abs($extracted - $before_setup) > 0.01} {
   error [format "the extraction did not replace the estimates: setup %.2f ps, %.2f ps before" $extracted $before_setup]
 }
+# SRAM CLOCKS ON THE EXTRACTION (flow/sram_lead.tcl)
+if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
+  source flow/sram_lead.tcl
+  hold_clock_nets 0
+  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) 4
+  hold_clock_nets 1
+  # The repair refuses parasitics that the swaps left stale (EST-0104).
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+
 repair_design_scan_free
 
 # The threshold swap cannot speed a path whose cells are SLVT already, such as

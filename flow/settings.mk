@@ -164,6 +164,11 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 # repair on the swap stage's extraction, and only the nets that it changes
 # are routed again. The slew limit was missed on 153 pins and hold at the
 # holding SRAMs' write data by 13 ps on the routed top (run P10). Setup is
-# repaired to an 8 ps margin, since release 1.1's top had +6.3 ps.
+# repaired to an 8 ps margin, since release 1.1's top had +6.3 ps. Before the
+# repair, every SRAM more than 1 ps under the latest core sink less 95 ps is
+# brought up to that floor on the extraction (flow/sram_lead.tcl): on a trial
+# of this stage on run P28's database the earliest core sink went from 407.7
+# to 427.8 ps with every SRAM still ahead of its sources.
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
-  SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64
+  SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
+  SRAM_ROUTED_ROOM=95 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL

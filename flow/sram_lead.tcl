@@ -172,6 +172,22 @@ proc raise_registers_under {clocks floor} {
   return $count
 }
 
+# The later of the given sink and the lanes' latest internal flop (pin
+# arrival and the internal insertion of the lane's SS view), as {arrival name}.
+proc later_lane {latest name} {
+  set internal [lane_internal_latency [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dru_lane"} {
+      set arrival [expr {[sink_arrival [$inst findITerm core_clk]] + $internal}]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set name "[$inst getName] internal flops"
+      }
+    }
+  }
+  return [list $latest $name]
+}
+
 # Sets every SRAM clock, in up to the given rounds, on the given parasitics
 # (-placement or -global_routing). The floor counts from the top's latest
 # core register and, with with_lanes, from the lanes' latest internal flop
@@ -199,16 +215,7 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
   set latest_name [[$latest_pin getInst] getName]
   lassign [lindex $clocks 0] earliest_pin earliest
   if {$with_lanes} {
-    set internal [lane_internal_latency [lsearch -inline $::env(MACRO_LIBS_SS) *dru_lane*]]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "dru_lane"} {
-        set arrival [expr {[sink_arrival [$inst findITerm core_clk]] + $internal}]
-        if {$arrival > $latest} {
-          set latest $arrival
-          set latest_name "[$inst getName] internal flops"
-        }
-      }
-    }
+    lassign [later_lane $latest $latest_name] latest latest_name
   }
   set floor [expr {$latest - $::env(SRAM_SKEW_ROOM)}]
   puts [format "clock floor %.1f ps: latest core sink %.1f ps (%s) less %s ps; earliest register %.1f ps (%s)" \
@@ -311,5 +318,81 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
     lassign [sram_timing $sram] arrival earliest hold setup first
     puts [format "SRAM clock set: %s clock %.1f ps, earliest source %.1f ps (%s), floor %.1f ps, hold %.1f ps, setup %.1f ps" \
       [$sram getName] $arrival $earliest $first $floor $hold $setup]
+  }
+}
+
+# ROUTED FLOOR
+# The routed repair sets the SRAMs once more on the extraction, since from
+# the global routes to the extraction of run P28 the register trees and SRAM
+# clocks came 11 to 24 ps earlier and the lanes' latest flop 13 ps later, and
+# the domain's skew came to 113.6 ps. An SRAM more than 1 ps under the floor
+# (the latest core sink less the given room) gets the buffer that drives its
+# clock pin swapped for the size and threshold voltage that bring it nearest
+# above the floor, each tried in turn, since its window between the floor
+# and its earliest source can be narrower than one delay buffer (staging
+# SRAM 3 of run P28: 2.8 ps, against 19.4 ps from BUFx3 to BUFx2). Where no
+# swap reaches the floor, the slowest is kept and a BUFx2 delay buffer goes
+# in beside it in the next round. Top registers under the floor take delay
+# buffers as on the earlier stages.
+proc floor_sram_clocks_routed {room rounds} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach size {x2 x3 x4 x6f x8 x12f} {
+    foreach vt {SL L R} {
+      lappend candidates BUF${size}_ASAP7_75t_$vt
+    }
+  }
+  set clocks [lsort -real -index 1 [core_register_clocks]]
+  lassign [lindex $clocks end] latest_pin latest
+  set latest_name [[$latest_pin getInst] getName]
+  lassign [later_lane $latest $latest_name] latest latest_name
+  set floor [expr {$latest - $room}]
+  puts [format "routed clock floor %.1f ps: latest core sink %.1f ps (%s) less %s ps" $floor $latest $latest_name $room]
+  set under [raise_registers_under $clocks $floor]
+  puts "routed clock floor: $under registers under it"
+  set srams [lmap inst [$block getInsts] {expr {[string match fakeram* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  set swapped [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach sram $srams {
+      set clock [$sram findITerm clk]
+      set arrival [sink_arrival $clock]
+      lassign [sram_timing $sram] - earliest hold setup first
+      puts [format "routed SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, floor %.1f ps, hold %.1f ps" \
+        $round [$sram getName] $arrival $earliest $floor $hold]
+      if {$arrival >= $floor - 1.0} {
+        continue
+      }
+      set driver [net_driver [$clock getNet]]
+      set name [$driver getName]
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name 1
+        set original [[$driver getMaster] getName]
+        set best {}
+        set slowest {}
+        foreach master $candidates {
+          replace_cell $name $master
+          set trial [sink_arrival $clock]
+          if {$slowest eq "" || $trial > [lindex $slowest 1]} {
+            set slowest [list $master $trial]
+          }
+          if {$trial >= $floor - 1.0 && ($best eq "" || $trial < [lindex $best 1])} {
+            set best [list $master $trial]
+          }
+        }
+        set choice [expr {$best ne "" ? $best : $slowest}]
+        replace_cell $name [lindex $choice 0]
+        puts [format "routed SRAM clock of %s: %s from %s to %s, %.1f ps" \
+          [$sram getName] $name $original [lindex $choice 0] [lindex $choice 1]]
+      } else {
+        lassign [$driver getLocation] x y
+        delay_pins [$clock getNet] [list $clock] BUFx2_ASAP7_75t_SL $x $y sram_routed_delay
+        puts "routed SRAM clock of [$sram getName]: a delay buffer after $name"
+      }
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
   }
 }

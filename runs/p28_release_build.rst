@@ -268,8 +268,48 @@ Not run
 - ``runs/gds_compare.py`` between this build's lane GDS and run P23's, and
   ``runs/power_parts.py``, since the builds of runs P18 to P25 are not on
   this machine; the lane's other views are compared by their SHA-256 above.
-- A routed-stage trial of the next SRAM clock step. One try to put a delay
-  buffer on a staging SRAM's clock in the final database, in a scratch
-  session, stopped on RSZ-3017 (the resizer could not insert the buffer
-  there); the routed repair, which removes the fillers first, is the place
-  for it.
+- A build with the routed SRAM floor below; it is a trial on run P28's
+  database only. One earlier try to put a delay buffer on a staging SRAM's
+  clock in the final database stopped on RSZ-3017; the routed repair, which
+  removes the fillers first, is where the step now runs.
+
+Attempt 3 on the routed repair (trial)
+--------------------------------------
+
+After the build, the routed repair (``flow/eco_repair.tcl``) was given one
+more SRAM step on the extraction that it already reads
+(``floor_sram_clocks_routed`` in ``flow/sram_lead.tcl``, on with
+``SRAM_ROUTED_ROOM=95`` in ``flow/settings.mk``): an SRAM more than 1 ps
+under the latest core sink less 95 ps gets its clock pin's driver swapped
+for the buffer size and threshold voltage, of eighteen tried in turn, that
+brings it nearest above that floor, and a BUFx2 delay buffer only where no
+swap reaches it. Two first versions stopped the stage on EST-0104: an odb
+master swap, and then the resizer's own swaps without fresh parasitics
+before the repair; the step now uses ``replace_cell`` and the stage
+estimates and reads its extraction again after it.
+
+It ran in a scratch folder on run P28's swap-stage database and
+extraction, on eight threads, followed by the final stage:
+
+- floor 428.9 ps (a lane's latest internal flop at 523.9 ps); no register
+  under it; staging SRAM 1's buffer went from BUFx4 (SL) to BUFx2 (SL),
+  408.2 to 428.8 ps, and staging SRAM 3's from BUFx4 (SL) to BUFx4 (L),
+  419.9 to 429.5 ps; the rest stood above the floor (staging SRAM 2 at
+  428.3 ps, within its 1 ps). Between BUFx3 and BUFx2 staging SRAM 3 would
+  have moved by 19.4 ps across its 2.8 ps window.
+- The repair's route rerouted 441 nets (4 cut on their pins) with 0 router
+  violations and 0 rule-check markers; the final stage's own report reads
+  setup +3.9 ps and hold +4.2 ps (run P28's final stage: +3.8 and +4.2 ps).
+- On the final stage's database and extraction, our own session (the
+  lanes as pin arrival plus view insertion, as above) reads core sinks from
+  427.8 ps (staging SRAM 2) to 524.3 ps, 96.5 ps, against 116.6 ps for run
+  P28 in the same session, where the flat run read 113.6 ps. ``make
+  sram-clocks`` on that database passed at SS and FF: every SRAM 1.9 to 20.3
+  ps ahead at SS and 3.6 to 16.4 ps at FF, no hold buffer on an SRAM input.
+
+After the trial, the lanes' latest flop was moved into a procedure that
+both steps share (``later_lane``), with the same arithmetic; that version
+has not run. Not run on the trial: sign-off, and so flat timing, which reads sign-off's
+netlists and extraction. The skew figure above is our own session's, not
+the check's. The next build of the flow with this step is the next attempt
+at the release.

@@ -114,7 +114,9 @@ What is closed and open at this commit:
   - Open: core clock skew. Run P28's flat timing fails at 113.6 ps against 100 ps (407.7 ps at staging SRAM 1 to
     521.3 ps at a lane flop, `runs/p28/flat_timing.txt`). The floor held the span to 79.4 ps on global routes, but
     from there to the extraction the register trees and SRAMs came up to 24 ps earlier and the lanes 13 ps later.
-    The step must also run on the routed, extracted database (the routed repair).
+    The routed repair now runs the step once more on its extraction (`floor_sram_clocks_routed`, after run P28):
+    on a trial of that stage on run P28's database the span in our own session went from 116.6 to 96.5 ps with every
+    SRAM still ahead of its sources; sign-off and flat timing have not run on it, and no build has it yet.
   - Open: margin. Top setup is +5.4 ps at SS (`l2_rreq_addr[20]`, from an input that carries a hold buffer, with the
     register trees early after routing) against release 1.2's +9.8 ps; hold is +4.0 ps against +5.1 ps. Power
     targets hold: top own 23.52 mW, clock 9.76 mW, lane 11.05 mW.
