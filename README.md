@@ -124,7 +124,7 @@ What is closed and open at this commit:
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 102 is proven equivalent to the RTL by `make prove-refit`, which CI runs.
 - Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 13
-  min 26 s on commit `fbf1eaf` (03:49 to 04:02 UTC on 2026-12-24, at low priority beside run P28); on `3843083` it
+  min 37 s on commit `40a341b` (07:30 to 07:44 UTC on 2026-12-24), and in 13 min 26 s on `fbf1eaf`, the build's commit; on `3843083` it
   had failed its four-state step on the bench's old chain count.
 
 The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
