@@ -93,7 +93,7 @@ $(eval $(call physical_stage,dru_lane,detail_place,flow/detail_place.tcl,global_
 $(eval $(call physical_stage,dru_lane,cts,flow/cts.tcl,detail_place,$(LANE)/detail_place/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl $(PLACEMENT)))
 $(eval $(call physical_stage,dru_lane,global_route,flow/global_route.tcl,cts,$(LANE)/cts/dru_lane.odb,constraints/dru_lane.func.sdc flow/clock_spine.tcl $(PLACEMENT)))
 $(eval $(call physical_stage,dru_lane,detail_route,flow/detail_route.tcl,global_route,$(LANE)/global_route/dru_lane.odb))
-$(eval $(call physical_stage,dru_lane,eco,flow/eco.tcl,detail_route,$(LANE)/detail_route/dru_lane.odb,constraints/dru_lane.func.sdc flow/eco_apply.tcl))
+$(eval $(call physical_stage,dru_lane,eco,flow/eco.tcl,detail_route,$(LANE)/detail_route/dru_lane.odb,constraints/dru_lane.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl))
 $(eval $(call physical_stage,dru_lane,final,flow/final.tcl,eco,$(LANE)/eco/dru_lane.odb,constraints/dru_lane.func.sdc))
 
 $(eval $(call synth_stage,dru_top))
@@ -104,7 +104,7 @@ $(eval $(call physical_stage,dru_top,detail_place,flow/detail_place.tcl,global_p
 $(eval $(call physical_stage,dru_top,cts,flow/cts.tcl,detail_place,$(TOP)/detail_place/dru_top.odb,constraints/dru_top.func.sdc flow/clock_gates.tcl flow/clock_spine.tcl flow/sram_lead.tcl flow/scan_reorder.tcl $(LANE_LIBS) $(PLACEMENT)))
 $(eval $(call physical_stage,dru_top,global_route,flow/global_route.tcl,cts,$(TOP)/cts/dru_top.odb,constraints/dru_top.func.sdc flow/hold_mend.tcl flow/clock_spine.tcl flow/sram_lead.tcl $(LANE_LIBS) $(PLACEMENT)))
 $(eval $(call physical_stage,dru_top,detail_route,flow/detail_route.tcl,global_route,$(TOP)/global_route/dru_top.odb))
-$(eval $(call physical_stage,dru_top,eco,flow/eco.tcl,detail_route,$(TOP)/detail_route/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl $(LANE_LIBS)))
+$(eval $(call physical_stage,dru_top,eco,flow/eco.tcl,detail_route,$(TOP)/detail_route/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,eco_repair,flow/eco_repair.tcl,eco,$(TOP)/eco/dru_top.odb,constraints/dru_top.func.sdc flow/clock_spine.tcl flow/sram_lead.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,final,flow/final.tcl,eco_repair,$(TOP)/eco_repair/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS)))
 

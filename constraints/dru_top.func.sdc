@@ -29,11 +29,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views exist only at the typical corner, so their arcs take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM views exist only at the typical corner, so their arcs take 10%:
+# their delays, and their setup and hold checks, which -cell_delay leaves
+# alone. Both checks grow by 10%; a check derate below 1 would loosen hold.
+foreach sram {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$sram]
+}
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

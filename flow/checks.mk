@@ -242,3 +242,27 @@ sram-clocks-no-spef:
 
 sram-clocks-no-routes:
 	$(call sram_clock_session,SS,$(CHECKS)/fault/sram_clocks_routes,)
+
+# THRESHOLD SWAP
+# One round of the swap on a failing path through five RVT cells must move
+# each cell one step and count five (tests/flow/threshold_swap.tcl). The
+# fault target runs the test on the round without its once-a-round rule,
+# which moves the buffers two steps, and must see it fail.
+.PHONY: threshold-swap-test threshold-swap-fault
+threshold-swap-test:
+	@mkdir -p $(CHECKS)/threshold_swap
+	@PLATFORM_DIR=$(PLATFORM_DIR) SWAP_PROC=flow/threshold_swap.tcl openroad -no_splash -exit -threads 1 \
+	  tests/flow/threshold_swap.tcl > $(CHECKS)/threshold_swap/test.log 2>&1; \
+	  status=$$?; grep -A4 "^threshold swap test" $(CHECKS)/threshold_swap/test.log || tail -5 $(CHECKS)/threshold_swap/test.log; \
+	  exit $$status
+
+threshold-swap-fault:
+	@mkdir -p $(CHECKS)/fault/threshold_swap
+	@sed 's/ || \[dict exists \$$seen \$$inst\]//' flow/threshold_swap.tcl > $(CHECKS)/fault/threshold_swap/round.tcl
+	@if grep -q 'dict exists' $(CHECKS)/fault/threshold_swap/round.tcl; then \
+	  echo "the fault round still holds the once-a-round rule"; exit 1; fi
+	@if PLATFORM_DIR=$(PLATFORM_DIR) SWAP_PROC=$(CHECKS)/fault/threshold_swap/round.tcl openroad -no_splash -exit -threads 1 \
+	  tests/flow/threshold_swap.tcl > $(CHECKS)/fault/threshold_swap/test.log 2>&1; then \
+	  echo "the threshold swap test passed on a round that moves cells twice"; exit 1; fi
+	@grep -A4 "^threshold swap test FAILED" $(CHECKS)/fault/threshold_swap/test.log
+	@echo "the threshold swap test failed on a round that moves cells twice, as it must"

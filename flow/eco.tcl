@@ -36,58 +36,19 @@ puts [format "before: setup %.1f ps, hold %.1f ps" $before_setup $before_hold]
 
 # THRESHOLD SWAP
 # A cell and its faster flavour share footprint and pins, so a swap on the
-# routed block changes no wire. Cells on the worst setup paths move one step
-# from RVT to LVT to SLVT until the margin is met.
+# routed block changes no wire (flow/threshold_swap.tcl).
+source flow/threshold_swap.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
-set faster {_R _L _L _SL}
 set swapped {}
 for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count $::env(SWAP_PATHS) -slack_max $::env(SETUP_MARGIN) -sort_by_slack]
   if {![llength $paths]} {
     break
   }
-  # The paths' pins are read before any swap or slack query, since either
-  # updates the timing and leaves the path objects dangling.
-  set pins {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      lappend pins [get_property $point pin]
-    }
-  }
-  set count 0
-  foreach pin $pins {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set name [[$inst getMaster] getName]
-    if {[string match SDF* $name] || [string match ICG* $name] || [string match TAP* $name]} {
-      continue
-    }
-    # A cell whose hold slack is short stays as it is: at the top the
-    # read-return capture paths miss setup through their hold buffers, and
-    # faster buffers there would break hold (run P9).
-    if {[get_property $pin slack_min] < $::env(HOLD_GUARD)} {
-      continue
-    }
-    foreach {from to} $faster {
-      if {[string match *$from $name]} {
-        set master [$db findMaster [string range $name 0 end-[string length $from]]$to]
-        if {$master ne "NULL"} {
-          $inst swapMaster $master
-          lappend swapped [$inst getName]
-          incr count
-        }
-        break
-      }
-    }
-  }
-  puts [format "round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $round $count [path_slack max] [path_slack min]]
-  if {!$count} {
+  set moved [threshold_swap_round $paths $::env(HOLD_GUARD)]
+  lappend swapped {*}$moved
+  puts [format "round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $round [llength $moved] [path_slack max] [path_slack min]]
+  if {![llength $moved]} {
     break
   }
 }
