@@ -21,6 +21,9 @@ Conventions
   unit.
 - A transfer on a valid/ready port happens at a rising clock edge where both
   are 1. Every port is synchronous to the clock named for it.
+- A valid output (``l2_rreq_valid``, ``l2_wr_valid``), once 1, keeps its
+  value and its payload unchanged until its transfer, except that a core
+  reset drops it.
 
 Top-level ports
 ---------------
