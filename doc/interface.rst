@@ -585,9 +585,11 @@ Registers
 ---------
 
 All registers are 32 bits wide and word aligned. Reads of unmapped addresses
-return 0 and writes to them or to read-only registers are ignored. Accesses
-with ``ahb_hsize`` other than word are taken as word accesses. Every transfer
-completes with no wait state and an OKAY response.
+return 0 and writes to them or to read-only registers are ignored. Address
+bits [1:0] are ignored, so an access reaches the word that holds its address.
+Accesses with ``ahb_hsize`` other than word are taken as word accesses, and a
+write takes all 32 bits of ``ahb_hwdata``. Every transfer completes with no
+wait state and an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +608,7 @@ completes with no wait state and an OKAY response.
      - ``CONTROL``
      - WO
      - 0
-     - bit 0 ``COMMIT``: write 1 to commit the shadow set
+     - bit 0 ``COMMIT``: write 1 to commit the shadow set. Reads return 0.
    * - 0x008
      - ``STATUS``
      - RO
