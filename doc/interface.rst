@@ -674,7 +674,34 @@ commit is in transfer. ``STATUS.CORE_IDLE`` is 1 when no accepted command is
 in progress. The read-only core figures (``STATUS.CORE_IDLE``, ``ERRORS``,
 ``ECC_TILE``, ``DROPPED``, ``TILES_DONE``, ``LAST_DONE`` and the applied
 state) are carried to the fabric clock as a snapshot, so a read returns a
-consistent set that may be up to 24 fabric cycles old.
+consistent set sampled at one core edge, which may be up to 24 fabric cycles
+old. A figure is in every set sampled at or after the core edge given below,
+counted from the edge at which its event is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - figure
+     - event
+     - sampled from
+   * - ``DROPPED``, ``ERRORS.DROPPED``
+     - the dropped return
+     - 2 cycles after it
+   * - ``ERRORS.ECC`` for a destination status line
+     - the return of the line
+     - 2 cycles after it
+   * - ``LAST_DONE``
+     - ``cmd_done``
+     - 1 cycle after it
+   * - ``TILES_DONE``
+     - the acceptance of the tile's last line, or the return of its
+       destination status line if that is later
+     - 6 cycles after it, and no later than its command's ``cmd_done``
+   * - ``ECC_TILE``, ``ERRORS.ECC`` for a source tile or status line,
+       ``ERRORS.RESERVED``, ``ERRORS.COMMAND``
+     - no port event
+     - no later than the command's ``cmd_done``
 
 Resets
 ------
