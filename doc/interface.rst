@@ -227,7 +227,8 @@ Read requests carry the tag under which the data must be returned. Returns may
 come back in any order and at any time after their request, one per cycle at
 most. ``l2_rret_ready`` is 1 whenever the core is out of reset, so a return
 is never held back. Every return is taken, and a return whose tag is not
-awaited is dropped and logged (``ERRORS.DROPPED``).
+awaited is dropped and logged (``ERRORS.DROPPED``). The error bit of a
+dropped return is ignored.
 
 Tags name staging entries:
 
