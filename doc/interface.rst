@@ -551,7 +551,7 @@ first source line and the acceptance of its last destination line.
        last destination line accepted
      - the latency of an isolated tile with the same output plane set on
        lane A0, plus 4 cycles for each lane position ``h``, the same in both
-       rows
+       rows. A fallback output counts as one output plane set.
      - The tile passes every station between the top and its lane four
        times (its load, value flit 5, the grant and its closing flits), one
        register each.
