@@ -650,8 +650,9 @@ wait state and an OKAY response.
      - ``ECC_TILE``
      - RO
      - 0
-     - bits [23:0]: bits 23 to 0 of the index of the last tile with an ECC
-       error
+     - bits [23:0]: bits 23 to 0 of the index of the tile whose ECC error
+       was logged last. Among failing tiles in flight together the order is
+       free.
    * - 0x038
      - ``DROPPED``
      - RO
