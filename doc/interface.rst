@@ -505,8 +505,9 @@ never written back. The tiles of the line are still written, the command
 ends with ``cmd_done_error`` and ``ERRORS.ECC``, and ``ECC_TILE`` is left
 unchanged.
 
-``TILES_DONE`` counts a tile when its last line has been accepted, so a tile
-with an ECC error is not counted.
+``TILES_DONE`` counts a tile once its last line has been accepted and its
+destination status line has been read, before its command's ``cmd_done``. A
+tile with an ECC error is not counted.
 
 Commands that share a destination status line are serialized on that line:
 the later command's tiles of the line are fetched only after the earlier
