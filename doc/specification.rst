@@ -262,12 +262,27 @@ The L2 traffic is 24 GB/s of reads and 24 to 48 GB/s of writes. The return
 chain is the busiest path that the lanes share.
 
 Status lines add one source status read and one destination status read and
-write per 256 tiles when the rectangle covers whole rows of the surface. A
-narrow rectangle on a wide surface can change status line at each of its
-rows, at a cost of up to two reads and one write per row. Where a command
-starts inside the destination status line of the previous command, the later
-tiles of that line wait for the earlier write, which costs up to one drain of
-the pipeline at that boundary.
+write per 256 tiles when the rectangle covers whole rows of the surface. Two
+cases wait for a status line write. We bound them with ``P``, the longest
+latency of an isolated tile on the farthest lane (*Kaikoura-DRU interface
+specification*, Latency and rate), and ``L``, the cycles from a read request
+to its return, with both L2 ports ready.
+
+- Where a command starts inside the destination status line of the previous
+  command, the later tiles of that line are fetched only after the earlier
+  write of the line has been accepted. The later command's first tile in the
+  line is written at most ``P + L + 12`` cycles after the earlier command's
+  last line. The status write follows that line by 5 cycles, the first read
+  request follows the write by 5 more, and 2 cycles cover a turn of the
+  write port.
+- A narrow rectangle on a wide surface can change status line at each of its
+  rows, at a cost of up to two reads and one write per row. Its command has
+  at most two destination status lines in flight, and a third is opened only
+  once the write of the first has been accepted. For rows of ``w`` tiles, up
+  to 8, a run of such rows takes at most ``(P + L + 12 + 8 * (w - 1)) / 2``
+  cycles a row. Each further tile of a row adds up to 8 cycles: 4 of
+  dispatch, 2 for the next lane's position (4 cycles farther every two
+  lanes) and 2 for its lines at the write port.
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~

@@ -150,8 +150,11 @@ owns the line only from acceptance to ``cmd_done``.
 
 Note that a narrow rectangle on a wide surface changes status line at every
 row. With two buffers such a command has at most two status lines in flight,
-so its rate falls to about two rows for each pass of a tile through the
-block.
+and the fetch opens a third only once the first one's write-back has been
+accepted. Two rows then take one pass of an isolated tile on the farthest
+lane, one read latency and a few cycles for each tile of a row. The
+specification bounds this and the cost of a command boundary inside a line
+(Throughput and bandwidth).
 
 Dispatch and feed
 -----------------
