@@ -342,11 +342,20 @@ Uncompressed sources
 ~~~~~~~~~~~~~~~~~~~~
 
 An uncompressed source tile is 16 lines. Its 16 staging writes and 16
-staging reads limit a run of such tiles to one in 32 cycles at any lane
-count. The other resources would allow more. The L2 read return would allow
-one tile in 16 cycles, and the feed chains one in 12.5 cycles (eight pieces
-of three flits and a grant, 25 flits a row, two rows). A run of uncompressed
-sources reads 36 GB/s from L2, and its outputs always fall back.
+staging reads would allow one tile in 32 cycles, the L2 read return one in 16
+cycles and the feed chains one in 12.5 cycles (eight pieces of three flits
+and a grant, 25 flits a row, two rows). The lanes' credits limit a run of
+such tiles more. Dispatch keeps at most four uncompressed tiles in progress,
+each on its own lane, and a lane takes its next piece only against the
+credit of a slot that it has freed. The credit passes the return chain, the
+dispatch, two staging reads that give way to line returns and the feed
+chain, while the dispatch serves four such lanes, so a lane receives a piece
+about every 16 to 21 cycles rather than every 8. A tile keeps its place from
+its first piece to its last, seven such steps, and a new tile takes the place
+only once its 16 lines have arrived. Four places then give one tile in about
+38 to 41 cycles, and at 10 lanes a run of uncompressed sources takes at most
+44 cycles a tile. It reads at least 26 GB/s from L2 (16 lines of 64 bytes in
+44 cycles), and its outputs always fall back.
 
 Floorplan and clocking
 ----------------------
