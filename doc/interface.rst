@@ -21,6 +21,9 @@ Conventions
   unit.
 - A transfer on a valid/ready port happens at a rising clock edge where both
   are 1. Every port is synchronous to the clock named for it.
+- A valid output (``l2_rreq_valid``, ``l2_wr_valid``), once 1, keeps its
+  value and its payload unchanged until its transfer, except that a core
+  reset drops it.
 
 Top-level ports
 ---------------
@@ -224,7 +227,8 @@ Read requests carry the tag under which the data must be returned. Returns may
 come back in any order and at any time after their request, one per cycle at
 most. ``l2_rret_ready`` is 1 whenever the core is out of reset, so a return
 is never held back. Every return is taken, and a return whose tag is not
-awaited is dropped and logged (``ERRORS.DROPPED``).
+awaited is dropped and logged (``ERRORS.DROPPED``). The error bit of a
+dropped return is ignored.
 
 Tags name staging entries:
 
@@ -501,8 +505,9 @@ never written back. The tiles of the line are still written, the command
 ends with ``cmd_done_error`` and ``ERRORS.ECC``, and ``ECC_TILE`` is left
 unchanged.
 
-``TILES_DONE`` counts a tile when its last line has been accepted, so a tile
-with an ECC error is not counted.
+``TILES_DONE`` counts a tile once its last line has been accepted and its
+destination status line has been read, before its command's ``cmd_done``. A
+tile with an ECC error is not counted.
 
 Commands that share a destination status line are serialized on that line:
 the later command's tiles of the line are fetched only after the earlier
@@ -547,7 +552,7 @@ first source line and the acceptance of its last destination line.
        last destination line accepted
      - the latency of an isolated tile with the same output plane set on
        lane A0, plus 4 cycles for each lane position ``h``, the same in both
-       rows
+       rows. A fallback output counts as one output plane set.
      - The tile passes every station between the top and its lane four
        times (its load, value flit 5, the grant and its closing flits), one
        register each.
@@ -582,9 +587,11 @@ Registers
 ---------
 
 All registers are 32 bits wide and word aligned. Reads of unmapped addresses
-return 0 and writes to them or to read-only registers are ignored. Accesses
-with ``ahb_hsize`` other than word are taken as word accesses. Every transfer
-completes with no wait state and an OKAY response.
+return 0 and writes to them or to read-only registers are ignored. Address
+bits [1:0] are ignored, so an access reaches the word that holds its address.
+Accesses with ``ahb_hsize`` other than word are taken as word accesses, and a
+write takes all 32 bits of ``ahb_hwdata``. Every transfer completes with no
+wait state and an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +610,7 @@ completes with no wait state and an OKAY response.
      - ``CONTROL``
      - WO
      - 0
-     - bit 0 ``COMMIT``: write 1 to commit the shadow set
+     - bit 0 ``COMMIT``: write 1 to commit the shadow set. Reads return 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -644,8 +651,9 @@ completes with no wait state and an OKAY response.
      - ``ECC_TILE``
      - RO
      - 0
-     - bits [23:0]: bits 23 to 0 of the index of the last tile with an ECC
-       error
+     - bits [23:0]: bits 23 to 0 of the index of the tile whose ECC error
+       was logged last. Among failing tiles in flight together the order is
+       free.
    * - 0x038
      - ``DROPPED``
      - RO
@@ -669,7 +677,34 @@ commit is in transfer. ``STATUS.CORE_IDLE`` is 1 when no accepted command is
 in progress. The read-only core figures (``STATUS.CORE_IDLE``, ``ERRORS``,
 ``ECC_TILE``, ``DROPPED``, ``TILES_DONE``, ``LAST_DONE`` and the applied
 state) are carried to the fabric clock as a snapshot, so a read returns a
-consistent set that may be up to 24 fabric cycles old.
+consistent set sampled at one core edge, which may be up to 24 fabric cycles
+old. A figure is in every set sampled at or after the core edge given below,
+counted from the edge at which its event is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - figure
+     - event
+     - sampled from
+   * - ``DROPPED``, ``ERRORS.DROPPED``
+     - the dropped return
+     - 2 cycles after it
+   * - ``ERRORS.ECC`` for a destination status line
+     - the return of the line
+     - 2 cycles after it
+   * - ``LAST_DONE``
+     - ``cmd_done``
+     - 1 cycle after it
+   * - ``TILES_DONE``
+     - the acceptance of the tile's last line, or the return of its
+       destination status line if that is later
+     - 6 cycles after it, and no later than its command's ``cmd_done``
+   * - ``ECC_TILE``, ``ERRORS.ECC`` for a source tile or status line,
+       ``ERRORS.RESERVED``, ``ERRORS.COMMAND``
+     - no port event
+     - no later than the command's ``cmd_done``
 
 Resets
 ------

@@ -262,12 +262,27 @@ The L2 traffic is 24 GB/s of reads and 24 to 48 GB/s of writes. The return
 chain is the busiest path that the lanes share.
 
 Status lines add one source status read and one destination status read and
-write per 256 tiles when the rectangle covers whole rows of the surface. A
-narrow rectangle on a wide surface can change status line at each of its
-rows, at a cost of up to two reads and one write per row. Where a command
-starts inside the destination status line of the previous command, the later
-tiles of that line wait for the earlier write, which costs up to one drain of
-the pipeline at that boundary.
+write per 256 tiles when the rectangle covers whole rows of the surface. Two
+cases wait for a status line write. We bound them with ``P``, the longest
+latency of an isolated tile on the farthest lane (*Kaikoura-DRU interface
+specification*, Latency and rate), and ``L``, the cycles from a read request
+to its return, with both L2 ports ready.
+
+- Where a command starts inside the destination status line of the previous
+  command, the later tiles of that line are fetched only after the earlier
+  write of the line has been accepted. The later command's first tile in the
+  line is written at most ``P + L + 12`` cycles after the earlier command's
+  last line. The status write follows that line by 5 cycles, the first read
+  request follows the write by 5 more, and 2 cycles cover a turn of the
+  write port.
+- A narrow rectangle on a wide surface can change status line at each of its
+  rows, at a cost of up to two reads and one write per row. Its command has
+  at most two destination status lines in flight, and a third is opened only
+  once the write of the first has been accepted. For rows of ``w`` tiles, up
+  to 8, a run of such rows takes at most ``(P + L + 12 + 8 * (w - 1)) / 2``
+  cycles a row. Each further tile of a row adds up to 8 cycles: 4 of
+  dispatch, 2 for the next lane's position (4 cycles farther every two
+  lanes) and 2 for its lines at the write port.
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~
@@ -327,11 +342,20 @@ Uncompressed sources
 ~~~~~~~~~~~~~~~~~~~~
 
 An uncompressed source tile is 16 lines. Its 16 staging writes and 16
-staging reads limit a run of such tiles to one in 32 cycles at any lane
-count. The other resources would allow more. The L2 read return would allow
-one tile in 16 cycles, and the feed chains one in 12.5 cycles (eight pieces
-of three flits and a grant, 25 flits a row, two rows). A run of uncompressed
-sources reads 36 GB/s from L2, and its outputs always fall back.
+staging reads would allow one tile in 32 cycles, the L2 read return one in 16
+cycles and the feed chains one in 12.5 cycles (eight pieces of three flits
+and a grant, 25 flits a row, two rows). The lanes' credits limit a run of
+such tiles more. Dispatch keeps at most four uncompressed tiles in progress,
+each on its own lane, and a lane takes its next piece only against the
+credit of a slot that it has freed. The credit passes the return chain, the
+dispatch, two staging reads that give way to line returns and the feed
+chain, while the dispatch serves four such lanes, so a lane receives a piece
+about every 16 to 21 cycles rather than every 8. A tile keeps its place from
+its first piece to its last, seven such steps, and a new tile takes the place
+only once its 16 lines have arrived. Four places then give one tile in about
+38 to 41 cycles, and at 10 lanes a run of uncompressed sources takes at most
+44 cycles a tile. It reads at least 26 GB/s from L2 (16 lines of 64 bytes in
+44 cycles), and its outputs always fall back.
 
 Floorplan and clocking
 ----------------------
