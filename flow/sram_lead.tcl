@@ -209,6 +209,7 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
     }
   }
   set switched [dict create]
+  set climbed [dict create]
   estimate_parasitics $parasitics
   set clocks [lsort -real -index 1 [core_register_clocks]]
   lassign [lindex $clocks end] latest_pin latest
@@ -234,6 +235,10 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
         $round [$sram getName] $arrival $earliest $hold $setup]
       set lead [expr {$earliest - $::env(SRAM_CLOCK_LEAD) - $arrival}]
       if {$arrival < $floor} {
+        if {$parasitics eq "-global_routing" && [dict size $climbed]} {
+          puts [format "SRAM clock of %s is %.1f ps under the floor and stays after a climb" [$sram getName] [expr {$floor - $arrival}]]
+          continue
+        }
         set count [expr {int(ceil(($floor - $arrival) / $step))}]
         lappend delays [list $sram $buffer $count]
         lappend next $buffer
@@ -262,8 +267,19 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
           puts "SRAM clock of [$sram getName] moves to the tree of $first"
         }
         lappend moves [list $buffer $above]
+        dict set climbed [$buffer getName] 1
         lappend next $buffer
       } elseif {$lead >= $step} {
+        # A delay buffer read 37 to 42 ps on global routes, twice the step,
+        # so a delay after a climb can take the SRAM past its sources again,
+        # and the two would alternate. On global routes a delay after any
+        # climb of the session also meets the climb's edited nets without
+        # routes, where the resizer stops (EST-0104); the routed repair sets
+        # the floor again on the extraction.
+        if {[dict exists $climbed [$buffer getName]] || ($parasitics eq "-global_routing" && [dict size $climbed])} {
+          puts "SRAM clock of [$sram getName] stays after a climb"
+          continue
+        }
         set count [expr {min(int($lead / $step),
           int(($hold - $::env(SRAM_HOLD_GOAL)) / ($::env(SRAM_FAST_RATIO) * $step)))}]
         if {$count > 0} {
