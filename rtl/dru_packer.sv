@@ -1,4 +1,4 @@
-// Output packer of one row: grants closing data into two slots and builds the destination lines.
+// Output packer of one row: grants closing data into three slots and builds the destination lines.
 module dru_packer #(
   parameter int SLOTS = 28,
   parameter int SLOT_BITS = 5
@@ -72,7 +72,6 @@ module dru_packer #(
   localparam logic [2:0] BUILD_RESIDUAL = 3'd2;
   localparam logic [2:0] BUILD_ANCHOR   = 3'd3;
   localparam logic [2:0] BUILD_HEADER   = 3'd4;
-  localparam logic [2:0] BUILD_READ     = 3'd5;
   localparam logic [2:0] BUILD_VALUES   = 3'd6;
 
   localparam logic [1:0] RECORD_EMPTY  = 2'd0;
@@ -116,31 +115,35 @@ module dru_packer #(
 
   // SLOTS
   // A slot holds the closing data of one granted lane. It is free again as soon as the builder
-  // takes its contents, so the next grant overlaps the build.
-  logic [1:0]           state [2];
-  logic [2:0]           position [2];
-  logic [SLOT_BITS-1:0] slot [2];
-  logic                 fallback [2];
-  logic [1:0]           count [2];
-  logic [7:0]           plane_map [2];
-  logic [127:0]         indices [2];
-  logic [511:0]         residuals [2];
-  logic [9:0]           slot_info [2];
-  logic [31:0]          slot_address [2];
-  logic [1:0]           meta_done;
-  logic                 older_ready;
-  logic                 older_ready_next;
-  logic [1:0]           ready;
-  logic [1:0]           ready_next;
-  logic [1:0]           closing_match;
-  logic [1:0]           closing_end;
-  logic [1:0]           slot_error;
+  // takes its contents, so the next grant overlaps the build. A slot stays taken for the
+  // grant's round trip through the row, so three slots keep a row of eight lanes busy.
+  localparam int PACKER_SLOTS = 3;
 
-  logic [2:0]           build_state;
-  logic                 pick;
-  logic                 next_job;
+  logic [1:0]              state [PACKER_SLOTS];
+  logic [2:0]              position [PACKER_SLOTS];
+  logic [SLOT_BITS-1:0]    slot [PACKER_SLOTS];
+  logic                    fallback [PACKER_SLOTS];
+  logic [1:0]              count [PACKER_SLOTS];
+  logic [7:0]              plane_map [PACKER_SLOTS];
+  logic [127:0]            indices [PACKER_SLOTS];
+  logic [511:0]            residuals [PACKER_SLOTS];
+  logic [9:0]              slot_info [PACKER_SLOTS];
+  logic [31:0]             slot_address [PACKER_SLOTS];
+  logic [PACKER_SLOTS-1:0] meta_done;
+  logic [PACKER_SLOTS-1:0] read_started;
+  logic [PACKER_SLOTS-1:0] free;
+  logic [PACKER_SLOTS-1:0] ready;
+  logic [PACKER_SLOTS-1:0] closing_match;
+  logic [PACKER_SLOTS-1:0] closing_end;
+  logic [PACKER_SLOTS-1:0] slot_error;
 
-  for (genvar k = 0; k < 2; k++) begin : g_ready
+  logic [2:0]              build_state;
+  logic                    pick;
+  logic [1:0]              next_job;
+  logic                    read_start;
+
+  for (genvar k = 0; k < PACKER_SLOTS; k++) begin : g_ready
+    assign free[k] = (state[k] == FREE);
     assign ready[k] = (state[k] == READY);
     assign closing_match[k] = closing_valid & (state[k] == RECEIVE) & (position[k] == closing_hop);
     assign closing_end[k] = closing_match[k] & (((closing_index == 3'd0) & closing_data[0]) | (closing_index == 3'd2));
@@ -149,21 +152,23 @@ module dru_packer #(
 
   // GRANT
   logic        address_load;
-  logic        address_target;
+  logic [1:0]  address_target;
   logic        address_add;
-  logic        address_add_target;
+  logic [1:0]  address_add_target;
   logic [24:0] address_offset;
   logic [31:0] address_sum;
   // A lane is granted only while no slot still receives from it, so closing flits are matched
   // to a slot by their hop alone.
   logic grant;
-  logic grant_target;
-  logic same_lane;
+
+  logic [1:0] grant_target;
+  logic       same_lane;
 
   assign same_lane = ((state[0] == RECEIVE) & (position[0] == waiting_position))
-                   | ((state[1] == RECEIVE) & (position[1] == waiting_position));
-  assign grant = waiting & ((state[0] == FREE) | (state[1] == FREE)) & !same_lane & !grant_pending;
-  assign grant_target = (state[0] != FREE);
+                   | ((state[1] == RECEIVE) & (position[1] == waiting_position))
+                   | ((state[2] == RECEIVE) & (position[2] == waiting_position));
+  assign grant = waiting & (|free) & !same_lane & !grant_pending;
+  assign grant_target = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
   assign waiting_pop = grant;
 
   always_ff @(posedge core_clk) begin
@@ -211,7 +216,7 @@ module dru_packer #(
   logic         meta_busy;
   logic         meta_full;
   logic         meta_for_job;
-  logic         meta_owner;
+  logic [1:0]   meta_owner;
   logic         meta_start;
   logic         meta_start_job;
   logic [2:0]   meta_issued;
@@ -228,7 +233,7 @@ module dru_packer #(
 
   logic         anchor;
 
-  for (genvar k = 0; k < 2; k++) begin : g_slot
+  for (genvar k = 0; k < PACKER_SLOTS; k++) begin : g_slot
     logic         flit0_clk;
     logic         flit1_clk;
     logic         flit2_clk;
@@ -243,12 +248,14 @@ module dru_packer #(
       if (!rst_n) begin
         state[k] <= FREE;
         meta_done[k] <= 1'b0;
+        read_started[k] <= 1'b0;
       end else begin
         case (state[k])
           FREE: begin
-            if (grant & (grant_target == k[0])) begin
+            if (grant & (grant_target == 2'(k))) begin
               state[k] <= RECEIVE;
               meta_done[k] <= 1'b0;
+              read_started[k] <= 1'b0;
             end
           end
           RECEIVE: begin
@@ -257,7 +264,7 @@ module dru_packer #(
             end
           end
           READY: begin
-            if (pick & (next_job == k[0])) begin
+            if (pick & (next_job == 2'(k))) begin
               state[k] <= FREE;
             end
           end
@@ -265,8 +272,11 @@ module dru_packer #(
             state[k] <= FREE;
           end
         endcase
-        if (meta_start & !meta_start_job & (next_job == k[0])) begin
+        if (meta_start & !meta_start_job & (next_job == 2'(k))) begin
           meta_done[k] <= 1'b1;
+        end
+        if (read_start & (next_job == 2'(k))) begin
+          read_started[k] <= 1'b1;
         end
       end
     end
@@ -275,12 +285,12 @@ module dru_packer #(
     // before the lane sends its last value flit. The tile address is formed while the closing
     // flits arrive.
     always_ff @(posedge core_clk) begin
-      if (grant & (grant_target == k[0])) begin
+      if (grant & (grant_target == 2'(k))) begin
         position[k] <= waiting_position;
         slot[k] <= waiting_slot;
         slot_info[k] <= table_entry[10*waiting_slot +: 10];
       end
-      if (address_add & (address_add_target == k[0])) begin
+      if (address_add & (address_add_target == 2'(k))) begin
         slot_address[k] <= address_sum;
       end
     end
@@ -328,27 +338,42 @@ module dru_packer #(
     assign residuals[k] = {residuals_high, residuals_low};
   end
 
-  always_comb begin
-    if (closing_end[0]) begin
-      older_ready_next = ready[1];
-    end else if (closing_end[1]) begin
-      older_ready_next = !ready[0];
-    end else begin
-      older_ready_next = older_ready;
-    end
-  end
+  // READY ORDER
+  // Ready slots queue in the order their last closing flit arrived, at most one a cycle. The
+  // head is the slot to build next and is a register, because it selects among more than 500
+  // bits of residuals and tile data.
+  logic [1:0] order [PACKER_SLOTS];
+  logic [1:0] ready_count;
+  logic       ready_push;
+  logic [1:0] ready_slot;
+
+  assign ready_push = |closing_end;
+  assign ready_slot = closing_end[2] ? 2'd2 : (closing_end[1] ? 2'd1 : 2'd0);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      older_ready <= 1'b0;
+      ready_count <= 2'd0;
+      for (int k = 0; k < PACKER_SLOTS; k++) begin
+        order[k] <= 2'd0;
+      end
     end else begin
-      older_ready <= older_ready_next;
+      ready_count <= ready_count + {1'b0, ready_push} - {1'b0, pick};
+      if (pick) begin
+        order[0] <= order[1];
+        order[1] <= order[2];
+      end
+      if (ready_push) begin
+        order[ready_count - {1'b0, pick}] <= ready_slot;
+      end
     end
   end
 
+  assign next_job = order[0];
+
   // JOB
-  // The builder takes the older ready slot first. The metadata reader works ahead on the slot
-  // the builder will take next, so the plane register is always filled for the coming job.
+  // The builder takes the oldest ready slot first. The metadata reader and the holding reader
+  // work ahead on the slot the builder will take next, so the planes or the first entries of
+  // the coming job are there when it starts.
   logic                 job_fallback;
   logic [1:0]           job_count;
   logic [7:0]           job_map;
@@ -361,25 +386,6 @@ module dru_packer #(
   logic                 job_wants_meta;
   logic                 next_wants_meta;
   logic [1:0]           record_state;
-
-  // The slot to build next is registered from the next slot states, because it selects among
-  // more than 500 bits of residuals and tile data.
-  logic next_job_next;
-
-  for (genvar k = 0; k < 2; k++) begin : g_ready_next
-    assign ready_next[k] = ((state[k] == RECEIVE) & closing_end[k])
-                         | ((state[k] == READY) & !(pick & (next_job == k[0])));
-  end
-
-  assign next_job_next = (ready_next[0] & ready_next[1]) ? older_ready_next : ready_next[1];
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      next_job <= 1'b0;
-    end else begin
-      next_job <= next_job_next;
-    end
-  end
 
   assign pick = (build_state == BUILD_IDLE) & (|ready);
 
@@ -573,13 +579,14 @@ module dru_packer #(
   logic [127:0] values_high;
   logic [127:0] line_tops;
   logic         residual_load;
-  logic         hold_arrival;
-  logic [2:0]   hold_arrival_entry;
-  logic [2:0]   hold_issued;
-  logic [2:0]   hold_arrived;
   logic [1:0]   line_number;
-  logic [2:0]   line_end;
+  logic         line_full;
   logic [511:0] line_source;
+  logic         entry_valid;
+  logic [255:0] entry_data;
+  logic [2:0]   entry_index;
+  logic         entry_take;
+  logic         entry_completes;
 
   assign residual_load = pick & !fallback[next_job] & !slot_error[next_job];
   assign anchor = (build_state == BUILD_ANCHOR) & meta_full & meta_for_job;
@@ -600,9 +607,17 @@ module dru_packer #(
     assign source_tops[8*j +: 8] = line_source[32*j + 24 +: 8];
   end
 
-  assign entry_phase[0] = hold_arrival & ((hold_arrival_entry == 3'd0) | (hold_arrival_entry == 3'd3));
-  assign entry_phase[1] = hold_arrival & ((hold_arrival_entry == 3'd1) | (hold_arrival_entry == 3'd4));
-  assign entry_phase[2] = hold_arrival & ((hold_arrival_entry == 3'd2) | (hold_arrival_entry == 3'd5));
+  // The phase selects the source from registers alone. Only the region loads wait for the
+  // entry to be taken, which can depend on this cycle's write_taken.
+  logic [2:0] entry_select;
+
+  logic       entry_state;
+
+  assign entry_state = (build_state == BUILD_VALUES) | (build_state == BUILD_IDLE);
+  assign entry_select[0] = entry_valid & entry_state & ((entry_index == 3'd0) | (entry_index == 3'd3));
+  assign entry_select[1] = entry_valid & entry_state & ((entry_index == 3'd1) | (entry_index == 3'd4));
+  assign entry_select[2] = entry_valid & entry_state & ((entry_index == 3'd2) | (entry_index == 3'd5));
+  assign entry_phase = entry_take ? entry_select : 3'd0;
   assign region_load[0] = residual_load | anchor | entry_phase[0] | entry_phase[2];
   assign region_load[1] = residual_load | anchor | entry_phase[0] | entry_phase[2];
   assign region_load[2] = residual_load | anchor | entry_phase[1] | entry_phase[2];
@@ -618,9 +633,9 @@ module dru_packer #(
   end
 
   always_ff @(posedge region_clk[0]) begin
-    if (entry_phase[0]) begin
-      values_low <= hold_read_data[127:0];
-    end else if (entry_phase[2]) begin
+    if (entry_select[0]) begin
+      values_low <= entry_data[127:0];
+    end else if (entry_select[2]) begin
       values_low <= line_tops;
     end else begin
       values_low <= source_values[127:0];
@@ -628,28 +643,28 @@ module dru_packer #(
   end
 
   always_ff @(posedge region_clk[1]) begin
-    if (entry_phase[0]) begin
-      values_middle <= hold_read_data[255:128];
-    end else if (entry_phase[2]) begin
-      values_middle <= hold_read_data[127:0];
+    if (entry_select[0]) begin
+      values_middle <= entry_data[255:128];
+    end else if (entry_select[2]) begin
+      values_middle <= entry_data[127:0];
     end else begin
       values_middle <= source_values[255:128];
     end
   end
 
   always_ff @(posedge region_clk[2]) begin
-    if (entry_phase[1]) begin
-      values_high <= hold_read_data[127:0];
-    end else if (entry_phase[2]) begin
-      values_high <= hold_read_data[255:128];
+    if (entry_select[1]) begin
+      values_high <= entry_data[127:0];
+    end else if (entry_select[2]) begin
+      values_high <= entry_data[255:128];
     end else begin
       values_high <= source_values[383:256];
     end
   end
 
   always_ff @(posedge region_clk[3]) begin
-    if (entry_phase[1]) begin
-      line_tops <= hold_read_data[255:128];
+    if (entry_select[1]) begin
+      line_tops <= entry_data[255:128];
     end else begin
       line_tops <= source_tops;
     end
@@ -663,29 +678,110 @@ module dru_packer #(
   end
 
   // HOLDING READS
-  always_comb begin
-    case (line_number)
-      2'd0: line_end = 3'd2;
-      2'd1: line_end = 3'd3;
-      2'd2: line_end = 3'd5;
-      default: line_end = 3'd6;
-    endcase
-  end
+  // The reader issues the six entries of a fallback job in order and goes on to the next job as
+  // soon as it is ready, so the holding SRAM does not wait for the line writes. An entry that
+  // the line register cannot take yet waits in a queue of two. A read is issued only while the
+  // queue and the entry arriving now leave room for one more, which needs no signal of this
+  // cycle from the L2 write port.
+  logic [2:0]           read_entry;
+  logic [7:0]           read_base;
+  logic                 hold_arrival;
+  logic [2:0]           hold_arrival_entry;
+  logic [1:0]           queue_count;
+  logic [255:0]         queue_head;
+  logic [2:0]           queue_head_index;
+  logic [255:0]         queue_tail;
+  logic [2:0]           queue_tail_index;
+  logic                 queue_head_load;
+  logic                 queue_tail_load;
+  logic                 queue_head_clk;
+  logic                 queue_tail_clk;
 
-  assign hold_read = (build_state == BUILD_READ) & (hold_issued != line_end);
-  assign hold_read_address = 8'({job_slot, 2'b00}) + 8'({job_slot, 1'b0}) + {5'd0, hold_issued};
+  assign read_start = ((read_entry == 3'd6) | ((read_entry == 3'd5) & hold_read_grant))
+                    & (|ready) & fallback[next_job] & !slot_error[next_job] & !read_started[next_job];
+  assign hold_read = (read_entry != 3'd6) & (queue_count != 2'd2) & !((queue_count == 2'd1) & hold_arrival);
+  assign hold_read_address = read_base + {5'd0, read_entry};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      read_entry <= 3'd6;
       hold_arrival <= 1'b0;
     end else begin
+      if (read_start) begin
+        read_entry <= 3'd0;
+      end else if (hold_read_grant) begin
+        read_entry <= read_entry + 3'd1;
+      end
       hold_arrival <= hold_read_grant;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    hold_arrival_entry <= hold_issued;
+    if (read_start) begin
+      read_base <= 8'({slot[next_job], 2'b00}) + 8'({slot[next_job], 1'b0});
+    end
+    hold_arrival_entry <= read_entry;
   end
+
+  // Queue of arrived entries. The head is the entry taken next when the queue holds any, and
+  // the tail only ever fills from the SRAM.
+  assign entry_valid = (queue_count != 2'd0) | hold_arrival;
+  assign entry_data = (queue_count != 2'd0) ? queue_head : hold_read_data;
+  assign entry_index = (queue_count != 2'd0) ? queue_head_index : hold_arrival_entry;
+
+  assign queue_head_load = ((queue_count == 2'd0) & hold_arrival & !entry_take)
+                         | ((queue_count == 2'd1) & hold_arrival & entry_take)
+                         | ((queue_count == 2'd2) & entry_take);
+  assign queue_tail_load = (queue_count == 2'd1) & hold_arrival & !entry_take;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, hold_arrival & !((queue_count == 2'd0) & entry_take)}
+                   - {1'b0, (queue_count != 2'd0) & entry_take};
+    end
+  end
+
+  dru_clock_gate u_queue_head_gate (
+    .clk         (core_clk),
+    .enable      (queue_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_head_clk)
+  );
+
+  dru_clock_gate u_queue_tail_gate (
+    .clk         (core_clk),
+    .enable      (queue_tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_tail_clk)
+  );
+
+  always_ff @(posedge queue_head_clk) begin
+    if (queue_count == 2'd2) begin
+      queue_head <= queue_tail;
+      queue_head_index <= queue_tail_index;
+    end else begin
+      queue_head <= hold_read_data;
+      queue_head_index <= hold_arrival_entry;
+    end
+  end
+
+  always_ff @(posedge queue_tail_clk) begin
+    queue_tail <= hold_read_data;
+    queue_tail_index <= hold_arrival_entry;
+  end
+
+  // LINE TAKING
+  // Entries 1, 2, 4 and 5 complete lines 0 to 3. Any other entry may load the register in the
+  // cycle its full line is taken, because the port copies the line at that edge. An entry seen
+  // while the builder is idle is entry 0 of the ready job at the head, which is picked in the
+  // same cycle.
+  logic [2:0] entries_taken;
+
+  assign entry_completes = (entry_index == 3'd1) | (entry_index == 3'd2) | (entry_index == 3'd4) | (entry_index == 3'd5);
+  assign entry_take = entry_valid & ((build_state == BUILD_IDLE)
+                                   | ((build_state == BUILD_VALUES) & (entries_taken != 3'd6) & (!line_full | write_taken)));
 
   // BUILDER
   // The last line of a tile is only handed over while the retire record is empty, because the
@@ -695,8 +791,8 @@ module dru_packer #(
 
   assign last_line = (build_state == BUILD_HEADER) | ((build_state == BUILD_VALUES) & (line_number == 2'd3));
   assign write_request = (build_state == BUILD_RESIDUAL)
-                       | (last_line & (record_state == RECORD_EMPTY))
-                       | ((build_state == BUILD_VALUES) & (line_number != 2'd3));
+                       | ((build_state == BUILD_HEADER) & (record_state == RECORD_EMPTY))
+                       | ((build_state == BUILD_VALUES) & line_full & ((line_number != 2'd3) | (record_state == RECORD_EMPTY)));
   assign write_address = line_address;
   assign write_last = last_line;
   assign record_load = (write_taken & last_line)
@@ -712,7 +808,7 @@ module dru_packer #(
             if (slot_error[next_job]) begin
               build_state <= BUILD_ERROR;
             end else if (fallback[next_job]) begin
-              build_state <= BUILD_READ;
+              build_state <= BUILD_VALUES;
             end else begin
               build_state <= BUILD_RESIDUAL;
             end
@@ -738,14 +834,9 @@ module dru_packer #(
             build_state <= BUILD_IDLE;
           end
         end
-        BUILD_READ: begin
-          if (hold_arrival & ({1'b0, hold_arrived} + 4'd1 == {1'b0, line_end})) begin
-            build_state <= BUILD_VALUES;
-          end
-        end
         BUILD_VALUES: begin
-          if (write_taken) begin
-            build_state <= (line_number == 2'd3) ? BUILD_IDLE : BUILD_READ;
+          if (write_taken & (line_number == 2'd3)) begin
+            build_state <= BUILD_IDLE;
           end
         end
         default: begin
@@ -756,28 +847,19 @@ module dru_packer #(
   end
 
   always_ff @(posedge core_clk) begin
-    case (build_state)
-      BUILD_IDLE: begin
-        line_number <= 2'd0;
-        hold_issued <= 3'd0;
-        hold_arrived <= 3'd0;
+    if (build_state == BUILD_VALUES) begin
+      if (write_taken) begin
+        line_number <= line_number + 2'd1;
       end
-      BUILD_READ: begin
-        if (hold_read_grant) begin
-          hold_issued <= hold_issued + 3'd1;
-        end
-        if (hold_arrival) begin
-          hold_arrived <= hold_arrived + 3'd1;
-        end
+      if (entry_take) begin
+        entries_taken <= entries_taken + 3'd1;
       end
-      BUILD_VALUES: begin
-        if (write_taken) begin
-          line_number <= line_number + 2'd1;
-        end
-      end
-      default: begin
-      end
-    endcase
+      line_full <= (entry_take & entry_completes) | (line_full & !write_taken);
+    end else begin
+      line_number <= 2'd0;
+      entries_taken <= {2'd0, entry_take};
+      line_full <= 1'b0;
+    end
   end
 
   // LINE ADDRESS
@@ -854,7 +936,12 @@ module dru_packer #(
       assert (!(write_accepted & (record_state != RECORD_WAIT)));
       assert (!(meta_read_grant & !meta_busy));
       assert (!(address_load & grant));
-      assert (next_job == ((ready[0] & ready[1]) ? older_ready : ready[1]));
+      assert (!((|ready) & !ready[next_job]));
+      assert (ready_count == 2'({1'b0, ready[0]} + {1'b0, ready[1]} + {1'b0, ready[2]}));
+      assert (!(entry_take & (build_state == BUILD_VALUES) & (entry_index != entries_taken)));
+      assert (!(hold_arrival & (queue_count == 2'd2)));
+      assert (!((build_state == BUILD_VALUES) & write_taken & !line_full));
+      assert (!(entry_take & (build_state == BUILD_IDLE) & !(pick & fallback[next_job] & (entry_index == 3'd0))));
     end
   end
 
