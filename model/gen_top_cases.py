@@ -4,7 +4,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from dru_model import isolated_offsets, resolve, resolve_tile
+from dru_model import MODE_MIN, isolated_offsets, resolve, resolve_tile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -212,6 +212,29 @@ def workload_maker(rng):
     if rng.random() < 0.25:
         return steep_tile(rng, rng.randint(1, 4))
     return fitting_tile(rng, rng.randint(1, 4))
+
+
+# Rate runs resolve by min, and each of their tiles must give the output that the run is for.
+def min_output(maker, fallback):
+    def make(rng):
+        code, lines = maker(rng)
+        if resolve(lines, code, MODE_MIN).fallback != fallback:
+            raise SystemExit("a rate run's tile gives the other output")
+        return code, lines
+    return make
+
+
+fallback_maker = min_output(lambda rng: steep_tile(rng, rng.randint(1, 4)), True)
+compressed_maker = min_output(lambda rng: fitting_tile(rng, rng.randint(1, 4)), False)
+
+
+def one_in_five_maker():
+    made = [0]
+
+    def make(rng):
+        made[0] += 1
+        return fallback_maker(rng) if made[0] % 5 == 0 else compressed_maker(rng)
+    return make
 
 
 # RUN CONTENTS
@@ -632,10 +655,42 @@ def workload_run():
     return run
 
 
+# Two commands of fallback outputs, offered back to back
+def fallback_rate_run():
+    run = Run("fallback_rate", 1111)
+    config = standard_config(run, 64)
+    run.command(0, config, MODE_MIN, 0xC0, 0, 0, 64, 4, fallback_maker)
+    run.command(0, config, MODE_MIN, 0xC1, 0, 4, 64, 4, fallback_maker)
+    run.expect(ERRORS, 0)
+    run.expect_counters([0])
+    return run
+
+
+def stream_rate_run():
+    run = Run("stream_rate", 1212)
+    config = standard_config(run, 64)
+    for row in range(3):
+        run.command(0, config, MODE_MIN, 0xD0 + row, 0, 4 * row, 64, 4, compressed_maker)
+    run.expect(ERRORS, 0)
+    run.expect_counters([0])
+    return run
+
+
+def mixed_rate_run():
+    run = Run("mixed_rate", 1313)
+    config = standard_config(run, 64)
+    maker = one_in_five_maker()
+    for row in range(4):
+        run.command(0, config, MODE_MIN, 0xE0 + row, 0, 4 * row, 64, 4, maker)
+    run.expect(ERRORS, 0)
+    run.expect_counters([0])
+    return run
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (formats_run, random_run, uncompressed_run, ecc_run, core_reset_run, fabric_reset_run,
-                  config_run, order_run, errors_run, workload_run):
+                  config_run, order_run, errors_run, workload_run, fallback_rate_run, stream_rate_run, mixed_rate_run):
         run = build()
         path = run.write()
         print(os.path.relpath(path, ROOT), len(run.commands), "commands", len(run.tiles), "tiles", run.summary())
