@@ -85,7 +85,8 @@
       "+test=config",
       "+test=order",
       "+test=errors",
-      "+test=workload"
+      "+test=workload",
+      "+test=fallback_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -872,6 +872,21 @@ Test plan
    * - ``workload``
      - Sustained traffic as under Workload figure, with the interval figure,
        held to the stream bound of the interface specification.
+   * - ``fallback_rate``
+     - Two commands of compressed sources whose outputs all fall back, with
+       reads returned after 4 to 40 cycles. Tiles are counted as for the
+       workload figure and held to the interval under Fallback outputs, plus
+       the 64 cycles that the stream bound allows for the ends of the count.
+   * - ``stream_rate``
+     - Three commands of compressed sources whose outputs stay compressed,
+       with every read returned after 8 cycles, held to the stream bound.
+   * - ``mixed_rate``
+     - Four commands with one output in five falling back, ``l2_wr_ready``
+       1 in two cycles of three and reads returned after 4 to 60 cycles,
+       held to the stream bound.
+   * - rate at 16 lanes
+     - The three rate runs above with the design built at ``LANES`` = 16
+       (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes.
    * - **Lane testbench**
      -
    * - ``directed``

@@ -1,8 +1,9 @@
-module dru_tb;
+module dru_tb #(
+  parameter int LANES = 10
+);
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 10;
   localparam int CHAINS = 4 * LANES + 10;
   localparam int RECORD_LIMIT = 8192;
   localparam int ERROR_LIMIT = 20;
@@ -20,6 +21,12 @@ module dru_tb;
   // the window's ends fall within the lanes' tiles.
   function automatic int stream_limit(int tiles);
     return ((LANE_TILE_CYCLES * tiles / LANES > 5 * tiles) ? LANE_TILE_CYCLES * tiles / LANES : 5 * tiles) + LANE_TILE_CYCLES;
+  endfunction
+
+  // A run of fallback outputs costs each row's holding SRAM 12 accesses a tile, which bounds the
+  // interval at 6 cycles. The ends of the count take the stream bound's extra tile time.
+  function automatic int fallback_limit(int tiles);
+    return ((72 * tiles / LANES > 6 * tiles) ? 72 * tiles / LANES : 6 * tiles) + LANE_TILE_CYCLES;
   endfunction
 
   // RECORD KINDS
@@ -116,7 +123,18 @@ module dru_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+  // Netlists have no LANES parameter, so the design takes the bench's count only in compiles
+  // that define LANES_FROM_BENCH. Elsewhere it runs at its default of 10 lanes.
+`ifdef LANES_FROM_BENCH
+  dru_top #(.LANES(LANES)) dut (.*);
+`else
   dru_top dut (.*);
+
+  initial begin
+    if (LANES != 10)
+      $fatal(1, "LANES %0d needs LANES_FROM_BENCH", LANES);
+  end
+`endif
 
   // RUN SETTINGS
   string test_name = "formats";
@@ -1410,6 +1428,45 @@ module dru_tb;
     check_registers(0);
   endtask
 
+  // Rate runs count tiles as the workload figure does, over one phase of commands offered back to
+  // back. The case must hold the outputs that the run's bound is stated for.
+  task automatic run_rate();
+    int fallbacks;
+    int tiles;
+    longint cycles;
+    int limit;
+
+    fallbacks = 0;
+    foreach (tile_final_code[t])
+      if (tile_final_code[t] == 2'd0)
+        fallbacks++;
+    if (test_name == "fallback_rate" && fallbacks != tile_final_code.size())
+      fault($sformatf("%s: %0d of %0d outputs fall back, every one must", test_name, fallbacks, tile_final_code.size()));
+    if (test_name != "fallback_rate" && 4 * fallbacks > tile_final_code.size())
+      fault($sformatf("%s: %0d of %0d outputs fall back, more than one in four", test_name, fallbacks, tile_final_code.size()));
+
+    configure(0);
+    @(negedge core_clk);
+    measuring = 1'b1;
+    send_phase(0);
+    wait_until_idle();
+    if (measured_tiles <= 96)
+      fault({test_name, ": too few tiles for the steady-state window"});
+
+    tiles = measured_tiles - 96;
+    cycles = measure_end - measure_start;
+    limit = (test_name == "fallback_rate") ? fallback_limit(tiles) : stream_limit(tiles);
+    $display("%s: %0d tiles in %0d cycles at %0d lanes, %0.2f cycles a tile, at most %0d cycles allowed", test_name, tiles,
+             cycles, LANES, real'(cycles) / real'(tiles), limit);
+    if (test_name == "fallback_rate" && cycles > limit)
+      fault($sformatf("%s: %0d cycles for %0d fallback outputs, more than max(72 / %0d, 6) cycles a tile and %0d", test_name,
+                      cycles, tiles, LANES, LANE_TILE_CYCLES));
+    if (test_name != "fallback_rate" && cycles > limit)
+      fault($sformatf("%s: %0d cycles for %0d tiles, more than the stream bound of %0d at %0d lanes", test_name, cycles,
+                      tiles, limit, LANES));
+    check_registers(0);
+  endtask
+
   task automatic final_checks();
     foreach (command_state[c])
       if (command_state[c] == WAITING || command_state[c] == IN_FLIGHT)
@@ -1528,6 +1585,22 @@ module dru_tb;
         write_pattern = 1'b1;
         cycle_limit = 30000;
       end
+      "fallback_rate": begin
+        latency_min = 4;
+        latency_max = 40;
+        cycle_limit = 20000;
+      end
+      "stream_rate": begin
+        latency_min = 8;
+        latency_max = 8;
+        cycle_limit = 20000;
+      end
+      "mixed_rate": begin
+        latency_min = 4;
+        latency_max = 60;
+        write_pattern = 1'b1;
+        cycle_limit = 30000;
+      end
       default: begin
         fault({"unknown test ", test_name});
         finish_run();
@@ -1542,6 +1615,7 @@ module dru_tb;
       "config": run_config();
       "order": run_order();
       "workload": run_workload();
+      "fallback_rate", "stream_rate", "mixed_rate": run_rate();
       default: run_traffic();
     endcase
     final_checks();

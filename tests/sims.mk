@@ -1,5 +1,5 @@
 # SIMULATION CHECKS
-.PHONY: scan-shift scan-shift-lane scan-shift-fault scan-length-fault scan-description-fault xprop xprop-fault
+.PHONY: scan-shift scan-shift-lane scan-shift-fault scan-length-fault scan-description-fault xprop xprop-fault rate-tests
 
 SIMS = $(BUILD)/sims
 LANES ?= 10
@@ -122,3 +122,13 @@ xprop-fault: $(LANE_NETLIST)
 	if $(sim_env) tests/xprop/xprop.sh $(SIMS)/xprop_fault/lane dru_lane $(SIMS)/xprop_fault/dru_lane.v; then \
 	  echo "xprop passed an output flop without reset"; exit 1; fi
 	@echo "xprop failed on the output flop without reset, as it must"
+
+# RATE AT OTHER LANE COUNTS
+# Sign-off runs the top bench at the design's 10 lanes. The rate runs are
+# repeated here at the largest count, where the stream bound is the metadata
+# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6.
+RATE_LANES ?= 16
+RATE_TESTS ?= stream_rate mixed_rate fallback_rate
+
+rate-tests:
+	SIM_THREADS=$(SIM_THREADS) tests/bench/bench_lanes.sh $(SIMS)/rate/lanes$(RATE_LANES) $(RATE_LANES) $(RATE_TESTS)
