@@ -110,12 +110,14 @@ The top has these units, in the order of the data flow:
    Each row has two 256x128 macros used as one 256-bit word, six entries a
    tile. Slot-freed credits come back in the return sideband. Once value flit
    5 of a tile has arrived, the lane is queued for a grant.
-6. **Output packer** has two slots per row. A grant flit on the feed chain
+6. **Output packer** has three slots per row. A grant flit on the feed chain
    brings the closing data of a lane into a free slot. A compressed output
    reads the kept planes from metadata and re-anchors each at the centre of
    pixel (0, 0) into a signed 26.8 anchor of 34 bits, because the re-anchored
    value can lie outside unsigned 24.8. A fallback output reads the six
    holding entries and writes four lines of 32-bit containers. The holding
+   reads run ahead of the line writes, through a queue of two entries per
+   row, so the holding SRAM does not wait for the L2 write port. The holding
    slot is freed when the last line of the tile has been accepted.
 7. **Destination status** keeps two 512-bit line buffers. A line that a
    command covers only in part is read before codes are merged into it, so
@@ -324,6 +326,21 @@ Other lane counts
 At 16 lanes the lanes alone would allow 4.5 cycles, which would fill the
 return chain completely and leave the nearest lane no empty slot.
 
+The packer slots must also turn round fast enough. A slot is held from its
+grant until the builder picks it. At 16 lanes that takes about 27 cycles, 20
+for the grant's round trip to the lane and back and 7 waiting for the
+builder. Each row must finish a tile in ``2T`` cycles (10 at 16 lanes), so
+two slots would allow only one tile in 13.5 cycles a row. Three slots allow
+one in 9 cycles.
+
+At 14 and 16 lanes a stream with one output in five falling back,
+``l2_wr_ready`` at 1 in two cycles of three and reads returned after 4 to 60
+cycles runs about 0.7% over the interface's stream bound (the ``mixed_rate``
+run, a listed miss). The packer does not limit it. The two dispatch contexts
+are both busy in 59% of its cycles, and their staging reads meet line returns
+of random latency. With reads returned after a fixed 8 cycles the same
+stream meets the bound.
+
 Fallback outputs
 ~~~~~~~~~~~~~~~~
 
@@ -334,7 +351,10 @@ writes as the values arrive and six reads by the packer). Its interval is
 but leaves the holding SRAMs no idle cycle. Value writes take priority
 because the return chain cannot wait. The packer reads only in the remaining
 cycles, and any lost cycle lowers the rate of such a run below one tile in 6
-cycles. The L2 write port is then at 67%. The throughput target is measured
+cycles. The packer's holding reader therefore issues a read in every free
+cycle, starts the next fallback tile as soon as the last read of the current
+one is issued, and holds up to two entries that the line register cannot
+take yet. The L2 write port is then at 67%. The throughput target is measured
 on compressed sources, and the workload mixes compressed and fallback
 outputs as real surfaces do.
 
@@ -907,7 +927,8 @@ Test plan
    * - ``mixed_rate``
      - Four commands with one output in five falling back, ``l2_wr_ready``
        1 in two cycles of three and reads returned after 4 to 60 cycles,
-       held to the stream bound.
+       held to the stream bound. It misses the bound at 14 and 16 lanes
+       (Other lane counts), a listed miss.
    * - rate at 16 lanes
      - The three rate runs above with the design built at ``LANES`` = 16
        (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes.

@@ -34,8 +34,8 @@ Units
      - one lane row: return flop stage, credits, value queues, grant queue,
        holding and metadata SRAMs, feed launch sideband
    * - ``dru_packer``
-     - one row's packer: tile table, two packer slots, metadata reader and
-       line builder
+     - one row's packer: tile table, three packer slots, metadata reader,
+       holding reader and line builder
    * - ``dru_l2_write``
      - the L2 write port, shared by both packers and the status write-back
    * - ``dru_retire``
@@ -194,13 +194,24 @@ that the credit hop names.
 
 A packer slot is granted to the head of the grant queue when no other slot
 still receives from the same lane, so closing flits are matched by hop. The
-builder takes the older ready slot and frees it at once: the residuals go to
+builder takes the ready slot whose last closing flit arrived first, from a
+registered queue of ready slots, and frees it at once: the residuals go to
 the line register and flit 0 to the builder. While the builder works, the
 metadata reader fills a plane register for the next job. A kept plane is
 selected as its second word leaves the SRAM and re-anchored in the next cycle.
 Only the words up to the highest kept plane are read. A new job may start its
 reads in the cycle that hands the planes to the header line, because its
 first plane lands three cycles later.
+
+A fallback job's six holding entries are read by a holding reader of their
+own. It issues an entry in every holding cycle that a value write leaves
+free and starts the next ready fallback job in the cycle that the current
+job's last entry is issued. An entry that the line register cannot take yet
+waits in a queue of two 256-bit entries. A read is issued only while the
+queue is empty, or holds one entry and no read data arrives in that cycle,
+so the issue depends on registers alone and no path runs from the L2 write
+port to the holding SRAM pins. An entry loads the line register in the cycle
+that its line is taken.
 
 The tile address is formed in the second cycle after the grant, from the line
 and tile offset selected in the first. The address of the line being written
@@ -306,6 +317,9 @@ Slots and queues
      - 16
      - ``dru_row``
    * - packer slots, per row
+     - 3
+     - ``dru_packer``
+   * - holding entry queue, per row
      - 2
      - ``dru_packer``
    * - retire record, per row
@@ -402,7 +416,7 @@ The cell count is close to the corrected estimate of 48,000 cells
 (specification, Sizes after first synthesis). The flops alone come to
 13,448, and most of them are storage that the data flow needs: the capture
 line, the L2 write line and its skid entry, the slot image, two status
-lines, four packer slots with their residuals, two line registers and the
+lines, six packer slots with their residuals, two line registers and the
 tile tables.
 
 Four register stages closed the top's clock after placement. The L2 write
