@@ -95,8 +95,11 @@ repair_design_scan_free
 # The threshold swap cannot speed a path whose cells are SLVT already, such as
 # the enables of the L2 write data gates from l2_wr_ready, which ended at
 # -5.3 ps after the swaps in run P21, so setup is repaired here as well.
+# Buffers are not removed here: a removed buffer joins two routed nets whose
+# global routes do not meet, and the next move on the joined net stopped on
+# GRT-0703 (no route segment reaches the pin).
 if {[info exists ::env(SETUP_MARGIN)]} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) -skip_buffer_removal -verbose
 }
 
 set lane_pins [lane_hold_margin 8]
