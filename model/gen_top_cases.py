@@ -555,6 +555,40 @@ def ecc_run():
     return run
 
 
+# Second case of the ecc run, started from a core reset. The bench holds the write port off and
+# then opens it one cycle in eight, so failing tiles queue behind good tiles that still wait for
+# their last line to be accepted.
+def ecc_backlog_run():
+    run = Run("ecc_backlog", 1414)
+    config = standard_config(run, 40)
+    pattern = [compressed_maker, compressed_maker, fallback_maker]
+    made = [0]
+
+    def maker(rng):
+        made[0] += 1
+        return pattern[made[0] % 3](rng)
+
+    # Tiles fail in pairs, so that each row of lanes takes good and failing tiles in turn.
+    backlog = run.command(0, config, MODE_MIN, 0xF0, 0, 0, 40, 2, maker)
+    for offset in range(80):
+        if (offset // 2) % 2 == 1:
+            run.mark_ecc(backlog, offset, offset % 2)
+
+    # Uncompressed sources fail on a line other than the first.
+    pieces = run.command(0, config, MODE_MIN, 0xF1, 0, 2, 8, 1, [uncompressed_tile, fit(2)] * 4)
+    for offset in range(0, 8, 4):
+        run.mark_ecc(pieces, offset, 5 + offset)
+        run.mark_ecc(pieces, offset + 1, 1)
+
+    # One failing tile alone, so that ECC_TILE names it.
+    last = run.command(1, config, MODE_MIN, 0xF2, 30, 3, 2, 1, [fit(3), fit(1)])
+    run.mark_ecc(last, 1, 0)
+    run.expect(ERRORS, ERROR_ECC)
+    run.expect(ECC_TILE, run.tile_of(last, 1)["index"])
+    run.expect_counters([0, 1])
+    return run
+
+
 def core_reset_run():
     run = Run("core_reset", 505)
     config = standard_config(run, 32)
@@ -689,7 +723,7 @@ def mixed_rate_run():
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (formats_run, random_run, uncompressed_run, ecc_run, core_reset_run, fabric_reset_run,
+    for build in (formats_run, random_run, uncompressed_run, ecc_run, ecc_backlog_run, core_reset_run, fabric_reset_run,
                   config_run, order_run, errors_run, workload_run, fallback_rate_run, stream_rate_run, mixed_rate_run):
         run = build()
         path = run.write()
