@@ -872,7 +872,13 @@ Test plan
      - A return with ``l2_rret_error`` (tile not written, status code kept,
        ``cmd_done_error``, ``ECC_TILE``) and a return with a tag that nothing
        awaits (``ERRORS.DROPPED``, ``DROPPED``). Good and failing tiles
-       mixed in one command while the write port is throttled.
+       mixed in one command while the write port is throttled. A second
+       case follows a core reset: the write port is held off until the lanes
+       are full and then opens one cycle in eight, so failing tiles, both
+       compressed and uncompressed sources, finish behind good tiles whose
+       last line still waits at the port. Every command completes in order
+       with ``cmd_done_error``, and ``ERRORS``, ``ECC_TILE`` and
+       ``TILES_DONE`` count that case alone.
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic with reads outstanding, while the
        L2 model drops its queue. ``cmd_ready`` stays 0 until a new commit,

@@ -145,6 +145,7 @@ module dru_tb #(
   int request_ready_percent = 100;
   int write_ready_percent = 100;
   bit write_pattern = 1'b0;
+  int write_ready_period = 0;
   int write_stall_per_mille = 0;
   int request_stall_per_mille = 0;
   int command_gap_percent = 0;
@@ -302,12 +303,12 @@ module dru_tb #(
 
   // CASE LOADING
 
-  task automatic load_case();
+  task automatic load_case(string name);
     string path;
     int count;
     int tile_count;
 
-    path = {"tests/cases/top_", test_name, ".hex"};
+    path = {"tests/cases/top_", name, ".hex"};
     for (int i = 0; i < RECORD_LIMIT; i++)
       records[i] = '0;
     $readmemh(path, records);
@@ -414,6 +415,52 @@ module dru_tb #(
     end
 
     $display("case %s: %0d commands, %0d tiles, %0d memory lines", path, command_word.size(), tile_count, memory.size());
+  endtask
+
+  // A run with a second case checks the first in full, with the block idle, before it clears
+  // the tables and loads the next.
+  task automatic clear_case();
+    command_word.delete();
+    command_phase.delete();
+    command_config.delete();
+    command_error.delete();
+    command_first_tile.delete();
+    command_tile_count.delete();
+    command_state.delete();
+    command_last_write.delete();
+    tile_command.delete();
+    tile_status_line.delete();
+    tile_position.delete();
+    tile_final_code.delete();
+    tile_written.delete();
+    tile_line_count.delete();
+    tile_first_line.delete();
+    tile_lines_done.delete();
+    tile_next_on_line.delete();
+    tile_done_cycle.delete();
+    status_head.delete();
+    status_tile.delete();
+    memory.delete();
+    line_kind.delete();
+    line_tile.delete();
+    expected_line.delete();
+    expected_line_tile.delete();
+    line_done.delete();
+    expected_status.delete();
+    status_poisoned.delete();
+    status_initial.delete();
+    ecc_pending.delete();
+    latency_override.delete();
+    drop_tag.delete();
+    drop_moment.delete();
+    register_checkpoint.delete();
+    register_offset.delete();
+    register_value.delete();
+    register_mask.delete();
+    isolated_tile.delete();
+    isolated_extra.delete();
+    line_return_cycle.delete();
+    drops_sent = 0;
   endtask
 
   // CLOCK GENERATION
@@ -766,6 +813,9 @@ module dru_tb #(
     else if (write_pattern) begin
       l2_wr_ready = write_pattern_step != 2;
       write_pattern_step = (write_pattern_step + 1) % 3;
+    end else if (write_ready_period != 0) begin
+      l2_wr_ready = write_pattern_step == 0;
+      write_pattern_step = (write_pattern_step + 1) % write_ready_period;
     end else
       l2_wr_ready = chance(write_ready_percent);
   end
@@ -1038,6 +1088,36 @@ module dru_tb #(
     end
 
     inject_drops(DROP_IDLE_END);
+    wait_until_idle();
+    check_registers(0);
+  endtask
+
+  // The second case starts from a core reset, so its counters and error flags are its own. The
+  // write port is held off until the lanes and the packers are full, and then opens one cycle
+  // in eight, so failing tiles are retired while good tiles before them still wait at the port.
+  task automatic run_ecc_backlog();
+    final_checks();
+    pulse_core_reset(4);
+    clear_case();
+    load_case("ecc_backlog");
+    @(negedge fabric_clk);
+    configure(0);
+    @(negedge core_clk);
+    fork
+      send_phase(0);
+      begin
+        while (l2_wr_valid !== 1'b1)
+          @(negedge core_clk);
+        hold_writes = 1'b1;
+        repeat (600) @(negedge core_clk);
+        hold_writes = 1'b0;
+        write_ready_period = 8;
+      end
+    join
+    wait_until_idle();
+    write_ready_period = 0;
+
+    send_phase(1);
     wait_until_idle();
     check_registers(0);
   endtask
@@ -1516,7 +1596,7 @@ module dru_tb #(
       random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
     for (int tag = 0; tag < 256; tag++)
       tag_outstanding[tag] = 1'b0;
-    load_case();
+    load_case(test_name);
 
     case (test_name)
       "formats": begin
@@ -1609,7 +1689,10 @@ module dru_tb #(
 
     start_up();
     case (test_name)
-      "ecc": run_ecc();
+      "ecc": begin
+        run_ecc();
+        run_ecc_backlog();
+      end
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "config": run_config();
