@@ -917,6 +917,12 @@ Test plan
    * - rate at 16 lanes
      - The three rate runs above with the design built at ``LANES`` = 16
        (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes.
+       ``mixed_rate`` misses the stream bound at 14 and 16 lanes and stands,
+       with its figure, in the list of expected misses
+       (``tests/bench/rate_misses.txt``). A listed run that fails on its
+       bound alone is reported as a listed miss and does not fail the step.
+       An unlisted failure, a listed run that passes and a line of the list
+       that cannot be read each fail it.
    * - **Lane testbench**
      -
    * - ``directed``

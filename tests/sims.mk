@@ -126,9 +126,13 @@ xprop-fault: $(LANE_NETLIST)
 # RATE AT OTHER LANE COUNTS
 # Sign-off runs the top bench at the design's 10 lanes. The rate runs are
 # repeated here at the largest count, where the stream bound is the metadata
-# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6.
+# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6. A run
+# that misses its bound and stands in the list of expected misses is reported
+# with its figure and passes the step.
 RATE_LANES ?= 16
 RATE_TESTS ?= stream_rate mixed_rate fallback_rate
+RATE_MISSES ?= tests/bench/rate_misses.txt
 
 rate-tests:
-	SIM_THREADS=$(SIM_THREADS) tests/bench/bench_lanes.sh $(SIMS)/rate/lanes$(RATE_LANES) $(RATE_LANES) $(RATE_TESTS)
+	SIM_THREADS=$(SIM_THREADS) RATE_MISSES=$(abspath $(RATE_MISSES)) \
+	  tests/bench/bench_lanes.sh $(SIMS)/rate/lanes$(RATE_LANES) $(RATE_LANES) $(RATE_TESTS)

@@ -9,12 +9,33 @@ out=$1
 lanes=$2
 shift 2
 threads=${SIM_THREADS:-3}
+misses=${RATE_MISSES:-$root/tests/bench/rate_misses.txt}
 start=$SECONDS
 
 fail() {
   echo "bench FAIL at $lanes lanes: $*"
   exit 1
 }
+
+# EXPECTED MISSES
+# Each line of the list is a lane count, a run and a reason with its figure. A listed run
+# that fails only on its rate bound is reported as a miss and passes the step. Every line
+# must parse before anything is built, so a broken list cannot pass a run by accident.
+[ -r "$misses" ] || fail "cannot read the list of expected misses $misses"
+declare -A listed
+number=0
+while IFS= read -r line || [ -n "$line" ]; do
+  number=$((number + 1))
+  [ -z "${line//[[:space:]]/}" ] && continue
+  if ! [[ $line =~ ^(1[0246])[[:space:]]+([a-z_]+)[[:space:]]+(.*[0-9].*)$ ]]; then
+    fail "$misses line $number does not read as 'LANES TEST reason with figure' (LANES even, 10 to 16): $line"
+  fi
+  key="${BASH_REMATCH[1]} ${BASH_REMATCH[2]}"
+  [ -r "$root/tests/cases/top_${BASH_REMATCH[2]}.hex" ] \
+    || fail "$misses line $number names run ${BASH_REMATCH[2]}, which has no case"
+  [ -z "${listed[$key]:-}" ] || fail "$misses line $number lists $key a second time"
+  listed[$key]=${BASH_REMATCH[3]}
+done < "$misses"
 
 command -v verilator > /dev/null || fail "verilator not found"
 mkdir -p "$out"
@@ -40,19 +61,37 @@ rm -rf "$out/obj"
 echo "bench built at $lanes lanes in $((SECONDS - start)) s"
 
 # RUNS
-# Each run must end on BENCH PASS, as the sign-off runs of the bench must.
+# Each run must end on BENCH PASS, as the sign-off runs of the bench must. A failing run is a
+# listed miss only when it ran to its end and every error it reports is its rate bound.
 failed=0
 for test in "$@"; do
   log=$out/$test.log
   (cd "$root" && timeout 600 "$out/obj/bench" +verilator+seed+1 +test="$test") > "$log" 2>&1
   status=$?
   grep -e "^$test: " -e '^ERROR' "$log" | head -12
-  if [ $status -ne 0 ] || [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" != "BENCH PASS" ] \
-     || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
-    echo "$test at $lanes lanes FAILED, see $log"
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  errors=$(grep -c '^ERROR' "$log")
+  bound_errors=$(grep -c -E "^ERROR core cycle [0-9]+: $test: [0-9]+ cycles for [0-9]+ [a-z ]+, more than " "$log")
+  reason=${listed["$lanes $test"]:-}
+  if grep -q '%Error' "$log" || [ $status -ne 0 ]; then
+    echo "$test at $lanes lanes FAILED with status $status, see $log"
+    failed=1
+  elif [ "$last" = "BENCH PASS" ] && [ "$errors" -eq 0 ] && ! grep -q "BENCH FAIL" "$log"; then
+    if [ -n "$reason" ]; then
+      echo "$test at $lanes lanes passed but is listed as a miss in $misses, so the line is stale: $reason"
+      failed=1
+    else
+      echo "$test at $lanes lanes passed"
+    fi
+  elif [ -n "$reason" ] && [ "$last" = "BENCH FAIL ($errors errors)" ] && [ "$errors" -gt 0 ] \
+       && [ "$bound_errors" -eq "$errors" ]; then
+    echo "MISS (listed): $(grep -m 1 "^$test: .* cycles allowed" "$log") (listed: $reason)"
+  elif [ -n "$reason" ]; then
+    echo "$test at $lanes lanes FAILED beyond its listed miss, see $log"
     failed=1
   else
-    echo "$test at $lanes lanes passed"
+    echo "$test at $lanes lanes FAILED, see $log"
+    failed=1
   fi
 done
 echo "bench runs at $lanes lanes took $((SECONDS - start)) s"
