@@ -435,13 +435,13 @@ The trial's global route did not complete, so no case below rests on it.
        run again on global routes (flow/sram_lead.tcl). On run P28's global
        routes the span was 79.4 ps, but from there to the extraction the
        register trees came up to 24 ps earlier and the lanes 13 ps later,
-       and the skew is 113.6 ps. Third attempt, in the flow after run P28
-       and not yet built: the routed repair sets the SRAMs once more on its
-       extraction, by clock buffer size and threshold voltage; its trial on
-       run P28's database read 96.5 ps in our own session.
+       and the skew is 113.6 ps. Third attempt: the routed repair sets the
+       SRAMs once more on its extraction, by clock buffer size and
+       threshold voltage. Run P30 meets the skew at 91.0 ps at SS and 83.7
+       ps at FF, but staging SRAM 3 ends 10.8 ps after its sources at SS.
      - trial tree stage of run P24 (``SRAM clock round`` lines), runs P25
        and P28 ``make flat-timing`` skew at SS and FF (FAIL at SS, 115.2
-       and 113.6 ps) and ``make sram-clocks``
+       and 113.6 ps), run P30 (PASS, 91.0 ps) and ``make sram-clocks``
    * - C13
      - A climbed SRAM buffer hangs its long input wire on an upper tree net
        after balancing. Both metadata SRAMs climbed onto

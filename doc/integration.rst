@@ -258,10 +258,10 @@ Test
 
 ``NC`` is ``4 * LANES + 10``, 50 chains for the delivered 10 lanes. Every
 flop is an ``SDFHx1`` scan flop, and the chains were stitched by placement
-after global placement. No chain of the top is longer than the lanes'
-longest, so a full load takes as many shift cycles as the longest lane
-chain. The chain lengths below are those of run P28's final netlists, as
-its scan shift simulation read them (the release 1.3 build).
+after global placement. The chain lengths below are those of run P30's
+final netlists, as its scan shift simulation read them. The top's own core
+chains are longer than the lanes' longest (1,494 flops) since the packer
+gained its third slots, so a full load takes 1,723 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ its scan shift simulation read them (the release 1.3 build).
      - lane ``n``, 1,493 to 1,494
    * - ``4 * LANES`` to ``4 * LANES + 8`` (40 to 48)
      - core
-     - the top's 13,017 core-clock flops, 1,446 or 1,447 a chain, each chain
+     - the top's 15,501 core-clock flops, 1,722 or 1,723 a chain, each chain
        a vertical strip of them from west (40) to east (48)
    * - ``4 * LANES + 9`` (49)
      - fabric
@@ -497,12 +497,12 @@ Status
 
 Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
 commit ``e9d78f2``) is signed off and its views are the ones for
-integration. The release 1.3 work, which widens the top's scan
-ports to ``4 * LANES + 10`` chains and delivers a scan chain description,
-is built from a clean checkout as run P28 and passes sign-off at both
-levels with every SRAM clocked ahead of its source flops, but its core
-clock skew (113.6 ps against 100 ps) is still open, so its views are not
-yet for integration. The Test section above describes
+integration. The later work, which widens the top's scan
+ports to ``4 * LANES + 10`` chains, delivers a scan chain description and
+mends the packer's rate, is laid out as run P30 and passes sign-off at
+both levels, but its top chains are longer than the lanes', one staging
+SRAM is clocked after its sources and the top's own power is over its
+target, so its views are not yet for integration. The Test section above describes
 that design. Its build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,

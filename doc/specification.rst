@@ -786,13 +786,15 @@ written by ``make handoff``. An earlier build of the same flow in three
 parts (run P22) equals it at every stage.
 
 Release 1.3 (the top's scan chains cut to the lanes' length, a scan chain
-description, SRAM clocks ahead of their source flops) is in progress. Its
-build from a clean checkout of commit ``fbf1eaf`` (run P28, one ``make
-signoff`` from an empty build) gives SIGNOFF PASS at both levels with the
-locked limits compared and clocks every SRAM ahead of its source flops, but
-fails the core domain's 100 ps skew (113.6 ps) and gives away top setup
-margin (+5.4 ps against +9.8 ps), so release 1.2 stays the signed-off
-release.
+description, SRAM clocks ahead of their source flops) was built as run P28
+and failed the core domain's skew, so it was not released. The current
+layout, run P30 of commit ``f15d55c``, adds the packer's third slots and
+holding queues, the SRAMs' check derate and the one-step threshold swap. It
+gives SIGNOFF PASS at both levels with the locked limits compared and meets
+the core skew (91.0 ps), but the top's own chains hold up to 1,723 flops,
+one staging SRAM is clocked 10.8 ps after its sources at SS, and the top's
+own and clock power (28.42 and 12.96 mW) are over their targets. Release
+1.2 stays the last release that meets every target.
 
 Verification plan
 -----------------

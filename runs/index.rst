@@ -450,6 +450,36 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 9,309
      - 56,946
+   * - P29
+     - dru_lane
+     - ``make signoff`` on the working build of ``d397bc9`` (check derate, one-step swap), sign-off (PASS)
+     - +28.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P29
+     - dru_top (10 lanes)
+     - the same command, RTL before the packer mend; stopped in global route (EST-0104), then in the routed repair (GRT-0703)
+     - +5.4
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - P30
+     - dru_top (10 lanes)
+     - ``make signoff`` in a clone of ``f15d55c`` on run P29's lane, sign-off (PASS); scan shift (chain length) and SRAM clock checks fail
+     - +7.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 10,867
+     - 63,473
 
 Records:
 
@@ -502,3 +532,10 @@ Records:
   commit ``fbf1eaf`` (SIGNOFF PASS at both levels, every SRAM ahead of its
   sources with no hold buffer on its inputs; flat timing fails the core
   skew at 113.6 ps) (``p28_release_build.rst``)
+- P29: the working build with the SRAM check derate and the one-step swap;
+  its lane is the current lane, its top stopped twice, and each stop is
+  mended in the flow (``p30_packer_rate_build.rst``)
+- P30: the packer's rate mend, the check derate and the one-step swap laid
+  out (SIGNOFF PASS at both levels, flat timing passes at 91.0 ps skew; the
+  top's chains, one staging SRAM's clock and the top's power miss)
+  (``p30_packer_rate_build.rst``)

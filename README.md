@@ -6,20 +6,45 @@ four samples by min, max or sample 0, refits the result as a single-sample compr
 and writes it back with its destination tile status. It is hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a
 flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) placed as hard macros in two rows.
 
-<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P28, metal layers from the GDS">
+<img src="runs/images/dru_top_routed.png" width="640" alt="Routed top with its ten lanes, run P30, metal layers from the GDS">
 
-The routed top of run P28 (the release 1.3 build) with its ten lanes, metal layers from the GDS (the routed lane alone
-is `runs/images/dru_lane_routed.png`, the same in runs P22, P23 and P28).
+The routed top of run P30 with its ten lanes, metal layers from the GDS (the routed lane alone is
+`runs/images/dru_lane_routed.png`, run P29's lane, which run P30 uses).
 
-Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um) and
-are signed off. Release 1.2 (commit `f075491`) is the signed-off release. The release 1.3 work (top scan chains of
-the lanes' length, a scan chain description, SRAM clocks ahead of their sources, the cause of DRT-1231) is built from
-a clean checkout of commit `fbf1eaf` as run P28, which passes sign-off at both levels with the lock compared and
-clocks every SRAM ahead of its sources, but fails the core domain's skew limit (113.6 ps against 100 ps); see
-Status. Release 1.2 lowers the clock power of both levels: one `make signoff` from an empty build of its
-commit, run P23, gives SIGNOFF PASS at `dru_lane` and `dru_top` with the locked limits compared, passes every own
-check and meets the four power targets of the specification's Power section (see Release 1.2 build below). Release 1.1 (commit `3bbc6c0`, run P18) and release
-1.0 (commit `d8fec02`, run P13) were each signed off on one `make signoff` from an empty build. The RTL is frozen at commit `4459b9b`.
+Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
+current layout is run P30 of commit `f15d55c` (`runs/p30_packer_rate_build.rst`). It carries the packer's rate mend
+(three packer slots a row, holding reads ahead of the line writes), the SRAMs' 10% check derate and the corrected
+threshold swap, and gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared. Four own checks or targets
+miss and stand in `tb/pending` with their figures: the top's own chains are longer than the lanes', one staging SRAM is
+clocked after its sources, the top's own and clock power are over their targets, and a mixed stream at 14 and 16 lanes
+is 0.7% over the stream bound (see Status). Release 1.2 (commit `f075491`, run P23) stays the last release that passed
+every own check and target. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports
+(release 1.3 work) and the packer's rate (commit `8b595a4`).
+
+## Current build (run P30)
+
+Run P30 is one `make signoff` in a clone of commit `f15d55c`, top on fourteen threads, from 20:10 to 23:08 UTC on
+2026-12-24. Its lane is run P29's (commit `d397bc9`, the same lane inputs by content). Both sign-off runs compared the
+lock. Setup is at SS and hold at FF, extracted, every corner and mode.
+
+| figure | specification | run P30 | release 1.2 (P23) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | PASS at both levels (27 and 29 checks) | PASS |
+| lane setup, hold | 888.9 ps at SS | +28.4 ps, +4.2 ps | +22.4 ps, +4.6 ps |
+| top setup, hold | 888.9 ps at SS | +7.3 ps, +4.5 ps | +9.8 ps, +5.1 ps |
+| throughput | at most 7.2 cycles a tile at 10 lanes | 6.38 (2,142 cycles, 336 tiles) | 6.42 |
+| fallback outputs | `max(72 / LANES, 6)` cycles a tile | 6.37 at 10 lanes, 5.87 to 5.92 at 12 to 16 (`fallback_rate`) | 9.28 to 9.38 |
+| top size | 48,000 cells (estimate) | 53,140 synthesized, 63,473 in the final database, 15,932 flops | 48,349, 57,379, 13,448 |
+| core clock skew (flat) | 100 ps | 91.0 ps at SS (427.5 to 518.5 ps), 83.7 ps at FF | 78.4 ps |
+| SLVT | at most 28% of cells | lane 2.19%, top 6.76% | 2.20%, 4.77% |
+| hold buffers | under 8% of lane cell area | lane 3.75%, top 1.75% | 3.75%, 2.23% |
+| static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.342%, top 1.281%, 1.623% together | 1.477% |
+| top power at TT | own at most 25.0 mW, clock at most 11.0 mW | 211.36 mW, own 28.42 mW (MISS), clock 12.96 mW (MISS) | 206.52, 23.12, 9.30 mW |
+| lane power at TT | at most 11.7 mW, clock 3.9 mW | 11.04 mW, clock 3.23 mW | 11.05, 3.23 mW |
+| scan | top chains no longer than the lanes' 1,494 flops | nine core chains of 1,722 or 1,723 flops (MISS), fabric 431 | 4,340 (before the rule) |
+| SRAM clocks | no later than their earliest source | staging SRAM 3 10.8 ps after at SS, 2.4 ps at FF; row 0 metadata 1.4 ps after at FF (MISS) | all ten after |
+
+The SRAM views are typical only, so the SRAM power and the macro share of the block's power are estimates.
 
 ## Targets and results
 
@@ -85,71 +110,70 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 ## Status
 
-What is closed and open at this commit:
+What is closed and open at this commit (figures from run P30, `runs/p30_packer_rate_build.rst`, unless named):
 
-- Release 1.3, the top's scan test time, a scan chain description and the SRAM clocks. Its build is run P28
-  (`runs/p28_release_build.rst`): one `make signoff` in a clean clone of commit `fbf1eaf` with no `build/` folder,
-  beside the folder of the locked limits, from 03:29 to 06:17 UTC on 2026-12-24 (2 h 48 min), nothing pulled in during the run.
-  SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared; scan shift, four-state,
-  targets, the IR split and the SRAM clock check passed; flat timing failed on skew. `signoff run --release` passed at `dru_lane` (28 checks) and `dru_top`
-  (30 checks) on the same build (`runs/p28/release_*.txt`).
-  The issue stays open on the items below.
-  - Closed: chains. The top's own core flops take nine chains of 1,446 or 1,447 flops and its fabric flops one of
-    431, so `scan_in` and `scan_out` are 50 wide (`4 * LANES + 10`; the RTL's port width changed after the freeze for
-    test time alone). No top chain is longer than the lanes' 1,494 flops, and a full load takes 1,494 shift cycles
-    where it took 4,340. `make scan-shift` lists every chain and fails on a top chain longer than the lanes' longest or
-    on own chains of one clock more than one flop apart; it failed on the release 1.1 build's 44-chain top.
-    `make scan-length-fault` failed as it must on run P28's top (its chain 40 spliced to 1,495 flops).
-  - Closed: scan chain description. `tests/scan/scan_chains.py describe` writes each level's description from its
-    final netlist; the scan shift reads it back and fails on any disagreement (`make scan-description-fault`), and
-    `make handoff` delivers both with the views (21 files on run P28's build, `runs/p28/handoff_manifest.txt`).
-  - Closed: SRAM clocks (design review C7, C12 to C15), at the second attempt. The step now keeps every SRAM and top
-    register above a skew floor and runs again on global routes (`flow/sram_lead.tcl`). On run P28's final database
-    and extraction every SRAM is clocked 1.9 to 30.7 ps ahead of its earliest source flop at SS and 3.6 to 17.7 ps at
-    FF, and no SRAM input has a hold repair buffer (379 in release 1.2, 133 in run P25; `runs/p28/sram_clocks.txt`).
-  - Closed: DRT-1231. A first-route wire cut at a router window edge inside a pin of its own net, past the pin's
-    last access point, stopped the routed repair's incremental route when a marker brought that window into play.
-    The routed repair reroutes such nets (6 in run P25, 4 in run P28), and its detailed route ran without a stop in
-    both; the retry stays as fallback.
-  - Open: core clock skew. Run P28's flat timing fails at 113.6 ps against 100 ps (407.7 ps at staging SRAM 1 to
-    521.3 ps at a lane flop, `runs/p28/flat_timing.txt`). The floor held the span to 79.4 ps on global routes, but
-    from there to the extraction the register trees and SRAMs came up to 24 ps earlier and the lanes 13 ps later.
-    The routed repair now runs the step once more on its extraction (`floor_sram_clocks_routed`, after run P28):
-    on a trial of that stage on run P28's database the span in our own session went from 116.6 to 96.5 ps with every
-    SRAM still ahead of its sources; sign-off and flat timing have not run on it, and no build has it yet.
-  - Open: margin. Top setup is +5.4 ps at SS (`l2_rreq_addr[20]`, from an input that carries a hold buffer, with the
-    register trees early after routing) against release 1.2's +9.8 ps; hold is +4.0 ps against +5.1 ps. Power
-    targets hold: top own 23.52 mW, clock 9.76 mW, lane 11.05 mW.
+- Closed: a run of fallback outputs (packer). The holding reads of a fallback tile now run ahead of the line writes,
+  through a queue of two entries a row. `fallback_rate` takes 6.37 cycles a tile at 10 lanes (9.28 before) and 5.87 to
+  5.92 at 12 to 16 lanes, within `max(72 / LANES, 6)`. Sign-off's bench runs it at 10 lanes, `make rate-tests` at 16.
+- Closed: the packer slots' turnaround. Each row has three packer slots. `stream_rate` at 16 lanes takes 3,181
+  cycles against the stream bound's 3,424 (3,649 before), and at 14 lanes 3,194.
+- Open: `mixed_rate` (one output in five falling back, `l2_wr_ready` 1 in two cycles of three, reads after 4 to 60
+  cycles) is 0.7% over the stream bound at 14 and 16 lanes (4,736 and 4,743 cycles against 4,704). The dispatch
+  contexts and their staging reads limit it, not the packer. It is listed in `tests/bench/rate_misses.txt`, which
+  `make rate-tests` reads, and in `tb/pending`. At 10 and 12 lanes it meets the bound.
+- Closed: SRAM check derate. Both modes derate the SRAMs' setup and hold checks by 10% (`-cell_check`, 50.0 to 55.0
+  ps on `we_in` of `fakeram_256x128`), and sign-off passes with it: top setup +7.3 ps, hold +4.5 ps.
+- Closed: the threshold swap moves a cell at most one step a round (`flow/threshold_swap.tcl`). `make
+  threshold-swap-test` holds a round on a five-cell path to one step each, and `make threshold-swap-fault` fails on the
+  round without the rule. Both are in CI.
+- Closed: the interface specification's gaps and the two false statements (valid outputs held until their transfer,
+  word addressing, `CONTROL` reads, when each snapshot figure follows its event, dropped returns' error bit, fallback
+  outputs in the latency row, `ECC_TILE` order, bounds for a status line boundary and a narrow rectangle, `TILES_DONE`
+  at retirement, and a run of uncompressed sources at most 44 cycles a tile).
+- Closed: core clock skew. Flat timing passes at 91.0 ps at SS and 83.7 ps at FF, with the routed repair's SRAM
+  floor (run P28: 113.6 ps).
+- Open: SRAM clocks. Staging SRAM 3 is clocked 10.8 ps after its earliest source flop at SS and 2.4 ps at FF, and
+  row 0's metadata SRAM 1.4 ps after at FF (run P28: every SRAM ahead). Hold at their inputs passes sign-off with the
+  new check derate.
+- Open: top scan chains. The packer's third slots and holding queues added 2,494 flops, so the nine core chains hold
+  1,722 or 1,723 flops against the lanes' 1,494 (a full load takes 1,723 shift cycles). Eleven core chains would
+  need scan ports 52 wide.
+- Open: top power. Own power is 28.42 mW against 25.0 mW and the clock network 12.96 mW against 11.0 mW at TT
+  (release 1.2: 23.12 and 9.30 mW), from the same registers.
+- Margin. Top setup is +7.3 ps (release 1.2 +9.8 ps) and hold +4.5 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
+  hold +4.2 ps (+4.6 ps).
 - Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
 - Open: routed stages were compared on one machine only.
-- Closed: top mutant 102 is proven equivalent to the RTL by `make prove-refit`, which CI runs.
-- Nothing is listed in `signoff/pending`. Clean-checkout CI (`.ci/run`, empty HOME) passed 10 of 10 steps in 13
-  min 37 s on commit `40a341b` (07:30 to 07:44 UTC on 2026-12-24), and in 13 min 26 s on `fbf1eaf`, the build's commit; on `3843083` it
-  had failed its four-state step on the bench's old chain count.
+- Closed: top mutant 104 (formerly 102) is proven equivalent to the RTL by `make prove-refit`, which CI runs. Mutant
+  108 of the mended packer is caught by the `ecc` run's second case.
+- `tb/pending` lists the four open items above with their figures. Clean-checkout CI (`.ci/run`, empty HOME) passed
+  13 of 13 steps on commit `7e6f819` in 30 min 39 s, on a machine busy with run P30's detailed routing.
 
-The own checks and where they stand (run P23, the empty build of release 1.2, passed scan shift, four-state, flat
-timing, targets and IR split in its `make signoff`; run P28, the release 1.3 build, passed all but flat timing):
+The own checks and where they stand (run P30's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
+and SRAM clocks, and failed scan shift and SRAM clocks; run P23, the empty build of release 1.2, passed all it had):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on both final netlists of run P28: 4 lane chains of 1,493 to 1,494 flops, 50 top chains (nine core chains of 1,446 or 1,447, fabric 431), both descriptions agree (also P25); FAIL on the release 1.1 build's 44-chain top (3 chains over 1,494 and more than one flop apart, scratch run of 2026-12-23) |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | FAIL on run P30: the top's nine core chains hold 1,722 or 1,723 flops against the lanes' 1,494 (listed in `tb/pending`); the lane's four chains of 1,493 to 1,494 flops, the fabric chain of 431 and both descriptions pass. PASS on run P28 (chains of 1,446 or 1,447) |
 | top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P28's top (chain 40 at 1,495 flops) |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P28, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | FAIL on run P28: skew 113.6 ps against 100 ps at SS (staging SRAM 1 at 407.7 ps to a lane flop at 521.3 ps); hops within 4.1/2.5 ps, flat setup +5.4 ps, hold +4.0 ps at FF and FF skew 93.2 ps passed. FAIL on run P25 (115.2 ps); PASS on run P23 (hops within 4.0/2.5 ps, 440.7 to 519.2 ps, skew 78.4 ps) |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P28): lane utilization 57.05%, SLVT 2.20% and 4.85%, hold buffers 3.75% and 1.98% |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P28): lane 0.342%, top 1.179%, 1.522% together against 2% |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P30, and CI) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P30: skew 91.0 ps at SS (427.5 to 518.5 ps), 83.7 ps at FF, hops within 4.0 ps at SS, flat setup +7.3 ps. FAIL on run P28 (113.6 ps) and P25 (115.2 ps) |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P30): lane utilization 57.05%, SLVT 2.19% and 6.76%, hold buffers 3.75% and 1.75% |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P30): lane 0.342%, top 1.281%, 1.623% together against 2% |
 | floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases of run P28 with the corrected check (four lane chains for each lane instance), and `make check-floorplan-fault` failed as it must; the check of `fbf1eaf` FAILED on that top, since it still took all but the last four chains for lane chains (the 44-chain plan) |
-| mutant 102 equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
+| mutant 104 (formerly 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
+| rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with `mixed_rate` a listed miss (4,743 cycles against 4,704); `stream_rate` 3,181 of 3,424, `fallback_rate` 2,448 of 2,560 |
+| one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
 | routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P28's placed lane (`make overlap-fault` after its sign-off) |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P28's build (21 files with both scan chain descriptions, `runs/p28/handoff_manifest.txt`); P22, P23 (19 files) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | PASS on run P28 at SS and FF (every SRAM 1.9 to 30.7 ps ahead at SS, 3.6 to 17.7 ps at FF, no hold buffer on an SRAM input, `runs/p28/sram_clocks.txt`); FAIL on run P25 (5 after at SS, 3 at FF); FAIL as it must on a release 1.1 build and the release 1.2 rebuild (all ten after); `make sram-clocks-fault` failed as it must on run P28's build |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on run P30: staging SRAM 3 10.8 ps after its earliest source at SS, 2.4 ps at FF, row 0 metadata 1.4 ps after at FF (listed in `tb/pending`, `runs/p30/sram_clocks.txt`); PASS on run P28; FAIL as it must on a release 1.1 build |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
-design,bench,coverage,mutants` at commit `1b1b817`). The bench bounds the delay from a command's last accepted line to
+lock,design,bench,coverage,mutants` on branch `verif` at commit `4900f70`, merged as `7e6f819`). The bench bounds the delay from a command's last accepted line to
 its `cmd_done` (at most 3 cycles, settled in the interface specification's Latency and rate section and in the model),
-times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 102,
+times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 104 (numbered 102 before the packer's mend),
 in which `r5_valid` is stuck at 1 in the refit's position write, so that a pipeline bubble can write a plane's position.
 `make prove-refit` proves it equivalent to the RTL by k-induction in SymbiYosys, on a miter of two whole lanes with
 gated clocks modelled by clk2fflogic, `scan_en` low, a reset at power-up and every other input free (depth 4, 13 s).
@@ -161,10 +185,10 @@ mutant run.
 
 ## Release
 
-Release 1.3 is not released. Its build so far is run P28 of commit `fbf1eaf` (`runs/p28_release_build.rst`), which
-passes sign-off at both levels and every own check but flat timing: the core domain's skew is 113.6 ps against 100 ps,
-and top setup gives away 4.4 ps of release 1.2's margin. Until a build of release 1.3 passes all of them, release 1.2
-below is the signed-off release.
+No release is named after release 1.2. The current layout, run P30 of commit `f15d55c`, passes sign-off at both
+levels but misses four own checks and targets (Status). Release 1.3's build, run P28 of commit `fbf1eaf`
+(`runs/p28_release_build.rst`), failed the core domain's skew. Release 1.2 below is the last release that passed every
+own check and target.
 
 Release 1.2 is commit `f075491`, whose design, flow and sign-off configuration are those of commit `e9d78f2`; the RTL
 and outline are release 1.1's, and later commits change only documents, run records and `runs/gds_compare.py`. Its
@@ -203,12 +227,14 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the proof of mutant 102, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
+| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the rate runs at 16 lanes, the proof of mutant 104, the threshold swap test and its fault, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
 | `make lane` | the lane to GDS (clock tree, routing, threshold-swap ECO), its abstract and its Liberty views at SS, TT and FF |
 | `make top` | the top to GDS on the lane views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
-| `make prove-refit` | the equivalence proof of top mutant 102 and its failing control |
+| `make prove-refit` | the equivalence proof of top mutant 104 and its failing control |
+| `make rate-tests` | the top bench's three rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
+| `make threshold-swap-test` | one round of the threshold swap on a five-cell path, and `threshold-swap-fault` on the round without its rule |
 | `make overlap-fault` | the routed repair's placement check seen to fail on an overlap |
 | `make handoff` | the hand-off folder `build/handoff/` from the signed-off levels, with a list of its files, sizes and checksums |
 
