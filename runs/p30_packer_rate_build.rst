@@ -321,9 +321,11 @@ after one round of 14 cells.
 Not run
 -------
 
-- ``signoff run --release``, ``make handoff``, ``make check-floorplan`` and
-  the fault targets of scan, SRAM clocks and overlap were not run on run
-  P30's build.
+- ``signoff run --release``, ``make handoff`` and the fault targets of
+  scan, SRAM clocks and overlap were not run on run P30's build. ``make
+  check-floorplan`` was, after the make command, and passed on both placed
+  levels (it lists the top's core chains of 1,722 and 1,723 flops and does
+  not judge their length).
 - Gate-level simulation of the longer ``ecc`` run was run only inside the
   top's sign-off (its gate-level check passed, 12 of 12 runs).
 - The rate runs at 12 and 14 lanes are not in CI; their figures above are
