@@ -321,8 +321,11 @@ after one round of 14 cells.
 Not run
 -------
 
-- ``signoff run --release``, ``make handoff`` and the fault targets of
-  scan, SRAM clocks and overlap were not run on run P30's build. ``make
+- ``signoff run --release``, ``make handoff`` and ``make
+  scan-length-fault`` were not run on run P30's build (its top chains are
+  already longer than the lanes'). After the make command ``make
+  sram-clocks-fault``, ``make scan-description-fault`` and ``make
+  overlap-fault`` failed on it as they must. ``make
   check-floorplan`` was, after the make command, and passed on both placed
   levels (it lists the top's core chains of 1,722 and 1,723 flops and does
   not judge their length).
