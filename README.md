@@ -147,7 +147,8 @@ What is closed and open at this commit (figures from run P30, `runs/p30_packer_r
 - Closed: top mutant 104 (formerly 102) is proven equivalent to the RTL by `make prove-refit`, which CI runs. Mutant
   108 of the mended packer is caught by the `ecc` run's second case.
 - `tb/pending` lists the four open items above with their figures. Clean-checkout CI (`.ci/run`, empty HOME) passed
-  13 of 13 steps on commit `7e6f819` in 30 min 39 s, on a machine busy with run P30's detailed routing.
+  13 of 13 steps on commit `3f2d5c9` in 14 min 45 s (23:11 to 23:26 UTC on 2026-12-24), and on `7e6f819` in 30 min
+  39 s on a machine busy with run P30's detailed routing.
 
 The own checks and where they stand (run P30's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
 and SRAM clocks, and failed scan shift and SRAM clocks; run P23, the empty build of release 1.2, passed all it had):
