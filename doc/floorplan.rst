@@ -550,7 +550,14 @@ buffers on their own clock pins, so that an SRAM whose earliest source lay
 under the floor can again be set ahead of it. Run P25, whose step had no
 such bound and read placement estimates alone, put an SRAM 115.2 ps before
 a lane flop. The step runs at the tree stage on placement estimates and
-again on global routes, before the lanes are aligned there. The scripts are
+again on global routes, before the lanes are aligned there. The routed
+repair sets the SRAMs once more on the extraction, with a floor 95 ps under
+the latest core sink. There an SRAM under the floor has the buffer that
+drives its clock pin swapped for the size and threshold voltage that bring
+it nearest above the floor. An SRAM less than 10 ps ahead of its earliest
+source at SS, whose buffer clocks it alone, has that buffer swapped for the
+one that brings it earliest above the floor, since the fast corner keeps
+less of the lead than SS shows. The scripts are
 flow/clock_gates.tcl, flow/clock_spine.tcl, flow/sram_lead.tcl and
 flow/cts.tcl, run from the tree stage, and flow/global_route.tcl.
 ``fabric_clk`` has its own tree over the control registers in the top

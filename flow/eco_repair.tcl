@@ -81,7 +81,7 @@ if {abs($extracted - $before_setup) > 0.01} {
 if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
   source flow/sram_lead.tcl
   hold_clock_nets 0
-  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) 4
+  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4
   hold_clock_nets 1
   # The repair refuses parasitics that the swaps left stale (EST-0104).
   estimate_parasitics -placement

@@ -168,7 +168,10 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 # repair, every SRAM more than 1 ps under the latest core sink less 95 ps is
 # brought up to that floor on the extraction (flow/sram_lead.tcl): on a trial
 # of this stage on run P28's database the earliest core sink went from 407.7
-# to 427.8 ps with every SRAM still ahead of its sources.
+# to 427.8 ps with every SRAM still ahead of its sources. An SRAM less than
+# 10 ps ahead of its earliest source at SS then has its own clock driver
+# swapped to bring it ahead, since the floor alone left staging SRAM 3 after
+# its source in run P30.
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
   SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
-  SRAM_ROUTED_ROOM=95 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
+  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL

@@ -350,7 +350,14 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
 # swap reaches the floor, the slowest is kept and a BUFx2 delay buffer goes
 # in beside it in the next round. Top registers under the floor take delay
 # buffers as on the earlier stages.
-proc floor_sram_clocks_routed {room rounds} {
+#
+# An SRAM less than lead ps ahead of its earliest source flop gets its
+# driver swapped the other way, to the master that brings it earliest while
+# staying above the floor, if that driver clocks the SRAM alone. The timer
+# here reads the slow corner, and the fast corner keeps less of the lead
+# (run P30: row 0's metadata SRAM came level with its source at SS and 1.4
+# ps after it at FF, and a BUFx12f there put it 13.0 and 4.9 ps ahead).
+proc floor_sram_clocks_routed {room lead rounds} {
   set block [ord::get_db_block]
   set candidates {}
   foreach size {x2 x3 x4 x6f x8 x12f} {
@@ -376,11 +383,16 @@ proc floor_sram_clocks_routed {room rounds} {
       lassign [sram_timing $sram] - earliest hold setup first
       puts [format "routed SRAM clock round %d: %s clock %.1f ps, earliest source %.1f ps, floor %.1f ps, hold %.1f ps" \
         $round [$sram getName] $arrival $earliest $floor $hold]
-      if {$arrival >= $floor - 1.0} {
-        continue
-      }
       set driver [net_driver [$clock getNet]]
       set name [$driver getName]
+      if {$arrival >= $floor - 1.0} {
+        if {$arrival > $earliest - $lead && ![dict exists $swapped $name]} {
+          dict set swapped $name 1
+          lead_routed_sram $sram $driver $floor $lead $candidates
+          incr changed
+        }
+        continue
+      }
       if {![dict exists $swapped $name]} {
         dict set swapped $name 1
         set original [[$driver getMaster] getName]
@@ -411,4 +423,35 @@ proc floor_sram_clocks_routed {room rounds} {
       break
     }
   }
+}
+
+# Swaps the driver of a late SRAM's clock pin for the candidate that brings
+# the pin earliest above the floor. A driver with other sinks is left alone.
+proc lead_routed_sram {sram driver floor lead candidates} {
+  set clock [$sram findITerm clk]
+  set name [$driver getName]
+  set sinks 0
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks != 1} {
+    puts "routed SRAM lead of [$sram getName]: $name clocks $sinks pins, left as it is"
+    return
+  }
+  set original [[$driver getMaster] getName]
+  set best [list $original [sink_arrival $clock]]
+  foreach master $candidates {
+    replace_cell $name $master
+    set trial [sink_arrival $clock]
+    if {$trial >= $floor - 1.0 && $trial < [lindex $best 1]} {
+      set best [list $master $trial]
+    }
+  }
+  replace_cell $name [lindex $best 0]
+  lassign [sram_timing $sram] arrival earliest
+  puts [format "routed SRAM lead of %s: %s from %s to %s, clock %.1f ps, earliest source %.1f ps%s" \
+    [$sram getName] $name $original [lindex $best 0] $arrival $earliest \
+    [expr {$arrival > $earliest - $lead ? ", short of the $lead ps lead" : ""}]]
 }
