@@ -4,6 +4,7 @@ module dru_capture (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         ports_open,
+  input  logic         scan_en,
 
   // L2 READ RETURN
   input  logic         l2_rret_valid,
@@ -46,6 +47,10 @@ module dru_capture (
   logic         capture_valid;
   logic         ready_at_edge;
   logic         returned;
+  logic         hold_valid;
+  logic [7:0]   hold_tag;
+  logic         hold_store;
+  logic         staging_write;
 
   // WEST EDGE FLOPS
   // Data, tag and error load at every edge with no enable and no reset, because the return
@@ -132,8 +137,10 @@ module dru_capture (
     end
   end
 
+  // A pair is not ready while one of its lines waits in the hold.
   for (genvar p = 0; p < 64; p++) begin : g_pair
-    assign pair_ready[p] = arrived[2*p] & arrived[2*p+1];
+    assign pair_ready[p] = arrived[2*p] & arrived[2*p+1]
+                         & !(hold_valid & !hold_tag[7] & (hold_tag[6:1] == p));
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -166,20 +173,56 @@ module dru_capture (
     end
   end
 
+  // HELD RETURN
+  // A return that meets a pending dispatch read, or a line already held, waits here, so a
+  // dispatch read loses staging only to a second return while a line is held. The register
+  // loads on an enable from flops alone, and a return that writes nothing leaves it empty.
+  logic [511:0] hold_data;
+  logic         hold_load;
+  logic         hold_clk;
+
+  assign hold_load = returned & (hold_valid | read_pending);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_load & staging_write) | (hold_valid & !hold_store);
+    end
+  end
+
+  dru_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_tag <= capture_tag;
+    hold_data <= capture_data;
+  end
+
   // STAGING SRAMS
-  // The source status line is kept in entry 252, which no source tile uses. Writes go first,
-  // then dispatch reads, then the reads of the fetch. The address and enable are chosen from
-  // flops and the pending read, not from the tag decode or the late read request. A return
-  // that writes nothing still holds the SRAM for its cycle.
-  logic       staging_write;
+  // The source status line is kept in entry 252, which no source tile uses. A held line is
+  // written first, and a new return in the same cycle takes its place. Dispatch reads come
+  // next and send a new return to the hold, then direct writes, then the reads of the fetch.
+  // The address and enable are chosen from flops and the pending read, not from the tag
+  // decode or the late read request. A return written directly that writes nothing still
+  // holds the SRAM for its cycle.
+  logic       direct_write;
   logic [7:0] staging_address;
 
   assign staging_write = staging_hit | source_load;
-  assign read_grant = read_request & !returned;
-  assign window_grant = window_request & !returned & !read_pending;
+  assign hold_store = hold_valid & (returned | !read_pending);
+  assign direct_write = returned & !hold_valid & !read_pending;
+  assign read_grant = read_request & !(hold_valid & returned);
+  assign window_grant = window_request & !returned & !read_pending & !hold_valid;
 
   always_comb begin
-    if (returned) begin
+    if (hold_store) begin
+      staging_address = hold_tag;
+    end else if (direct_write) begin
       staging_address = capture_tag;
     end else if (read_pending) begin
       staging_address = {1'b0, read_entry};
@@ -191,10 +234,10 @@ module dru_capture (
   for (genvar k = 0; k < 4; k++) begin : g_staging
     dru_sram_256x128 u_staging (
       .clk   (core_clk),
-      .ce    (returned | read_pending | window_request),
-      .we    (staging_write),
+      .ce    (returned | read_pending | window_request | hold_valid),
+      .we    (hold_store | (direct_write & staging_write)),
       .addr  (staging_address),
-      .wdata (capture_data[128*k +: 128]),
+      .wdata (hold_valid ? hold_data[128*k +: 128] : capture_data[128*k +: 128]),
       .rdata (read_data[128*k +: 128])
     );
   end
