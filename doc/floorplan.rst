@@ -313,12 +313,12 @@ tracks.
      - MY
      - 2.16, 151.44
 
-The staging SRAMs are written from the capture flops in the L2 port strip and
-read by dispatch in the middle strip. Each row's holding SRAMs sit at its own
-end of the holding pair, row A at the south and row B at the north, and face
-the middle strip and the east strip (return collect and the packer). Each
-row's metadata SRAM stands at its own end of the middle strip, where dispatch
-writes it, 7.992 um east of the staging pair and 9.28 um west of the holding
+The staging SRAMs are written from the capture flops in the L2 port strip, or
+from the held-line register, and read by dispatch in the middle strip. Each
+row's holding SRAMs sit at its own end of the holding pair, row A at the
+south and row B at the north, and face the middle strip and the east strip
+(return collect and the packer). Each row's metadata SRAM stands at its own
+end of the middle strip, where dispatch writes it, 7.992 um east of the staging pair and 9.28 um west of the holding
 pair; its pins face the holding column's pins across those 9.28 um, which
 hold rows, so the channel is no plain channel. L2 data crosses the columns on M5 to
 M7, because the SRAMs block M1 to M4.

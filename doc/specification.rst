@@ -96,8 +96,9 @@ The top has these units, in the order of the data flow:
    west edge at each clock edge, with no enable, and qualifies them by the
    registered valid. One cycle later the line goes to staging (four
    256x128 macros used as one 512-bit word, 128 entries in use) or to a
-   status-line register. A return whose tag is not awaited is dropped and
-   logged.
+   status-line register. A line that meets a dispatch read at staging waits
+   in a held-line register until no dispatch read is pending or the next
+   return arrives. A return whose tag is not awaited is dropped and logged.
 4. **Dispatch** takes tiles in fetch order once their lines have arrived. It
    picks a lane that holds an input-slot credit, reserves a holding slot in
    the row of that lane and the metadata slot of the same number, reads the
@@ -333,13 +334,14 @@ builder. Each row must finish a tile in ``2T`` cycles (10 at 16 lanes), so
 two slots would allow only one tile in 13.5 cycles a row. Three slots allow
 one in 9 cycles.
 
-At 14 and 16 lanes a stream with one output in five falling back,
-``l2_wr_ready`` at 1 in two cycles of three and reads returned after 4 to 60
-cycles runs about 0.7% over the interface's stream bound (the ``mixed_rate``
-run, a listed miss). The packer does not limit it. The two dispatch contexts
-are both busy in 59% of its cycles, and their staging reads meet line returns
-of random latency. With reads returned after a fixed 8 cycles the same
-stream meets the bound.
+After the metadata SRAM, staging is the busiest resource at 14 and 16
+lanes. Its 2 writes and 2 reads a tile take 80% of its cycles at ``T = 5``.
+The line returns come at random cycles, while the two dispatch contexts share
+one slot image and must read each line within two or three cycles to keep a
+flit leaving every cycle. A dispatch read therefore takes staging ahead of a
+line return, and the return waits in a held-line register. A read gives way
+only when a held line meets a second return, because then one of the two
+lines must be written.
 
 Fallback outputs
 ~~~~~~~~~~~~~~~~
@@ -361,21 +363,20 @@ outputs as real surfaces do.
 Uncompressed sources
 ~~~~~~~~~~~~~~~~~~~~
 
-An uncompressed source tile is 16 lines. Its 16 staging writes and 16
-staging reads would allow one tile in 32 cycles, the L2 read return one in 16
-cycles and the feed chains one in 12.5 cycles (eight pieces of three flits
-and a grant, 25 flits a row, two rows). The lanes' credits limit a run of
-such tiles more. Dispatch keeps at most four uncompressed tiles in progress,
-each on its own lane, and a lane takes its next piece only against the
-credit of a slot that it has freed. The credit passes the return chain, the
-dispatch, two staging reads that give way to line returns and the feed
-chain, while the dispatch serves four such lanes, so a lane receives a piece
-about every 16 to 21 cycles rather than every 8. A tile keeps its place from
-its first piece to its last, seven such steps, and a new tile takes the place
-only once its 16 lines have arrived. Four places then give one tile in about
-38 to 41 cycles, and at 10 lanes a run of uncompressed sources takes at most
-44 cycles a tile. It reads at least 26 GB/s from L2 (16 lines of 64 bytes in
-44 cycles), and its outputs always fall back.
+An uncompressed source tile is 16 lines. Its 16 staging writes and 16 staging
+reads would allow one tile in 32 cycles, the L2 read return one in 16 cycles
+and the feed chains one in 12.5 cycles (eight pieces of three flits and a
+grant, 25 flits a row, two rows). The lanes' credits limit a run of such tiles
+more. Dispatch keeps at most four uncompressed tiles in progress, each on its
+own lane, and a lane takes its next piece only against the credit of a slot
+that it has freed. The credit passes the return chain, the dispatch, two
+staging reads and the feed chain, while the dispatch serves four such lanes,
+so a lane receives a piece about every 16 to 21 cycles rather than every 8. A
+tile keeps its place from its first piece to its last, seven such steps, and a
+new tile takes the place only once its 16 lines have arrived. Four places then
+give one tile in about 38 to 41 cycles, and at 10 lanes a run of uncompressed
+sources takes at most 44 cycles a tile. It reads at least 26 GB/s from L2 (16
+lines of 64 bytes in 44 cycles), and its outputs always fall back.
 
 Floorplan and clocking
 ----------------------
@@ -935,14 +936,13 @@ Test plan
    * - ``mixed_rate``
      - Four commands with one output in five falling back, ``l2_wr_ready``
        1 in two cycles of three and reads returned after 4 to 60 cycles,
-       held to the stream bound. It misses the bound at 14 and 16 lanes
-       (Other lane counts), a listed miss.
+       held to the stream bound.
    * - rate at 16 lanes
      - The three rate runs above with the design built at ``LANES`` = 16
        (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes.
-       ``mixed_rate`` misses the stream bound at 14 and 16 lanes and stands,
-       with its figure, in the list of expected misses
-       (``tests/bench/rate_misses.txt``). A listed run that fails on its
+       A run that misses its bound stands, with its figure, in the list of
+       expected misses (``tests/bench/rate_misses.txt``), which is empty
+       while every run meets its bound. A listed run that fails on its
        bound alone is reported as a listed miss and does not fail the step.
        An unlisted failure, a listed run that passes and a line of the list
        that cannot be read each fail it.

@@ -54,7 +54,8 @@ A compressed source tile takes this path.
 1. The fetch finds its code in the source status line, makes sure the
    destination status line of the tile is open, allocates one staging pair
    and requests lines 0 and 1 with the entry as tag.
-2. The capture writes each line into staging one cycle after it arrives.
+2. The capture writes each line into staging one cycle after it arrives, or
+   later when a dispatch read takes staging in that cycle.
 3. Dispatch takes the tile once both lines are in. It picks a lane, reserves
    a holding slot ``s`` in the lane's row, reads both lines into the slot
    image and sends four flits. It writes planes 0 to N-1 of line 0 into the
@@ -175,9 +176,10 @@ ready, so the next read can be issued one cycle before a half of the slot
 image is released. A compressed tile then takes 4 cycles of the dispatch at
 best. The entry to read next is known from registers alone, and only the
 request waits for the half to be released. Staging takes its address from
-that pending read, so the late request never reaches the SRAM pins. Each
-registered return delays a dispatch read by a cycle. A staging pair is freed a
-cycle after its second read is granted.
+that pending read, so the late request never reaches the SRAM pins. A
+dispatch read waits for a line return only when a held line is written in
+the same cycle (SRAM use). A staging pair is freed a cycle after its second
+read is granted.
 
 Lanes are visited round-robin in the order A0, B0, A1, B1 and on. A lane is
 eligible with a credit, room in its value queue and a free holding slot in
@@ -242,13 +244,25 @@ SRAM use
      - 64 bits
      - slot ``s``: words ``5s`` to ``5s+4``, source line 0 bits 0 to 319
 
-Writes from the L2 return and from the return chain always win their SRAM,
-because neither can wait. Every registered return takes the staging SRAM for
-its cycle, including one that writes nothing there (a destination status line
-or a dropped return), because the address is chosen before the tag is
-decoded. Dispatch reads come next at staging, then the status window of the
-fetch, which also waits while a dispatch read is pending. Dispatch writes win
-the metadata SRAM over packer reads.
+Writes from the return chain always win their holding SRAM, because the
+chain cannot wait. Staging is taken in this order.
+
+- A held line is written first, and a new return takes its place in the
+  same cycle.
+- The pending dispatch read comes next, and a new return goes to the
+  held-line register.
+- A registered return is written directly when neither is waiting.
+- The status window of the fetch comes last. It also waits while a dispatch
+  read is pending or a line is held.
+
+A dispatch read can therefore lose staging only to a second return while a
+line is held. The held line (512 bits and its tag) loads on an enable from
+flops alone. A return written directly takes staging for its cycle even
+when it writes nothing there (a destination status line or a dropped
+return), because the address is chosen before the tag is decoded. A pair
+whose line is held does not count as arrived, so dispatch never reads it
+before it is written. Dispatch writes win the metadata SRAM over packer
+reads.
 
 Accesses at 12 lanes, with one tile in 6 cycles and each row seeing one tile
 in 12:
@@ -295,6 +309,9 @@ Slots and queues
    * - staging pairs (entries 0 to 127)
      - 64
      - ``dru_fetch``, ``dru_capture``
+   * - held line return
+     - 1
+     - ``dru_capture``
    * - tile descriptors
      - 32
      - ``dru_dispatch``
