@@ -182,7 +182,10 @@ $(BUILD)/%.png: $(BUILD)/%.png.inputs | $(BUILD)/%.odb
 # CHECKS
 # CI takes the lane from RTL through global placement and holds it to its
 # constraints, its grid and the floorplan and scan targets.
-check_env = LEVEL=$(1) INPUT_DB=$(BUILD)/$(1)/$(2)/$(1).odb $(call physical_env,$(1),$(2))
+# The top's check takes the lane's chain lengths from the lane's database of
+# the same stage.
+check_env = LEVEL=$(1) INPUT_DB=$(BUILD)/$(1)/$(2)/$(1).odb LANE_DB=$(LANE)/$(2)/dru_lane.odb \
+  $(call physical_env,$(1),$(2))
 
 ci-lane: $(LANE)/global_place/dru_lane.odb
 	$(call check_env,dru_lane,global_place) $(OPENROAD) flow/check_ci.tcl
@@ -193,7 +196,9 @@ check-floorplan: $(LANE)/detail_place/dru_lane.odb $(TOP)/detail_place/dru_top.o
 	$(call check_env,dru_top,detail_place) $(OPENROAD) flow/check_floorplan.tcl
 
 # The floorplan check must fail on a lane whose feed_out_data[0] pin moved by
-# half an M4 pitch, and on a top whose l2_rret_data[0] flop moved 8 um east.
+# half an M4 pitch, on a top whose l2_rret_data[0] flop moved 8 um east, and
+# on a top whose first core chain of its own takes in flops of the next until
+# it is one flop longer than the lanes' longest chain.
 check-floorplan-fault: $(LANE)/detail_place/dru_lane.odb $(TOP)/detail_place/dru_top.odb
 	mkdir -p $(BUILD)/check_fault
 	$(call check_env,dru_lane,detail_place) FAULTY_DB=$(BUILD)/check_fault/dru_lane.odb $(OPENROAD) flow/shift_pin.tcl
@@ -206,11 +211,19 @@ check-floorplan-fault: $(LANE)/detail_place/dru_lane.odb $(TOP)/detail_place/dru
 	  $(OPENROAD) flow/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a read-return flop away from its pin"; exit 1; fi
 	@echo "check_floorplan failed on the moved read-return flop, as it must"
+	$(call check_env,dru_top,detail_place) FAULTY_DB=$(BUILD)/check_fault/dru_top_long.odb $(OPENROAD) flow/long_chain.tcl
+	if $(call check_env,dru_top,detail_place) INPUT_DB=$(BUILD)/check_fault/dru_top_long.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check_fault/long_chain.log 2>&1; then \
+	  echo "check_floorplan passed a top chain longer than the lanes' longest"; exit 1; fi
+	grep "^FAIL" $(BUILD)/check_fault/long_chain.log
+	test "$$(grep -c '^FAIL' $(BUILD)/check_fault/long_chain.log)" -eq 1
+	grep -q "^FAIL scan chain .* more than the lanes' longest chain" $(BUILD)/check_fault/long_chain.log
+	@echo "check_floorplan failed on the long top chain, as it must"
 
 # The same check must fail on the placed top held to a copy of its pin order
 # in which core_clk sits one M5 track further east, and on nothing else.
 .PHONY: check-pin-order-fault
-check-pin-order-fault: $(TOP)/detail_place/dru_top.odb
+check-pin-order-fault: $(LANE)/detail_place/dru_lane.odb $(TOP)/detail_place/dru_top.odb
 	mkdir -p $(BUILD)/check_fault
 	awk '$$3 != "core_clk" { print; next } \
 	  { printf "%-5s %4d  %-24s %-3s %9.3f %6.3f\n", $$1, $$2, $$3, $$4, $$5 + 0.048, $$6 }' \

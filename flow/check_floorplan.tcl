@@ -394,19 +394,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-# At the top the lanes' chains come first, four for each lane instance, and
-# the top's own chains after them (4 * LANES + 10 in all since release 1.3).
-set lane_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dru_lane"} {
-    incr lane_count
-  }
-}
-set lane_chains [expr {$level eq "dru_top" ? 4 * $lane_count : 0}]
-set on_chains 0
-set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
+# One chain from its scan_in port: the flops it passes, the clocks of those
+# flops, its last flop and where it ends (a port or a block's scan pin).
+proc trace_chain {block chain} {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   set length 0
   set domains {}
@@ -446,6 +436,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
   }
+  return [list $length [dict keys $domains] $last $end]
+}
+
+proc scan_chain_count {block} {
+  return [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+}
+
+set chains [scan_chain_count $block]
+set lane_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dru_lane"} {
+    incr lane_count
+  }
+}
+set lane_chains [expr {$level eq "dru_top" ? 4 * $lane_count : 0}]
+set on_chains 0
+set lengths {}
+set own_chains {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [trace_chain $block $chain] length domains last end
   incr on_chains $length
 
   if {$chain < $lane_chains} {
@@ -458,14 +468,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$end ne "scan_out\[$chain\]"} {
     fail "scan chain $chain ends at '$end', not scan_out\[$chain\]"
   }
-  if {[dict size $domains] > 1} {
-    fail "scan chain $chain crosses clock domains [dict keys $domains]"
+  if {[llength $domains] > 1} {
+    fail "scan chain $chain crosses clock domains $domains"
   }
   if {[string match *stage1* $last]} {
     fail "scan chain $chain ends on synchronizer stage $last"
   }
-  puts "scan chain $chain: $length flops in [dict keys $domains]"
+  puts "scan chain $chain: $length flops in $domains"
   lappend lengths $length
+  dict set own_chains $chain [list $length $domains]
 }
 if {$on_chains != $scan_flops} {
   fail "$on_chains of $scan_flops scan flops are on a chain"
@@ -475,6 +486,41 @@ if {$level eq "dru_lane" && [llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   if {$longest > 1.1 * $shortest + 2} {
     fail "lane chains are unbalanced ($shortest to $longest flops)"
+  }
+}
+
+# At the top the lanes' chains come first, four for each lane instance, then
+# eleven core chains of the top's own and the fabric chain last. No chain of
+# the top's own may be longer than the longest lane chain, which is traced in
+# the lane's database (LANE_DB), so that the lanes set the shift cycles.
+if {$level eq "dru_top"} {
+  if {$chains != 4 * $lane_count + 12} {
+    fail "the top has $chains scan chains for $lane_count lanes, not [expr {4 * $lane_count + 12}]"
+  }
+  dict for {chain entry} $own_chains {
+    set expected [expr {$chain == $chains - 1 ? "fabric_clk" : "core_clk"}]
+    if {[lindex $entry 1] ne $expected} {
+      fail "scan chain $chain is clocked by '[lindex $entry 1]', not $expected"
+    }
+  }
+
+  if {![info exists ::env(LANE_DB)] || ![file readable $::env(LANE_DB)]} {
+    fail "no lane database (LANE_DB) to take the longest lane chain from"
+  } else {
+    set lane_db [odb::dbDatabase_create]
+    odb::read_db $lane_db $::env(LANE_DB)
+    set lane_block [[$lane_db getChip] getBlock]
+    set lane_lengths {}
+    for {set chain 0} {$chain < [scan_chain_count $lane_block]} {incr chain} {
+      lappend lane_lengths [lindex [trace_chain $lane_block $chain] 0]
+    }
+    set lane_longest [tcl::mathfunc::max {*}$lane_lengths]
+    puts "lane chains: $lane_lengths flops"
+    dict for {chain entry} $own_chains {
+      if {[lindex $entry 0] > $lane_longest} {
+        fail "scan chain $chain holds [lindex $entry 0] flops, more than the lanes' longest chain of $lane_longest"
+      }
+    }
   }
 }
 
