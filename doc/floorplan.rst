@@ -369,7 +369,7 @@ Pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - after the AHB port, ``scan_in`` from x = 32.940, ``scan_out`` ending at x = 51.948
+     - after the AHB port, ``scan_in`` from x = 32.940, ``scan_out`` ending at x = 52.716
 
 Every pin takes four tracks. The 1,111 west pins span y = 12.156 to 225.276.
 
@@ -704,15 +704,15 @@ Scan
 
 Every flop is an ``SDFHx1``. The flow swaps each ``DFFHQNx1`` for it before
 placement and stitches the chains by location after global placement. A
-lane has four core-clock chains. The top has nine core-clock chains
-(``scan_in[4*LANES]`` to ``scan_in[4*LANES+8]``) and one fabric-clock chain
-(``scan_in[4*LANES+9]``). The ports of the lane chains go straight to the
+lane has four core-clock chains. The top has eleven core-clock chains
+(``scan_in[4*LANES]`` to ``scan_in[4*LANES+10]``) and one fabric-clock chain
+(``scan_in[4*LANES+11]``). The ports of the lane chains go straight to the
 lanes' own scan pins.
 
 - A chain takes a vertical strip of its domain's flops, runs away from its
   scan-in pin along the west half of the strip and back along the east half
-  to its scan-out pin. The top's nine core strips each hold 1,446 or 1,447
-  of its 13,017 core flops, so that no top chain is longer than a lane chain
+  to its scan-out pin. The top's eleven core strips each hold 1,409 or 1,410
+  of its 15,501 core flops, so that no top chain is longer than a lane chain
   (1,494 flops). Where a synchronizer pair would overfill a strip by one, the
   nearest single flop to the east takes its place.
 - At the top, each chain is ordered again by clock leaf once the tree
@@ -932,11 +932,15 @@ and fails on any miss:
    * - scan
      - every flop a scan flop and on a chain, one clock domain a chain, lane
        chains within 10% of each other, no chain ending on a synchronizer's
-       first stage
+       first stage. At the top, ``4 * LANES + 12`` chains with the last on
+       ``fabric_clk``, and none of the top's own longer than the longest lane
+       chain
 
 ``make check-floorplan`` builds both levels before it checks them, so a
 missing database stops it. ``make check-floorplan-fault`` shows the check
-failing on a lane with one chain pin half an M4 pitch off its track and on a
-top with one read-return flop 8 um east of its place. CI takes the lane from
+failing on a lane with one chain pin half an M4 pitch off its track, on a
+top with one read-return flop 8 um east of its place, and on a top whose
+first core chain of its own takes in flops of the next until it is one flop
+longer than the longest lane chain. CI takes the lane from
 RTL through global placement and holds it to its constraints, its grid and
 these rules (``make ci-lane``, about 2.5 minutes).

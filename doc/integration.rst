@@ -59,7 +59,7 @@ north edges have no pins.
        L2 control pins and bits 256 to 511 north of them.
    * - south
      - M5
-     - 259 pins from x = 2.412 to 51.948 um, in this order: ``core_clk``,
+     - 263 pins from x = 2.412 to 52.716 um, in this order: ``core_clk``,
        ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``cmd_*``,
        ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``.
 
@@ -256,12 +256,13 @@ cycles old, so software should poll them rather than read them once.
 Test
 ----
 
-``NC`` is ``4 * LANES + 10``, 50 chains for the delivered 10 lanes. Every
-flop is an ``SDFHx1`` scan flop, and the chains were stitched by placement
-after global placement. The chain lengths below are those of run P30's
-final netlists, as its scan shift simulation read them. The top's own core
-chains are longer than the lanes' longest (1,494 flops) since the packer
-gained its third slots, so a full load takes 1,723 shift cycles.
+``NC`` is ``4 * LANES + 12``, 52 chains for the delivered 10 lanes. Every
+flop is an ``SDFHx1`` scan flop, and the chains are stitched by placement
+after global placement. The lane chain lengths below are those of run P30's
+final netlists, as its scan shift simulation read them. The top's own chain
+lengths are those of the stitch at global placement, since the 52-chain top
+has not yet been routed. No chain of the top's own is longer than the lanes'
+longest, so a full load takes 1,494 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -273,18 +274,18 @@ gained its third slots, so a full load takes 1,723 shift cycles.
    * - ``4n`` to ``4n + 3`` (0 to 39)
      - core
      - lane ``n``, 1,493 to 1,494
-   * - ``4 * LANES`` to ``4 * LANES + 8`` (40 to 48)
+   * - ``4 * LANES`` to ``4 * LANES + 10`` (40 to 50)
      - core
-     - the top's 15,501 core-clock flops, 1,722 or 1,723 a chain, each chain
-       a vertical strip of them from west (40) to east (48)
-   * - ``4 * LANES + 9`` (49)
+     - the top's 15,501 core-clock flops, 1,409 or 1,410 a chain, each chain
+       a vertical strip of them from west (40) to east (50)
+   * - ``4 * LANES + 11`` (51)
      - fabric
      - the top's fabric-clock flops, 431
 
 - The scan pins sit on M5 on the south edge after the AHB port, every pin on
-  four tracks: ``scan_en``, then ``scan_in[49]`` down to ``scan_in[0]`` from
-  x = 32.940 um, then ``scan_out[49]`` down to ``scan_out[0]``, ending at x
-  = 51.948 um. The pin order files list each position.
+  four tracks: ``scan_en``, then ``scan_in[51]`` down to ``scan_in[0]`` from
+  x = 32.940 um, then ``scan_out[51]`` down to ``scan_out[0]``, ending at x
+  = 52.716 um. The pin order files list each position.
 - The lane chains run from ``scan_in[4n + c]`` straight to lane ``n``'s
   ``scan_in[c]`` and back out on ``scan_out[4n + c]``. Lane ``n`` sits in
   row A for ``n`` < 5 and in row B otherwise (interface specification, Lane
@@ -502,8 +503,10 @@ ports to ``4 * LANES + 10`` chains, delivers a scan chain description and
 mends the packer's rate, is laid out as run P30 and passes sign-off at
 both levels, but its top chains are longer than the lanes', one staging
 SRAM is clocked after its sources and the top's own power is over its
-target, so its views are not yet for integration. The Test section above describes
-that design. Its build, run P23, one ``make signoff`` from an empty build of
+target, so its views are not yet for integration. The scan ports have since
+been widened to ``4 * LANES + 12`` chains, as the Test section above
+describes, and that design has been taken through global placement only.
+Release 1.2's build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,
 four-state reset, flat timing, targets and the IR split), and ``signoff run

@@ -522,15 +522,16 @@ Scan
   an inverted output, and the data inverts along a chain.
 - A lane has four chains. As built in release 1.2 (run P23), a lane chain
   holds 1,493 or 1,494 flops.
-- The top has nine core-clock chains and one fabric-clock chain of its own,
-  which makes ``4 * LANES + 10`` chains (50 at 10 lanes). No chain of the
-  top may hold more flops than the lanes' longest, so that the top adds no
-  shift cycles to a load. Its nine core chains hold 13,017 flops, 1,446 or
-  1,447 each, and its fabric chain 431.
+- The top has eleven core-clock chains and one fabric-clock chain of its
+  own, which makes ``4 * LANES + 12`` chains (52 at 10 lanes). No chain of
+  the top may hold more flops than the lanes' longest, so that the top adds
+  no shift cycles to a load. Its eleven core chains hold 15,501 flops, 1,409
+  or 1,410 each, and its fabric chain 431.
 - Up to release 1.2 the top had three core chains of 4,338 to 4,340 flops,
   which nearly tripled the block's test time (43.4 us against 14.9 us a
   load). The scan ports of the top were widened after the RTL freeze for
-  that reason alone.
+  that reason alone, first to 50 chains and then to 52, once the packer's
+  third slots and holding queues had made nine core chains 1,723 flops long.
 - Clock gates take ``scan_en`` on their test pin.
 - Chains do not cross a clock domain, and no lockup latch is needed. No
   chain ends on the first stage of a synchronizer.
