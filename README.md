@@ -41,7 +41,7 @@ lock. Setup is at SS and hold at FF, extracted, every corner and mode.
 | static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.342%, top 1.281%, 1.623% together | 1.477% |
 | top power at TT | own at most 25.0 mW, clock at most 11.0 mW | 211.36 mW, own 28.42 mW (MISS), clock 12.96 mW (MISS) | 206.52, 23.12, 9.30 mW |
 | lane power at TT | at most 11.7 mW, clock 3.9 mW | 11.04 mW, clock 3.23 mW | 11.05, 3.23 mW |
-| scan | top chains no longer than the lanes' 1,494 flops | nine core chains of 1,722 or 1,723 flops (MISS), fabric 431 | 4,340 (before the rule) |
+| scan | top chains no longer than the lanes' 1,494 flops | nine core chains of 1,722 or 1,723 flops (MISS), fabric 431; with 52 chains eleven of 1,409 or 1,410 at detailed placement, not yet routed | 4,340 (before the rule) |
 | SRAM clocks | no later than their earliest source | staging SRAM 3 10.8 ps after at SS, 2.4 ps at FF; row 0 metadata 1.4 ps after at FF (MISS) | all ten after |
 
 The SRAM views are typical only, so the SRAM power and the macro share of the block's power are estimates.
@@ -135,9 +135,11 @@ What is closed and open at this commit (figures from run P30, `runs/p30_packer_r
 - Open: SRAM clocks. Staging SRAM 3 is clocked 10.8 ps after its earliest source flop at SS and 2.4 ps at FF, and
   row 0's metadata SRAM 1.4 ps after at FF (run P28: every SRAM ahead). Hold at their inputs passes sign-off with the
   new check derate.
-- Open: top scan chains. The packer's third slots and holding queues added 2,494 flops, so the nine core chains hold
-  1,722 or 1,723 flops against the lanes' 1,494 (a full load takes 1,723 shift cycles). Eleven core chains would
-  need scan ports 52 wide.
+- Open: top scan chains. The packer's third slots and holding queues added 2,494 flops, so run P30's nine core chains
+  hold 1,722 or 1,723 flops against the lanes' 1,494 (a full load takes 1,723 shift cycles). The top's scan ports are
+  now 52 wide (`4 * LANES + 12`), and the stitch at global placement gives eleven core chains of 1,409 or 1,410. The
+  scan shift simulation passes on the globally placed netlist with run P30's lane, but no routed build of the 52-chain
+  top exists yet, so `make scan-shift` has not run on it.
 - Open: top power. Own power is 28.42 mW against 25.0 mW and the clock network 12.96 mW against 11.0 mW at TT
   (release 1.2: 23.12 and 9.30 mW), from the same registers.
 - Margin. Top setup is +7.3 ps (release 1.2 +9.8 ps) and hold +4.5 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
@@ -155,14 +157,14 @@ and SRAM clocks, and failed scan shift and SRAM clocks; run P23, the empty build
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | FAIL on run P30: the top's nine core chains hold 1,722 or 1,723 flops against the lanes' 1,494 (listed in `tb/pending`); the lane's four chains of 1,493 to 1,494 flops, the fabric chain of 431 and both descriptions pass. PASS on run P28 (chains of 1,446 or 1,447) |
-| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P28's top (chain 40 at 1,495 flops) |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | FAIL on run P30: the top's nine core chains hold 1,722 or 1,723 flops against the lanes' 1,494 (listed in `tb/pending`); the lane's four chains of 1,493 to 1,494 flops, the fabric chain of 431 and both descriptions pass. PASS on run P28 (chains of 1,446 or 1,447). PASS on the globally placed 52-chain top with run P30's lane (`TOP_DB` set to the global placement, not a sign-off result): all 52 chains shift through, the top's own in at most 1,410 cycles |
+| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P28's top (chain 40 at 1,495 flops), and on the detailed placement of the 52-chain top (chain 40 at 1,495 flops, with the clean top passing first) |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
 | four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P30, and CI) |
 | flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P30: skew 91.0 ps at SS (427.5 to 518.5 ps), 83.7 ps at FF, hops within 4.0 ps at SS, flat setup +7.3 ps. FAIL on run P28 (113.6 ps) and P25 (115.2 ps) |
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P30): lane utilization 57.05%, SLVT 2.19% and 6.76%, hold buffers 3.75% and 1.75% |
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P30): lane 0.342%, top 1.281%, 1.623% together against 2% |
-| floorplan, scan and pin order | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a pin order file that disagrees | PASS on both placed databases of run P28 with the corrected check (four lane chains for each lane instance), and `make check-floorplan-fault` failed as it must; the check of `fbf1eaf` FAILED on that top, since it still took all but the last four chains for lane chains (the 44-chain plan) |
+| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on the detailed placement of the 52-chain top (chains of 1,409 or 1,410 against the lane's 1,494) with run P30's placed lane, and `make check-floorplan-fault` failed as it must (chain 40 at 1,495 flops). FAIL on run P30's placed top (50 chains, nine of 1,722 or 1,723) |
 | mutant 104 (formerly 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with `mixed_rate` a listed miss (4,743 cycles against 4,704); `stream_rate` 3,181 of 3,424, `fallback_rate` 2,448 of 2,560 |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
