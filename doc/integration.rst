@@ -505,7 +505,7 @@ both levels, but its top chains are longer than the lanes', one staging
 SRAM is clocked after its sources and the top's own power is over its
 target, so its views are not yet for integration. The scan ports have since
 been widened to ``4 * LANES + 12`` chains, as the Test section above
-describes, and that design has been taken through global placement only.
+describes, and that design has been taken through detailed placement only.
 Release 1.2's build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,
