@@ -101,6 +101,19 @@ module dru_row #(
     return_index <= ret_index;
     return_hop <= ret_hop;
     return_credit_hop <= ret_credit_hop;
+  end
+
+  // The data is read only with return_valid, so it loads with a valid flit alone.
+  logic return_data_clk;
+
+  dru_clock_gate u_return_gate (
+    .clk         (core_clk),
+    .enable      (ret_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_data_clk)
+  );
+
+  always_ff @(posedge return_data_clk) begin
     return_data <= ret_data;
   end
 
@@ -150,10 +163,17 @@ module dru_row #(
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (push) begin
-        entries[write_pointer] <= tile_slot;
-      end
+    logic entries_clk;
+
+    dru_clock_gate u_entries_gate (
+      .clk         (core_clk),
+      .enable      (push),
+      .test_enable (scan_en),
+      .gated_clk   (entries_clk)
+    );
+
+    always_ff @(posedge entries_clk) begin
+      entries[write_pointer] <= tile_slot;
     end
 
     assign queue_head[h] = entries[read_pointer];
@@ -257,7 +277,16 @@ module dru_row #(
     release_mask[slot_release_index] = slot_release;
   end
 
-  always_ff @(posedge core_clk) begin
+  logic free_clk;
+
+  dru_clock_gate u_free_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n | allocate | slot_release),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       free_mask <= '1;
     end else begin
