@@ -197,8 +197,28 @@ module dru_packer #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic target_clk;
+  logic offset_clk;
+
+  dru_clock_gate u_target_gate (
+    .clk         (core_clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  dru_clock_gate u_offset_gate (
+    .clk         (core_clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
     address_target <= grant_target;
+  end
+
+  always_ff @(posedge offset_clk) begin
     address_add_target <= address_target;
     address_offset <= {dest_line[17*slot_info[address_target][8] +: 17], slot_info[address_target][7:0]};
   end
@@ -284,16 +304,41 @@ module dru_packer #(
     // The table entry is final by the grant, because every piece of a tile has been dispatched
     // before the lane sends its last value flit. The tile address is formed while the closing
     // flits arrive.
-    always_ff @(posedge core_clk) begin
-      if (grant & (grant_target == 2'(k))) begin
-        position[k] <= waiting_position;
-        slot[k] <= waiting_slot;
-        slot_info[k] <= table_entry[10*waiting_slot +: 10];
-      end
-      if (address_add & (address_add_target == 2'(k))) begin
-        slot_address[k] <= address_sum;
-      end
+    logic                 grant_clk;
+    logic                 address_clk;
+    logic [2:0]           position_store;
+    logic [SLOT_BITS-1:0] slot_store;
+    logic [9:0]           info_store;
+    logic [31:0]          address_store;
+
+    dru_clock_gate u_grant_gate (
+      .clk         (core_clk),
+      .enable      (grant & (grant_target == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
+
+    dru_clock_gate u_address_gate (
+      .clk         (core_clk),
+      .enable      (address_add & (address_add_target == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
+      position_store <= waiting_position;
+      slot_store <= waiting_slot;
+      info_store <= table_entry[10*waiting_slot +: 10];
     end
+
+    always_ff @(posedge address_clk) begin
+      address_store <= address_sum;
+    end
+
+    assign position[k] = position_store;
+    assign slot[k] = slot_store;
+    assign slot_info[k] = info_store;
+    assign slot_address[k] = address_store;
 
     dru_clock_gate u_flit0_gate (
       .clk         (core_clk),
@@ -497,10 +542,20 @@ module dru_packer #(
 
   // The source plane is selected as its second word leaves the SRAM and re-anchored in the next
   // cycle, because the adder does not fit behind the SRAM access time.
+  logic word_clk;
+
+  dru_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (meta_returned),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    previous_word <= meta_read_data;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (meta_returned) begin
-      previous_word <= meta_read_data;
-    end
     if (meta_start) begin
       meta_count <= target_count;
       meta_map <= target_map;
@@ -510,7 +565,7 @@ module dru_packer #(
   assign window = {meta_read_data, previous_word};
   assign arrival_plane = meta_arrival_word[1:0] - 2'd1;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge word_clk) begin
     case (meta_returned_word[1:0])
       2'd1: source_plane <= window[79:0];
       2'd2: source_plane <= window[95:16];
@@ -883,10 +938,17 @@ module dru_packer #(
     .total    (line_next)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (pick | (write_taken & ((build_state == BUILD_RESIDUAL) | (build_state == BUILD_VALUES)))) begin
-      line_address <= line_next;
-    end
+  logic line_clk;
+
+  dru_clock_gate u_line_gate (
+    .clk         (core_clk),
+    .enable      (pick | (write_taken & ((build_state == BUILD_RESIDUAL) | (build_state == BUILD_VALUES)))),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_address <= line_next;
   end
 
   // RETIRE RECORD
