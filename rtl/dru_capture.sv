@@ -4,6 +4,7 @@ module dru_capture (
   input  logic         rst_n,
   input  logic         port_rst_n,
   input  logic         ports_open,
+  input  logic         scan_en,
 
   // L2 READ RETURN
   input  logic         l2_rret_valid,
@@ -120,30 +121,51 @@ module dru_capture (
   assign dropped_tag = capture_tag;
 
   // ENTRY STATE
-  for (genvar e = 0; e < 128; e++) begin : g_entry
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        arrived[e] <= 1'b0;
-      end else if (staging_hit & (capture_tag[6:0] == e)) begin
-        arrived[e] <= 1'b1;
-      end else if (release_pair & (release_pointer[5:0] == 6'(e / 2))) begin
-        arrived[e] <= 1'b0;
+  // Each group of 16 entries and their 8 pairs has a clock gate, opened by a return with a tag
+  // in the group or by the release of one of its pairs. The gate takes the registered return,
+  // not the tag decode, to keep the enable short.
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    logic        group_clk;
+    logic [15:0] group_arrived;
+    logic [7:0]  group_error;
+
+    dru_clock_gate u_group_gate (
+      .clk         (core_clk),
+      .enable      (!rst_n | (returned & (capture_tag[6:4] == 3'(g))) | (release_pair & (release_pointer[5:3] == 3'(g)))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          group_arrived[i] <= 1'b0;
+        end else if (staging_hit & (capture_tag[6:0] == 7'(16 * g + i))) begin
+          group_arrived[i] <= 1'b1;
+        end else if (release_pair & (release_pointer[5:0] == 6'(8 * g + i / 2))) begin
+          group_arrived[i] <= 1'b0;
+        end
       end
     end
+
+    for (genvar j = 0; j < 8; j++) begin : g_pair
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          group_error[j] <= 1'b0;
+        end else if (staging_hit & (capture_tag[6:1] == 6'(8 * g + j)) & capture_error) begin
+          group_error[j] <= 1'b1;
+        end else if (release_pair & (release_pointer[5:0] == 6'(8 * g + j))) begin
+          group_error[j] <= 1'b0;
+        end
+      end
+    end
+
+    assign arrived[16*g +: 16] = group_arrived;
+    assign pair_error[8*g +: 8] = group_error;
   end
 
   for (genvar p = 0; p < 64; p++) begin : g_pair
     assign pair_ready[p] = arrived[2*p] & arrived[2*p+1];
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        pair_error[p] <= 1'b0;
-      end else if (staging_hit & (capture_tag[6:1] == p) & capture_error) begin
-        pair_error[p] <= 1'b1;
-      end else if (release_pair & (release_pointer[5:0] == p)) begin
-        pair_error[p] <= 1'b0;
-      end
-    end
   end
 
   always_ff @(posedge core_clk) begin

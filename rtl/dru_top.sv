@@ -275,6 +275,7 @@ module dru_top #(
     .rst_n         (logic_rst_n),
     .port_rst_n    (core_rst_n),
     .ports_open    (ports_open),
+    .scan_en       (scan_en),
     .l2_rret_valid (l2_rret_valid),
     .l2_rret_ready (l2_rret_ready),
     .l2_rret_tag   (l2_rret_tag),
