@@ -163,8 +163,10 @@ module dru_dest_status (
 
     assign write_request[b] = drained_seen & dirty & !poisoned[b] & !sent;
     // The address is registered, because it feeds the write port select. The line changes only
-    // when the buffer is loaded, long before its write-back.
+    // when the buffer is loaded, long before its write-back. It loads while the buffer is
+    // drained, which covers the cycle before every write request.
     logic [31:0] address_sum;
+    logic        address_clk;
 
     dru_lane_adder #(
       .WIDTH (32)
@@ -175,7 +177,14 @@ module dru_dest_status (
       .total    (address_sum)
     );
 
-    always_ff @(posedge core_clk) begin
+    dru_clock_gate u_address_gate (
+      .clk         (core_clk),
+      .enable      (drained),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       write_address[32*b +: 32] <= address_sum;
     end
     assign write_data[512*b +: 512] = codes;
