@@ -457,7 +457,11 @@ the lane, where 5,324 of the 5,975 flops sit behind 17 gates, the clones
 brought the latest flop from 256.0 to 221.3 ps at the tree stage (runs P10
 and P11). Clusters cut by count alone reached 86 um at the top, and their
 clones gave 131 ps of clock slew at TT against 60 ps (run P10), hence the
-extent bound.
+extent bound. At the top a cluster of n sinks may reach 20 um times 16 / n,
+up to 40 um, because a clone of few sinks drives a light load over a longer
+wire. With the plain bound, the packer's slot, queue and plane registers of
+run P30 were halved down to 846 clones of one to eight sinks, which arrive
+10 to 15 ps before the full clones.
 
 The tree builder keeps the clock gates apart from the registers and builds
 each a tree of its own from the port's net, joined near the pin. At the top
@@ -467,6 +471,16 @@ long wires. Every leaf, of gates or registers, is a BUFx8. The builder had
 chosen BUFx12f leaves, which took 18 uW each at SS (run P20). The gate tree
 then has 62 leaves, and on run P18's placement the top's clock network fell
 from 11.4 to 9.4 mW at SS before any balancing (run P20).
+
+The builder does not balance its leaves' loads, so a gate leaf over clones
+of few registers reaches them up to 40 ps before a leaf over full clones.
+Before any group is raised, each leaf of the top's tree whose groups lie
+before the balance target at their median takes a weaker buffer, down to
+BUFx2, the one that brings that median nearest the target. No group of the
+leaf may pass the latest group of the tree, and no gate or register clock
+pin may see more slew than the worst of its kind saw before. The gate
+leaves give their gates 60 to 82 ps of slew at SS, the register leaves
+their flops at most 40 ps.
 
 The lane's tree is sized for its loads, because ten lanes multiply every
 microwatt:

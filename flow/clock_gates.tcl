@@ -30,12 +30,20 @@ proc iterm_centre {iterm} {
 
 # Split a list of {x y iterm} triples into parts of at most max_sinks whose
 # bounding boxes have a half perimeter of at most max_extent (database units).
-proc bisect_sinks {points max_sinks max_extent} {
+# With a spread above 1, a part of n sinks may reach max_extent times
+# max_sinks / n, up to spread times max_extent, since a clone of few sinks
+# drives a light load over a longer wire. Scattered registers were otherwise
+# halved down to clones of one to eight sinks, which came 10 to 15 ps before
+# the full clones and took most of the balance buffers (run P30: 846 such
+# clones of 1,326).
+proc bisect_sinks {points max_sinks max_extent {spread 1.0}} {
   set xs [lsort -integer [lmap p $points {lindex $p 0}]]
   set ys [lsort -integer [lmap p $points {lindex $p 1}]]
   set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
   set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $points] == 1 || ([llength $points] <= $max_sinks && $dx + $dy <= $max_extent)} {
+  set count [llength $points]
+  set limit [expr {$max_extent * max(1.0, min($spread, double($max_sinks) / $count))}]
+  if {$count == 1 || ($count <= $max_sinks && $dx + $dy <= $limit)} {
     return [list $points]
   }
   set axis [expr {$dx >= $dy ? 0 : 1}]
@@ -47,8 +55,8 @@ proc bisect_sinks {points max_sinks max_extent} {
   if {$half == 0} {
     set half [expr {[llength $points] / 2}]
   }
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent] \
-    [bisect_sinks [lrange $sorted $half end] $max_sinks $max_extent]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent $spread] \
+    [bisect_sinks [lrange $sorted $half end] $max_sinks $max_extent $spread]]
 }
 
 # The smallest master in a list of {sinks master} pairs that may drive the
@@ -62,7 +70,7 @@ proc clock_gate_size {sizes sinks default} {
   return $default
 }
 
-proc clone_clock_gates {max_sinks max_extent master_name {sizes {}}} {
+proc clone_clock_gates {max_sinks max_extent master_name {sizes {}} {spread 1.0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -85,7 +93,7 @@ proc clone_clock_gates {max_sinks max_extent master_name {sizes {}}} {
       lappend points [concat [iterm_centre $iterm] [list $iterm]]
     }
     $gate swapMaster $master
-    set parts [bisect_sinks $points $max_sinks [expr {int($max_extent * 1000)}]]
+    set parts [bisect_sinks $points $max_sinks [expr {int($max_extent * 1000)}] $spread]
     set nets [list $gclk]
     set insts [list $gate]
     for {set i 1} {$i < [llength $parts]} {incr i} {

@@ -380,6 +380,132 @@ proc raise_early_groups {port_net fraction window step master {target {}}} {
   return $target
 }
 
+# Leaf buffers of the tree builder, each with the names of the leaf groups
+# that it clocks: itself when it drives registers, its clock gates when it
+# drives gates.
+proc tree_leaves {groups} {
+  set leaves [dict create]
+  foreach group $groups {
+    lassign $group inst input
+    set leaf $inst
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set leaf [tree_driver $input]
+    }
+    if {$leaf ne "NULL" && [string match clkbuf_* [$leaf getName]]} {
+      dict lappend leaves [$leaf getName] [$inst getName]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_kind {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return gate
+    }
+  }
+  return register
+}
+
+# Median and latest group mean, and the largest slew at the loads, of each
+# leaf at the present sizes.
+proc leaf_figures {port_net leaves} {
+  estimate_parasitics $::clock_parasitics
+  set means [dict create]
+  foreach group [leaf_groups $port_net] {
+    dict set means [[lindex $group 0] getName] [lindex $group 2]
+  }
+  set figures [dict create]
+  dict for {name members} $leaves {
+    set values [lmap member $members {dict get $means $member}]
+    set inst [[ord::get_db_block] findInst $name]
+    set slew 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    dict set figures $name [list [percentile $values 0.5] [tcl::mathfunc::max {*}$values] $slew]
+  }
+  return [list $figures [dict values $means]]
+}
+
+# The tree builder gives every leaf buffer the same master, so a leaf with a
+# light load, such as gates of few registers each, arrives up to 40 ps before
+# the others (run P30), and every group below it took a balance buffer of its
+# own. Each leaf whose groups lie early at the median takes the smaller
+# master, among the given ones from strong to weak, that brings that median
+# nearest the given percentile of all groups, as long as none of its groups
+# passes the latest group of the tree and no load sees more slew than the
+# worst load of its kind, gate or register, saw before. The gate leaves
+# already give their gates 60 to 82 ps at SS (run P30), so a common limit
+# either froze them or let register clock pins reach that. Each master is
+# tried on every leaf at once, and the choice is made from those readings.
+proc slow_early_leaves {port_net fraction masters} {
+  set leaves [tree_leaves [leaf_groups $port_net]]
+  lassign [leaf_figures $port_net $leaves] before means
+  set target [percentile $means $fraction]
+  set ceiling [tcl::mathfunc::max {*}$means]
+  set slew_limit [dict create gate 0.0 register 0.0]
+  dict for {name figures} $before {
+    set kind [leaf_kind $name]
+    dict set slew_limit $kind [expr {max([dict get $slew_limit $kind], [lindex $figures 2])}]
+  }
+
+  set early {}
+  set chosen [dict create]
+  dict for {name figures} $before {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {[lindex $figures 0] < $target && [lsearch $masters $master] >= 0} {
+      lappend early $name
+      dict set chosen $name [list $master [expr {$target - [lindex $figures 0]}]]
+    }
+  }
+  if {![llength $early]} {
+    return
+  }
+  set original $chosen
+
+  # Readings, one master at a time on every early leaf stronger than it
+  foreach master [lrange $masters 1 end] {
+    set tried {}
+    foreach name $early {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[lsearch $masters [lindex [dict get $original $name] 0]] < [lsearch $masters $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend tried $name
+      }
+    }
+    if {![llength $tried]} {
+      continue
+    }
+    set figures [lindex [leaf_figures $port_net [dict filter $leaves script {name members} {expr {$name in $tried}}]] 0]
+    foreach name $tried {
+      lassign [dict get $figures $name] median latest slew
+      if {$latest <= $ceiling && $slew <= [dict get $slew_limit [leaf_kind $name]] && abs($target - $median) < abs([lindex [dict get $chosen $name] 1])} {
+        dict set chosen $name [list $master [expr {$target - $median}]]
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $original $name] 0]]
+    }
+  }
+
+  set resized 0
+  foreach name $early {
+    set master [lindex [dict get $chosen $name] 0]
+    if {$master ne [lindex [dict get $original $name] 0]} {
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+    }
+  }
+  lassign [leaf_figures $port_net $leaves] after means
+  puts [format "early leaves: %d of %d below %.1f ps at their median, %d of them resized, groups from %.1f to %.1f ps, latest %.1f ps" \
+    [llength $early] [dict size $leaves] $target $resized [tcl::mathfunc::min {*}$means] [percentile $means $fraction] [tcl::mathfunc::max {*}$means]]
+}
+
 # Takes a delay buffer out: its loads go back onto its input net. On global
 # routes the resizer's own remove_buffers left the merged net without a route
 # (34,691 ps at the registers), and any resizer command after a removal in the

@@ -72,7 +72,8 @@ if {[info exists ::env(CAPTURE_COMB)]} {
 set tree_nets {}
 if {$::env(CLOCK_GATE_SINKS) > 0} {
   set gate_sizes [expr {[info exists ::env(CLOCK_GATE_SIZES)] ? $::env(CLOCK_GATE_SIZES) : {}}]
-  clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_EXTENT) $::env(CLOCK_GATE_MASTER) $gate_sizes
+  set gate_spread [expr {[info exists ::env(CLOCK_GATE_SPREAD)] ? $::env(CLOCK_GATE_SPREAD) : 1.0}]
+  clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_EXTENT) $::env(CLOCK_GATE_MASTER) $gate_sizes $gate_spread
   legalize
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -266,6 +267,14 @@ if {[info exists ::env(REGISTER_TREE_DELAY)]} {
   read_constraints $::env(SDC)
   estimate_parasitics -placement
   delay_register_tree $port_net {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+  legalize
+}
+
+# EARLY LEAVES
+if {[info exists ::env(LEAF_SIZES)]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  slow_early_leaves $port_net $::env(BALANCE_FRACTION) $::env(LEAF_SIZES)
   legalize
 }
 
