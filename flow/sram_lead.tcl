@@ -352,11 +352,11 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
 # buffers as on the earlier stages.
 #
 # An SRAM less than lead ps ahead of its earliest source flop gets its
-# driver swapped the other way, to the master that brings it earliest while
-# staying above the floor, if that driver clocks the SRAM alone. The timer
-# here reads the slow corner, and the fast corner keeps less of the lead
-# (run P30: row 0's metadata SRAM came level with its source at SS and 1.4
-# ps after it at FF, and a BUFx12f there put it 13.0 and 4.9 ps ahead).
+# driver swapped the other way, if that driver clocks the SRAM alone (see
+# lead_routed_sram). The timer here reads the slow corner, and the fast
+# corner keeps less of the lead (run P30: row 0's metadata SRAM came level
+# with its source at SS and 1.4 ps after it at FF, and a BUFx12f there put it
+# 13.0 and 4.9 ps ahead).
 proc floor_sram_clocks_routed {room lead rounds} {
   set block [ord::get_db_block]
   set candidates {}
@@ -425,8 +425,12 @@ proc floor_sram_clocks_routed {room lead rounds} {
   }
 }
 
-# Swaps the driver of a late SRAM's clock pin for the candidate that brings
-# the pin earliest above the floor. A driver with other sinks is left alone.
+# Swaps the driver of a late SRAM's clock pin for the candidate that sets the
+# pin the given lead ahead of its earliest source with the least move, or,
+# where none reaches the lead, earliest above the floor. Each move towards
+# the floor adds to the core skew, whose 100 ps the floor's room bounds only
+# as well as the lane view's insertion matches the lane's flops. A driver
+# with other sinks is left alone.
 proc lead_routed_sram {sram driver floor lead candidates} {
   set clock [$sram findITerm clk]
   set name [$driver getName]
@@ -440,15 +444,24 @@ proc lead_routed_sram {sram driver floor lead candidates} {
     puts "routed SRAM lead of [$sram getName]: $name clocks $sinks pins, left as it is"
     return
   }
+  lassign [sram_timing $sram] arrival earliest
   set original [[$driver getMaster] getName]
-  set best [list $original [sink_arrival $clock]]
+  set nearest {}
+  set earliest_above [list $original $arrival]
   foreach master $candidates {
     replace_cell $name $master
     set trial [sink_arrival $clock]
-    if {$trial >= $floor - 1.0 && $trial < [lindex $best 1]} {
-      set best [list $master $trial]
+    if {$trial < $floor} {
+      continue
+    }
+    if {$trial <= $earliest - $lead && ($nearest eq "" || $trial > [lindex $nearest 1])} {
+      set nearest [list $master $trial]
+    }
+    if {$trial < [lindex $earliest_above 1]} {
+      set earliest_above [list $master $trial]
     }
   }
+  set best [expr {$nearest ne "" ? $nearest : $earliest_above}]
   replace_cell $name [lindex $best 0]
   lassign [sram_timing $sram] arrival earliest
   puts [format "routed SRAM lead of %s: %s from %s to %s, clock %.1f ps, earliest source %.1f ps%s" \
