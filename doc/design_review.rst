@@ -538,3 +538,105 @@ Cases that held on the same databases:
   lane-to-lane hops are unchanged (hold 78.0 ps at FF, setup 228.0 ps at
   SS), and the top-to-lane and lane-to-top hops hold at 23.7 and 9.0 ps at
   FF (36.8 and 3.5 ps before).
+
+Review of the held return, the 52-chain top and the top's clock power
+---------------------------------------------------------------------
+
+The top gained a held line return in the read-return capture, so that
+dispatch reads no longer lose the staging port to random-latency returns;
+scan ports of ``4 * LANES + 12`` chains, so that the top's eleven core
+chains are no longer than a lane chain; clock gates on about 1,720
+formerly free-running flops; a clock tree step that spreads small gate
+clones wider and weakens early leaves ahead of balancing; and a routed step
+that swaps the clock buffer of an SRAM that is too close to its sources.
+The review read the requirements, the architecture plan and the plan
+documents with these changes, and no RTL or script. The cases it raised
+were then checked against the RTL and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C16
+     - The routed floor counts the lanes' latest flop as pin arrival plus
+       the view's insertion. In run P18 that sum was 523.2 ps where the
+       flat run's latest sink was a lane flop at 529.9 ps. An SRAM set just
+       above a floor of 95 ps would then span at least 101.7 ps against the
+       100 ps limit, and the routed lead step as first written moved a late
+       SRAM to the earliest master above the floor (row 1's holding SRAM 0
+       to 425.5 ps against a floor of 426.1 ps in a trial on run P30's
+       routed database).
+     - high
+     - The lead step now takes the master that sets the SRAM 10 ps ahead of
+       its earliest source with the least move, and the earliest above the
+       floor only where none reaches the lead. In the same trial the four
+       swapped SRAMs ended 12.4 to 15.6 ps ahead at SS and at least 5.6 ps
+       ahead at FF, and 7.6 ps or more above the floor. The floor's room
+       stays at 95 ps. In run P30 the routed floor's latest sink was 521.1
+       ps and the flat run's 518.5 ps, so there the view did not understate
+       the lanes.
+     - ``make flat-timing`` (skew over every sink with the lanes' netlists)
+       and ``make sram-clocks`` on run P31
+   * - C17
+     - The plan let any return enter the held line. A dropped return with
+       the tag of an entry that has arrived but is not yet read would be
+       held and then written over it, and a held line whose valid flop sat
+       behind the line's gate would never clear.
+     - high
+     - None needed in the RTL. The held valid flop runs on the free clock
+       and is set only for a return that writes staging (an awaited source
+       line or the source status line), so a dropped return or a status
+       line is never written from the hold. The top chapter (SRAM use) now
+       says so.
+     - top bench ``ecc`` (dropped and failing returns) and the mutant run
+       on the merged RTL, and sign-off's bench on run P31's netlist
+   * - C18
+     - The early-leaf step could weaken the capture comb, which is aimed
+       20 ps ahead of the balance target, and cost about 13 ps of the
+       read-return window and about 523 hold buffers.
+     - medium
+     - None needed. The step weakens only the tree builder's leaf buffers
+       (``clkbuf_*``); the capture comb's own buffers are not among them.
+     - run P31 tree stage (``early leaves`` line) and sign-off setup and
+       hold on the read-return inputs
+   * - C19
+     - The new gates were in no plan document. Read one way, the
+       destination status address would load only on a drain event and send
+       a second buffer's line to the first buffer's address, and the row's
+       return data would load a flit late.
+     - medium
+     - The top chapter now lists every gate whose enable is not the
+       register's own load. The status address is one register a buffer,
+       loaded while that buffer is drained, and its request needs the drain
+       of the cycle before. The return data loads with the valid that enters
+       the row, and the credits stay on the free clock.
+     - top bench, coverage and mutants on the merged RTL (16 of 16, 30 of
+       30), sign-off's equivalence and bench on run P31's netlist
+   * - C20
+     - The plan still gave the chain lengths of the netlist without the
+       held line (1,409 or 1,410 of 15,501 core flops).
+     - low
+     - The specification, floorplan chapter and integration notes give the
+       stitch of run P31's global placement: 1,456 or 1,457 of 16,022.
+     - ``make scan-shift`` and ``make check-floorplan`` on run P31
+   * - C21
+     - ``mixed_rate`` at 14 and 16 lanes was dropped from the listed misses
+       without a run named.
+     - low
+     - ``make rate-tests`` at 10, 12, 14 and 16 lanes on commit
+       ``cee3105``: ``mixed_rate`` 5,934, 4,938, 4,512 and 4,512 cycles
+       against 6,003, 5,013, 4,704 and 4,704.
+     - ``make rate-tests`` in CI (16 lanes)
+
+Cases that held: the south edge holds 263 pins at 0.192 um, the four new
+scan pins between the staging SRAM's halo and the metadata SRAM's; the held
+line cannot overflow, since a second return always writes it out, and
+``l2_rret_ready`` stays high; a wider clone of few sinks carries about the
+wire of a full clone; a weakened leaf may not pass the tree's latest group,
+so insertion cannot grow; and the SRAMs' read outputs keep more than 100 ps
+of hold at FF at the floor, since the read takes 196 ps at the early derate.

@@ -732,8 +732,8 @@ lanes' own scan pins.
 
 - A chain takes a vertical strip of its domain's flops, runs away from its
   scan-in pin along the west half of the strip and back along the east half
-  to its scan-out pin. The top's eleven core strips each hold 1,409 or 1,410
-  of its 15,501 core flops, so that no top chain is longer than a lane chain
+  to its scan-out pin. The top's eleven core strips each hold 1,456 or 1,457
+  of its 16,022 core flops, so that no top chain is longer than a lane chain
   (1,494 flops). Where a synchronizer pair would overfill a strip by one, the
   nearest single flop to the east takes its place.
 - At the top, each chain is ordered again by clock leaf once the tree
@@ -742,7 +742,7 @@ lanes' own scan pins.
   ends on a first stage and a first stage feeds nothing but its second.
 - ``SDFHx1`` has only ``QN``, so every chain inverts at each flop.
 - ``scan_en`` reaches every scan flop and clock gate (about 6,000 pins in a
-  lane, 13,000 at the top). It is given a tree of ``BUFx4_ASAP7_75t_R`` with
+  lane, 16,700 at the top). It is given a tree of ``BUFx4_ASAP7_75t_R`` with
   at most 24 loads a buffer, built by location after global placement, and
   each scan port gets a buffer of its own beside its pin. The tree does not
   depend on the chain count.

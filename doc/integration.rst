@@ -276,7 +276,7 @@ longest, so a full load takes 1,494 shift cycles.
      - lane ``n``, 1,493 to 1,494
    * - ``4 * LANES`` to ``4 * LANES + 10`` (40 to 50)
      - core
-     - the top's 15,501 core-clock flops, 1,409 or 1,410 a chain, each chain
+     - the top's 16,022 core-clock flops, 1,456 or 1,457 a chain, each chain
        a vertical strip of them from west (40) to east (50)
    * - ``4 * LANES + 11`` (51)
      - fabric

@@ -526,8 +526,8 @@ Scan
 - The top has eleven core-clock chains and one fabric-clock chain of its
   own, which makes ``4 * LANES + 12`` chains (52 at 10 lanes). No chain of
   the top may hold more flops than the lanes' longest, so that the top adds
-  no shift cycles to a load. Its eleven core chains hold 15,501 flops, 1,409
-  or 1,410 each, and its fabric chain 431.
+  no shift cycles to a load. Its eleven core chains hold 16,022 flops, 1,456
+  or 1,457 each, and its fabric chain 431.
 - Up to release 1.2 the top had three core chains of 4,338 to 4,340 flops,
   which nearly tripled the block's test time (43.4 us against 14.9 us a
   load). The scan ports of the top were widened after the RTL freeze for

@@ -257,7 +257,10 @@ chain cannot wait. Staging is taken in this order.
 
 A dispatch read can therefore lose staging only to a second return while a
 line is held. The held line (512 bits and its tag) loads on an enable from
-flops alone. A return written directly takes staging for its cycle even
+flops alone. Its valid flop runs on the free clock and is set only for a
+return that writes staging (an awaited source line or the source status
+line), so a dropped return or a destination status line never waits there.
+A return written directly takes staging for its cycle even
 when it writes nothing there (a destination status line or a dropped
 return), because the address is chosen before the tag is decoded. A pair
 whose line is held does not count as arrived, so dispatch never reads it
@@ -349,6 +352,36 @@ Slots and queues
 A lane has at most two tiles in its input slots and one more finishing in its
 pipeline, so four value queue entries are enough. It keeps at most two tiles
 in its closing buffers, so 16 grant queue entries cover eight lanes a row.
+
+Clock gates
+-----------
+
+Registers that load on an enable sit behind ``dru_clock_gate``, whose test
+enable is ``scan_en``, so every flop shifts. The capture flops of the read
+return load every cycle by design. The gates whose enable is not the
+register's own load condition are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - registers
+     - enable
+   * - row return data (256 bits a row)
+     - the lane's return valid entering the row, so the data loads with its
+       valid and the credits, which travel in empty slots, stay outside
+   * - packer slot position, slot, tile entry and address
+     - that slot's grant or address cycle
+   * - packer previous metadata word and selected source plane
+     - a metadata return
+   * - capture arrival and pair error bits, 8 groups of 16 entries
+     - reset, a registered return into the group or the release of one of
+       its pairs
+   * - destination status write address, per buffer
+     - the buffer is drained, which covers the cycle before its write
+       request
+   * - row free mask
+     - reset, an allocation or a release
 
 Reset staging
 -------------
