@@ -116,11 +116,11 @@ if {[llength $lane_clocks]} {
 }
 
 # Each SRAM joins the tree net that clocks the flops feeding its inputs, seen
-# back through single-input cells such as hold buffers, or the net that clocks their clock gate,
-# so that it is never clocked after them (hold at its write data missed by 13
-# ps at FF when the SRAMs hung on the nearest leaf, run P10). An SRAM whose
-# inputs come from no flop takes the closest leaf buffer that clocks flops
-# straight from the root.
+# back through single-input cells such as hold buffers, or the net that
+# clocks their clock gate, so that it is never clocked after them (hold at its
+# write data missed by 13 ps at FF when the SRAMs hung on the nearest leaf,
+# run P10). An SRAM whose inputs come from no flop takes the closest leaf
+# buffer that clocks flops straight from the root.
 proc tree_root {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -157,42 +157,32 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-proc source_leaf {sram root} {
-  set votes [dict create]
-  foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
-        break
-      }
-      if {[is_flop $driver]} {
-        set clock [[$driver findITerm CLK] getNet]
-        set gate [net_driver $clock]
-        if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-          set clock [[$gate findITerm CLK] getNet]
-          set gate [net_driver $clock]
-        }
-        if {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]] && [[tree_root $clock] getName] eq $root} {
-          dict incr votes [$clock getName]
-        }
-        break
-      }
-      set inputs {}
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend inputs $input
-        }
-      }
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
+# A flop's vote goes to the tree net above its clock pin, or above its clock
+# gate.
+proc vote_flop {votes_name flop root} {
+  upvar $votes_name votes
+  set clock [[$flop findITerm CLK] getNet]
+  set gate [net_driver $clock]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    set clock [[$gate findITerm CLK] getNet]
+    set gate [net_driver $clock]
+  }
+  if {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]] && [[tree_root $clock] getName] eq $root} {
+    dict incr votes [$clock getName]
+  }
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend inputs $input
     }
   }
+  return $inputs
+}
+
+proc best_vote {votes} {
   set best NULL
   set best_votes 0
   dict for {name count} $votes {
@@ -202,6 +192,61 @@ proc source_leaf {sram root} {
     }
   }
   return [list $best $best_votes]
+}
+
+proc source_leaf {sram root} {
+  set votes [dict create]
+  set starts {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend starts [$iterm getNet]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        break
+      }
+      if {[is_flop $driver]} {
+        vote_flop votes $driver $root
+        break
+      }
+      set inputs [signal_inputs $driver]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  if {[dict size $votes]} {
+    return [best_vote $votes]
+  }
+
+  # Inputs behind multiplexers, such as the staging write data chosen between
+  # the held line and the capture flops, reach no flop through single-input
+  # cells. Their whole fan-in cone then votes, up to 16 cells deep.
+  set seen [dict create]
+  set queue [lmap net $starts {list $net 0}]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net depth
+    if {[dict exists $seen [$net getName]] || $depth >= 16} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    if {[is_flop $driver]} {
+      vote_flop votes $driver $root
+      continue
+    }
+    foreach input [signal_inputs $driver] {
+      lappend queue [list [$input getNet] [expr {$depth + 1}]]
+    }
+  }
+  return [best_vote $votes]
 }
 
 if {[llength $sram_clocks]} {
