@@ -78,9 +78,29 @@ proc remove_dangling_buffers {} {
   return $removed
 }
 
+# Each input pin of a cell other than a buffer, its scan input left out, and
+# the cell that drives it, seen back through buffers.
+proc logic_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set driver [buffered_driver [$iterm getNet]]
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$driver eq "NULL" ? "[[$iterm getNet] getName]" : [$driver getName]}]
+    }
+  }
+  return $drivers
+}
+
 proc reorder_scan_chains {} {
   set block [ord::get_db_block]
   set reordered 0
+  set before_drivers [logic_drivers]
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} {
       continue
@@ -116,8 +136,12 @@ proc reorder_scan_chains {} {
       error "chain [$bterm getName] lost flops in the new order"
     }
 
-    # The scan_out port's buffers follow the chain's last flop: the buffer
-    # next to the last flop's output, walked back from the port, is moved.
+    # The scan_out port's buffers follow the chain's last flop. Walked back
+    # from the port, the first buffer whose input net also feeds other pins,
+    # or is the last flop's output, is moved. A buffer on a net that the
+    # last flop shares with its logic stays, since moving it takes that
+    # logic to the new last flop (row 0's line_tops[51] and l2_wr_data[219]
+    # in the first tree stage of run P31).
     set scan_out [$block findBTerm [string map {scan_in scan_out} [$bterm getName]]]
     if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
       error "chain [$bterm getName] has no scan_out port"
@@ -136,10 +160,20 @@ proc reorder_scan_chains {} {
         break
       }
       set input [$driver findITerm A]
-      if {[$input getNet] eq $last_net} {
+      set input_net [$input getNet]
+      set loads [llength [$input_net getBTerms]]
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$input_net eq $last_net || $loads > 1} {
+        if {[buffered_driver $input_net] ne $last} {
+          error "chain [$bterm getName] leaves [$last getName] for [$scan_out getName] through a net of another driver"
+        }
         set out $input
       }
-      set net [$input getNet]
+      set net $input_net
     }
     if {$out eq ""} {
       error "chain [$bterm getName] does not end through buffers on [$scan_out getName]"
@@ -172,4 +206,17 @@ proc reorder_scan_chains {} {
     incr reordered
   }
   puts "scan chains ordered again: $reordered, dangling buffers taken out: [remove_dangling_buffers]"
+
+  # The new order may change scan inputs and the scan_out ports' buffers
+  # alone.
+  set changed 0
+  dict for {pin driver} [logic_drivers] {
+    if {[dict get $before_drivers $pin] ne $driver} {
+      puts "scan order changed the driver of $pin from [dict get $before_drivers $pin] to $driver"
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "the scan order changed the drivers of $changed logic pins"
+  }
 }
