@@ -580,8 +580,10 @@ were then checked against the RTL and the flow.
        stays at 95 ps. In run P30 the routed floor's latest sink was 521.1
        ps and the flat run's 518.5 ps, so there the view did not understate
        the lanes.
-     - ``make flat-timing`` (skew over every sink with the lanes' netlists)
-       and ``make sram-clocks`` on run P31
+     - ``make flat-timing`` on run P31 (skew 91.1 ps at SS, 88.1 ps at FF).
+       ``make sram-clocks`` on run P31 fails: both metadata SRAMs end 3.5
+       and 13.4 ps after their earliest source at SS on the final
+       extraction, where the step had set them 6.9 and 10.6 ps ahead
    * - C17
      - The plan let any return enter the held line. A dropped return with
        the tag of an entry that has arrived but is not yet read would be
@@ -602,8 +604,8 @@ were then checked against the RTL and the flow.
      - medium
      - None needed. The step weakens only the tree builder's leaf buffers
        (``clkbuf_*``); the capture comb's own buffers are not among them.
-     - run P31 tree stage (``early leaves`` line) and sign-off setup and
-       hold on the read-return inputs
+     - run P31 tree stage (``early leaves: 135 of 162 below 374.5 ps``,
+       the capture comb's buffers not among them)
    * - C19
      - The new gates were in no plan document. Read one way, the
        destination status address would load only on a drain event and send
@@ -623,7 +625,8 @@ were then checked against the RTL and the flow.
      - low
      - The specification, floorplan chapter and integration notes give the
        stitch of run P31's global placement: 1,456 or 1,457 of 16,022.
-     - ``make scan-shift`` and ``make check-floorplan`` on run P31
+     - ``make scan-shift`` and ``make check-floorplan`` on run P31 (PASS,
+       chains 40 to 50 of 1,456 or 1,457 flops)
    * - C21
      - ``mixed_rate`` at 14 and 16 lanes was dropped from the listed misses
        without a run named.

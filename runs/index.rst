@@ -480,6 +480,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 10,867
      - 63,473
+   * - P31
+     - dru_lane
+     - ``make signoff`` in a clone built up to ``5f7ddd1``; rebuilt from its tree stage, equal to run P29's lane by checksum, sign-off (PASS)
+     - +28.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P31
+     - dru_top (10 lanes)
+     - the same command: held line return, 52 chains, clock gates, clock tree and SRAM lead steps; sign-off FAIL (equivalence and gate-level runs from the scan order fault, hold, clock slew, RTL check); scan shift passes
+     - +5.7
+     - 0
+     - -13.9
+     - 0
+     - 0
+     - 11,088
+     - 65,716
 
 Records:
 
@@ -539,3 +559,7 @@ Records:
   out (SIGNOFF PASS at both levels, flat timing passes at 91.0 ps skew; the
   top's chains, one staging SRAM's clock and the top's power miss)
   (``p30_packer_rate_build.rst``)
+- P31: the held line return, eleven top chains, clock gates, the clock tree
+  step and the routed SRAM lead laid out; sign-off fails at the top, first
+  from a scan order fault in the tree stage, now mended in the flow
+  (``p31_dispatch_scan_power_build.rst``)

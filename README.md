@@ -12,14 +12,17 @@ The routed top of run P30 with its ten lanes, metal layers from the GDS (the rou
 `runs/images/dru_lane_routed.png`, run P29's lane, which run P30 uses).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
-current layout is run P30 of commit `f15d55c` (`runs/p30_packer_rate_build.rst`). It carries the packer's rate mend
-(three packer slots a row, holding reads ahead of the line writes), the SRAMs' 10% check derate and the corrected
-threshold swap, and gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared. Four own checks or targets
-miss and stand in `tb/pending` with their figures: the top's own chains are longer than the lanes', one staging SRAM is
-clocked after its sources, the top's own and clock power are over their targets, and a mixed stream at 14 and 16 lanes
-is 0.7% over the stream bound (see Status). Release 1.2 (commit `f075491`, run P23) stays the last release that passed
-every own check and target. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports
-(release 1.3 work) and the packer's rate (commit `8b595a4`).
+current signed-off layout is run P30 of commit `f15d55c` (`runs/p30_packer_rate_build.rst`). It carries the packer's
+rate mend (three packer slots a row, holding reads ahead of the line writes), the SRAMs' 10% check derate and the
+corrected threshold swap, and gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared; its own misses
+are under Status. The RTL and flow have moved on since: a held line return in the read-return capture (the mixed
+stream now meets the stream bound at 10 to 16 lanes), 52 scan chains so that the top's own chains are no longer than
+the lanes', clock gates on about 1,720 free-running top flops, a clock tree step for power and a routed SRAM lead step.
+Their layout, run P31 of commit `5f7ddd1` (`runs/p31_dispatch_scan_power_build.rst`), fails sign-off at the top: the
+tree stage's scan order rewired a data net, which commit `0d47917` mends in the flow, and hold, clock slew and the RTL
+check miss as well. Release 1.2 (commit `f075491`, run P23) stays the last release that passed every own check and
+target. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports, the packer's rate
+(commit `8b595a4`), the held line return (`c9b194d`) and the clock gates (`039769f` to `fa42ccc`).
 
 ## Current build (run P30)
 
@@ -45,6 +48,24 @@ lock. Setup is at SS and hold at FF, extracted, every corner and mode.
 | SRAM clocks | no later than their earliest source | staging SRAM 3 10.8 ps after at SS, 2.4 ps at FF; row 0 metadata 1.4 ps after at FF (MISS) | all ten after |
 
 The SRAM views are typical only, so the SRAM power and the macro share of the block's power are estimates.
+
+## Run P31 (sign-off FAIL)
+
+Run P31 lays out the RTL and flow of commit `5f7ddd1` in one clone, built in steps as the mends landed
+(`runs/p31_dispatch_scan_power_build.rst`). Its lane equals run P29's by checksum and passes sign-off. The top fails.
+
+| figure | specification | run P31 | run P30 |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | FAIL: equivalence, gate-level runs, power, IR, hold, clock slew, RTL check | PASS |
+| top setup, hold | 888.9 ps at SS | +5.7 ps, -13.9 ps at FF (18 endpoints in row 1's packer) | +7.3 ps, +4.5 ps |
+| register clock slew | 60 ps at TT | 76.7 ps (18 pins) | 36.5 ps |
+| scan | top chains no longer than the lanes' 1,494 flops | eleven core chains of 1,456 or 1,457, `make scan-shift` PASS | 1,722 or 1,723 |
+| core clock skew (flat) | 100 ps | 91.1 ps at SS, 88.1 ps at FF | 91.0, 83.7 ps |
+| SRAM clocks | no later than their earliest source | both metadata SRAMs after (up to 13.4 ps at SS, 22.2 ps at FF) | staging SRAM 3 after |
+| SLVT, hold buffers | at most 28%, under 8% | top 6.00%, 2.13% | 6.76%, 1.75% |
+| top size | | 53,853 synthesized, 65,716 placed, 16,453 flops | 53,140, 63,473, 15,932 |
+
+<img src="runs/images/dru_top_p31_routed.png" width="480" alt="Routed top of run P31">
 
 ## Targets and results
 
@@ -110,17 +131,19 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 ## Status
 
-What is closed and open at this commit (figures from run P30, `runs/p30_packer_rate_build.rst`, unless named):
+What is closed and open at this commit (figures from run P30, `runs/p30_packer_rate_build.rst`, unless they name run P31,
+`runs/p31_dispatch_scan_power_build.rst`):
 
 - Closed: a run of fallback outputs (packer). The holding reads of a fallback tile now run ahead of the line writes,
   through a queue of two entries a row. `fallback_rate` takes 6.37 cycles a tile at 10 lanes (9.28 before) and 5.87 to
   5.92 at 12 to 16 lanes, within `max(72 / LANES, 6)`. Sign-off's bench runs it at 10 lanes, `make rate-tests` at 16.
 - Closed: the packer slots' turnaround. Each row has three packer slots. `stream_rate` at 16 lanes takes 3,181
   cycles against the stream bound's 3,424 (3,649 before), and at 14 lanes 3,194.
-- Open: `mixed_rate` (one output in five falling back, `l2_wr_ready` 1 in two cycles of three, reads after 4 to 60
-  cycles) is 0.7% over the stream bound at 14 and 16 lanes (4,736 and 4,743 cycles against 4,704). The dispatch
-  contexts and their staging reads limit it, not the packer. It is listed in `tests/bench/rate_misses.txt`, which
-  `make rate-tests` reads, and in `tb/pending`. At 10 and 12 lanes it meets the bound.
+- Closed in the RTL: `mixed_rate` (one output in five falling back, `l2_wr_ready` 1 in two cycles of three, reads
+  after 4 to 60 cycles). A held line return lets dispatch reads take staging ahead of line returns, and the run takes
+  5,934, 4,938, 4,512 and 4,512 cycles at 10, 12, 14 and 16 lanes against 6,003, 5,013, 4,704 and 4,704 (4,736 and
+  4,743 before at 14 and 16). The list of expected rate misses is empty. It is laid out only in run P31, which fails
+  sign-off.
 - Closed: SRAM check derate. Both modes derate the SRAMs' setup and hold checks by 10% (`-cell_check`, 50.0 to 55.0
   ps on `we_in` of `fakeram_256x128`), and sign-off passes with it: top setup +7.3 ps, hold +4.5 ps.
 - Closed: the threshold swap moves a cell at most one step a round (`flow/threshold_swap.tcl`). `make
@@ -132,45 +155,53 @@ What is closed and open at this commit (figures from run P30, `runs/p30_packer_r
   at retirement, and a run of uncompressed sources at most 44 cycles a tile).
 - Closed: core clock skew. Flat timing passes at 91.0 ps at SS and 83.7 ps at FF, with the routed repair's SRAM
   floor (run P28: 113.6 ps).
-- Open: SRAM clocks. Staging SRAM 3 is clocked 10.8 ps after its earliest source flop at SS and 2.4 ps at FF, and
-  row 0's metadata SRAM 1.4 ps after at FF (run P28: every SRAM ahead). Hold at their inputs passes sign-off with the
-  new check derate.
-- Open: top scan chains. The packer's third slots and holding queues added 2,494 flops, so run P30's nine core chains
-  hold 1,722 or 1,723 flops against the lanes' 1,494 (a full load takes 1,723 shift cycles). The top's scan ports are
-  now 52 wide (`4 * LANES + 12`), and the stitch at global placement gives eleven core chains of 1,409 or 1,410. The
-  scan shift simulation passes on the globally placed netlist with run P30's lane, but no routed build of the 52-chain
-  top exists yet, so `make scan-shift` has not run on it.
-- Open: top power. Own power is 28.42 mW against 25.0 mW and the clock network 12.96 mW against 11.0 mW at TT
-  (release 1.2: 23.12 and 9.30 mW), from the same registers.
+- Open: SRAM clocks. On run P30 staging SRAM 3 is clocked 10.8 ps after its earliest source flop at SS and 2.4 ps at
+  FF, and row 0's metadata SRAM 1.4 ps after at FF. The routed repair now also swaps the own clock buffer of an SRAM
+  less than 10 ps ahead of its sources. On run P31 that step set every SRAM ahead on its own view, but the final
+  extraction puts both metadata SRAMs after row 0's `meta_address[6]` (3.5 and 13.4 ps at SS, 12.7 and 22.2 ps at FF).
+- Open: top scan chains on a signed-off layout. The top's scan ports are 52 wide (`4 * LANES + 12`), and on run P31
+  `make scan-shift` passes with eleven core chains of 1,456 or 1,457 flops against the lanes' 1,494 (run P30: nine
+  chains of 1,722 or 1,723), but run P31 fails sign-off.
+- Open: top power. Own power is 28.42 mW against 25.0 mW and the clock network 12.96 mW against 11.0 mW at TT on
+  run P30 (release 1.2: 23.12 and 9.30 mW). Clock gates on about 1,720 free-running flops (an estimate of 1.45 mW
+  less) and the clock tree step (690 to 629 balance buffers at the tree stage of run P31, 287 to 422 on its global
+  routes) are in run P31, whose power check could not run.
+- Open: run P31's top sign-off. Equivalence and the gate-level runs fail from the scan order fault (mended in the flow
+  by `0d47917`, whose check fails on the old logic on run P31's placed database). Hold misses by 13.9 ps at FF on 18
+  endpoints in row 1's packer, the register clock slew reaches 76.7 ps against 60 ps at TT on 18 pins, and the RTL check
+  cannot pair 27 RTL registers with 20 unnamed netlist flops and finds 974 registers that differ. None of these is
+  analysed to its cause yet, except the first.
 - Margin. Top setup is +7.3 ps (release 1.2 +9.8 ps) and hold +4.5 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
   hold +4.2 ps (+4.6 ps).
 - Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
 - Open: routed stages were compared on one machine only.
 - Closed: top mutant 104 (formerly 102) is proven equivalent to the RTL by `make prove-refit`, which CI runs. Mutant
   108 of the mended packer is caught by the `ecc` run's second case.
-- `tb/pending` lists the four open items above with their figures. Clean-checkout CI (`.ci/run`, empty HOME) passed
-  13 of 13 steps on commit `3f2d5c9` in 14 min 45 s (23:11 to 23:26 UTC on 2026-12-24), and on `7e6f819` in 30 min
-  39 s on a machine busy with run P30's detailed routing.
+- `tb/pending` lists the scan, SRAM clock and power items of the signed-off layout with their figures. Clean-checkout CI
+  (`.ci/run`, empty HOME) passed 13 of 13 steps on commit `0d47917` in 16 min 0 s (04:19 to 04:35 UTC on 2026-12-25),
+  and on `94c1278` and `5f7ddd1` before it, each while run P31 was building.
 
-The own checks and where they stand (run P30's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
-and SRAM clocks, and failed scan shift and SRAM clocks; run P23, the empty build of release 1.2, passed all it had):
+The own checks and where they stand (run P31's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
+and SRAM clocks, and failed flat timing at FF, IR split and SRAM clocks; run P30's failed scan shift and SRAM clocks;
+run P23, the empty build of release 1.2, passed all it had):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | FAIL on run P30: the top's nine core chains hold 1,722 or 1,723 flops against the lanes' 1,494 (listed in `tb/pending`); the lane's four chains of 1,493 to 1,494 flops, the fabric chain of 431 and both descriptions pass. PASS on run P28 (chains of 1,446 or 1,447). PASS on the globally placed 52-chain top with run P30's lane (`TOP_DB` set to the global placement, not a sign-off result): all 52 chains shift through, the top's own in at most 1,410 cycles |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on run P31: the lane's four chains of 1,493 to 1,494 flops, the top's eleven core chains of 1,456 or 1,457 and its fabric chain of 431, both descriptions (run P31 fails sign-off). FAIL on run P30, the signed-off layout: nine core chains of 1,722 or 1,723 (listed in `tb/pending`) |
 | top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P28's top (chain 40 at 1,495 flops), and on the detailed placement of the 52-chain top (chain 40 at 1,495 flops, with the clean top passing first) |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
 | four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P30, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P30: skew 91.0 ps at SS (427.5 to 518.5 ps), 83.7 ps at FF, hops within 4.0 ps at SS, flat setup +7.3 ps. FAIL on run P28 (113.6 ps) and P25 (115.2 ps) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS at SS on run P31 (skew 91.1 ps, hops within 4.0 ps), FAIL at FF on its 13.9 ps hold miss (skew 88.1 ps). PASS on run P30: skew 91.0 ps at SS, 83.7 ps at FF. FAIL on run P28 (113.6 ps) and P25 (115.2 ps) |
 | SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P30): lane utilization 57.05%, SLVT 2.19% and 6.76%, hold buffers 3.75% and 1.75% |
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P30): lane 0.342%, top 1.281%, 1.623% together against 2% |
-| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on the detailed placement of the 52-chain top (chains of 1,409 or 1,410 against the lane's 1,494) with run P30's placed lane, and `make check-floorplan-fault` failed as it must (chain 40 at 1,495 flops). FAIL on run P30's placed top (50 chains, nine of 1,722 or 1,723) |
+| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P31, with the rule of `4 * LANES + 12` chains and no top chain longer than the lane's longest; on run P30's placed top that rule fails (50 chains, 1,722 or 1,723 flops), and `make check-floorplan-fault` fails as it must |
 | mutant 104 (formerly 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
-| rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with `mixed_rate` a listed miss (4,743 cycles against 4,704); `stream_rate` 3,181 of 3,424, `fallback_rate` 2,448 of 2,560 |
+| rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with no listed miss (commit `cee3105` and CI): `mixed_rate` 4,512 of 4,704, `stream_rate` 3,177 of 3,424, `fallback_rate` 2,452 of 2,560; at 10, 12 and 14 lanes by hand, all within their bounds |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
 | routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P28's placed lane (`make overlap-fault` after its sign-off) |
 | hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P28's build (21 files with both scan chain descriptions, `runs/p28/handoff_manifest.txt`); P22, P23 (19 files) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on run P30: staging SRAM 3 10.8 ps after its earliest source at SS, 2.4 ps at FF, row 0 metadata 1.4 ps after at FF (listed in `tb/pending`, `runs/p30/sram_clocks.txt`); PASS on run P28; FAIL as it must on a release 1.1 build |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`), the vote-hung SRAMs of a release 1.1 build | FAIL on run P31: both metadata SRAMs after row 0's `meta_address[6]` (up to 13.4 ps at SS, 22.2 ps at FF). FAIL on run P30: staging SRAM 3 10.8 ps after at SS, 2.4 ps at FF (listed in `tb/pending`). PASS on run P28; FAIL as it must on a release 1.1 build |
+| scan order changes no logic driver | tree stage (`flow/scan_reorder.tcl`) | the chain-end logic before `0d47917`, on run P31's placed top (`_57391_/B2` moved from `line_tops[51]` to `header[391]`) | PASS over the 12 top chains on the same database with the mended logic; not yet in a layout |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
 The top's mutants pass their bars (30 of 30, 19 of 20 in control logic; `signoff run --only
@@ -188,8 +219,8 @@ mutant run.
 
 ## Release
 
-No release is named after release 1.2. The current layout, run P30 of commit `f15d55c`, passes sign-off at both
-levels but misses four own checks and targets (Status). Release 1.3's build, run P28 of commit `fbf1eaf`
+No release is named after release 1.2. The current signed-off layout, run P30 of commit `f15d55c`, passes sign-off
+at both levels but misses own checks and targets (Status), and run P31 of commit `5f7ddd1` fails sign-off at the top. Release 1.3's build, run P28 of commit `fbf1eaf`
 (`runs/p28_release_build.rst`), failed the core domain's skew. Release 1.2 below is the last release that passed every
 own check and target.
 
