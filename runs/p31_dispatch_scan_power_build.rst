@@ -234,13 +234,19 @@ Open after this run
   18 pins over 60 ps. The tree stage's wider clones and weaker leaves were
   judged on placement estimates only; this is the first routed build with
   them.
-- The RTL check: 974 registers and 46 inputs of staging SRAM 3 differ from
-  the RTL, and 27 RTL registers (``g_row[0].g_lane[0].feed_in_kind[0]``,
-  ``u_dispatch.push_lane[2:0]`` and more) have no partner among 20
-  unnamed netlist flops (``_83741_`` and more, already unnamed in the
-  synthesized netlist). The function groups on the RTL and the gate-level
-  runs on the synthesized netlist pass, so the pairing is a first
-  suspect, but nothing here shows it.
+- The RTL check: 974 of 16,414 registers' next states differ from the
+  RTL. Its list of points (``rtl/points.txt`` in the sign-off folder) has
+  2 that differ (the scan order fault's two) and 972 unmatched, of which
+  512 are the held line's ``u_capture.hold_data`` and 8 its ``hold_tag``,
+  256 the lanes' ``feed_in_data`` and the rest dispatch and metadata
+  registers that the held line feeds, and 46 unmatched inputs of the four
+  staging SRAMs (address, enables). 27 RTL registers
+  (``g_row[0].g_lane[0].feed_in_kind[0]``, ``u_dispatch.push_lane[2:0]``
+  and more) have no partner among 20 unnamed netlist flops (``_83741_``
+  and more, already unnamed in the synthesized netlist). The function
+  groups on the RTL and the gate-level runs on the synthesized netlist
+  pass. The held line is the first suspect; nothing here shows whether the
+  check or the netlist is at fault.
 - Power, IR and the SRAM, skew and chain figures of a signed-off top with
   these mends: none yet.
 

@@ -169,8 +169,8 @@ What is closed and open at this commit (figures from run P30, `runs/p30_packer_r
 - Open: run P31's top sign-off. Equivalence and the gate-level runs fail from the scan order fault (mended in the flow
   by `0d47917`, whose check fails on the old logic on run P31's placed database). Hold misses by 13.9 ps at FF on 18
   endpoints in row 1's packer, the register clock slew reaches 76.7 ps against 60 ps at TT on 18 pins, and the RTL check
-  cannot pair 27 RTL registers with 20 unnamed netlist flops and finds 974 registers that differ. None of these is
-  analysed to its cause yet, except the first.
+  finds 974 registers that differ or stay unmatched, 520 of them the held line's own (and 27 RTL registers without a
+  partner among 20 unnamed netlist flops). None of these is analysed to its cause yet, except the first.
 - Margin. Top setup is +7.3 ps (release 1.2 +9.8 ps) and hold +4.5 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
   hold +4.2 ps (+4.6 ps).
 - Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below.
