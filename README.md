@@ -178,8 +178,8 @@ What is closed and open at this commit (figures from run P30, `runs/p30_packer_r
 - Closed: top mutant 104 (formerly 102) is proven equivalent to the RTL by `make prove-refit`, which CI runs. Mutant
   108 of the mended packer is caught by the `ecc` run's second case.
 - `tb/pending` lists the scan, SRAM clock and power items of the signed-off layout with their figures. Clean-checkout CI
-  (`.ci/run`, empty HOME) passed 13 of 13 steps on commit `0d47917` in 16 min 0 s (04:19 to 04:35 UTC on 2026-12-25),
-  and on `94c1278` and `5f7ddd1` before it, each while run P31 was building.
+  (`.ci/run`, empty HOME) passed 13 of 13 steps on commit `af0d4c1` in 14 min 14 s (04:44 to 04:58 UTC on 2026-12-25;
+  the commits after it change only the run record and this file), and on `94c1278`, `5f7ddd1` and `0d47917` before it.
 
 The own checks and where they stand (run P31's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
 and SRAM clocks, and failed flat timing at FF, IR split and SRAM clocks; run P30's failed scan shift and SRAM clocks;
