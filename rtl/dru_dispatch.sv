@@ -56,10 +56,11 @@ module dru_dispatch #(
   output logic [1:0]                flit_mode,
   output logic [255:0]              flit_data,
 
-  // METADATA WRITES
+  // METADATA WRITES (row A first)
+  input  logic [5:0]                meta_backlog,
   output logic [1:0]                meta_write,
-  output logic [7:0]                meta_address,
-  output logic [63:0]               meta_data
+  output logic [15:0]               meta_address,
+  output logic [127:0]              meta_data
 );
 
   localparam int POSITIONS = LANES / 2;
@@ -404,10 +405,13 @@ module dru_dispatch #(
   logic       emit;
   logic [2:0] flit_count;
   logic [2:0] flit_index;
-  logic       meta_now;
+  logic [1:0] meta_now;
+  logic [1:0] meta_context;
+  logic [1:0] meta_room;
+  logic       older_wants;
+  logic       newer_wants;
   logic       older_meta;
   logic       newer_meta;
-  logic       meta_context;
   logic [2:0] flits_after;
   logic [2:0] meta_after;
   logic       pop;
@@ -420,13 +424,30 @@ module dru_dispatch #(
               & ((flit_index == 3'd0) | context_high[older]);
   assign flits_after = flit_index + {2'd0, emit};
 
-  // METADATA WRITER
-  // The newer context writes its metadata as soon as its line 0 has landed, which the older one
-  // allows only once its own words are written.
-  assign older_meta = older_valid & !context_piece[older] & context_low[older] & (context_meta[older] != context_meta_words[older]);
-  assign newer_meta = newer_valid & !context_piece[newer] & context_low[newer] & (context_meta[newer] != context_meta_words[newer]);
-  assign meta_now = older_meta | newer_meta;
-  assign meta_context = older_meta ? older : newer;
+  // METADATA WRITERS
+  // Each row has a writer of its own. Both contexts keep line 0 in their own image, so the newer
+  // one writes as soon as its line 0 has landed and waits only for an older context of its row.
+  // A row takes a write only while its queue of six can hold it and the write already on its way.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      meta_room[r] = (meta_backlog[3*r +: 3] + {2'd0, meta_write[r]}) < 3'd6;
+    end
+  end
+
+  assign older_wants = older_valid & !context_piece[older] & context_low[older] & (context_meta[older] != context_meta_words[older])
+                     & meta_room[context_row[older]];
+  assign newer_wants = newer_valid & !context_piece[newer] & context_low[newer] & (context_meta[newer] != context_meta_words[newer])
+                     & meta_room[context_row[newer]];
+  assign older_meta = older_wants;
+  assign newer_meta = newer_wants & !(older_wants & (context_row[older] == context_row[newer]));
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      meta_now[r] = (older_meta & (context_row[older] == 1'(r))) | (newer_meta & (context_row[newer] == 1'(r)));
+      meta_context[r] = (older_meta & (context_row[older] == 1'(r))) ? older : newer;
+    end
+  end
+
   assign meta_after = context_meta[older] + {2'd0, older_meta};
   assign pop = older_valid & (flits_after == flit_count) & (context_piece[older] | (context_low[older] & (meta_after == context_meta_words[older])));
   assign context_room = (context_count != 2'd2) | pop;
@@ -438,9 +459,10 @@ module dru_dispatch #(
   logic       read_context;
 
   // A flit leaves in every cycle that has its data, so a half of the slot image is known to be
-  // free one cycle ahead and the next read can land in the cycle after its last use.
-  assign low_free_soon = ((flits_after >= 3'd2) | ((flits_after == 3'd1) & context_high[older]))
-                       & (context_piece[older] | (meta_after + 3'd1 >= context_meta_words[older]));
+  // free one cycle ahead and the next read can land in the cycle after its last use. Line 0 of a
+  // tile goes to its own context's image and may land at once, but a piece also loads the middle
+  // of the image that the older context's second flit sends.
+  assign low_free_soon = !context_piece[newer] | (flits_after >= 3'd2) | ((flits_after == 3'd1) & context_high[older]);
   assign high_free_soon = (flits_after + 3'd1 >= flit_count) & context_high[older];
 
   // The entry to read comes from registers alone, and only the request itself waits for the
@@ -542,7 +564,7 @@ module dru_dispatch #(
       context_flits[older] <= flits_after;
       context_meta[older] <= meta_after;
     end
-    if (newer_meta & !older_meta) begin
+    if (newer_meta) begin
       context_meta[newer] <= context_meta[newer] + 3'd1;
     end
     if (arrival & !arrival_high) begin
@@ -552,15 +574,15 @@ module dru_dispatch #(
 
   // SLOT IMAGE
   // Bits of the 1,024-bit slot image that a load carries: planes and line 1 for a tile, 32
-  // packed 24-bit samples for a piece. Bits 383:320 come from line 1 of a tile but from line 0
-  // of a piece, so they have a gate of their own.
-  logic [319:0] image_low;
+  // packed 24-bit samples for a piece. Bits 319:0 come from line 0 and are kept for each
+  // context, since the metadata words are written from them. Bits 383:320 come from line 1 of
+  // a tile but from line 0 of a piece, so they have a gate of their own.
+  logic [319:0] image_low [2];
+  logic [1:0]   count_low [2];
   logic [63:0]  image_middle;
   logic [447:0] image_high;
-  logic [1:0]   count_low;
   logic [1:0]   count_high;
   logic [383:0] packed_samples;
-  logic         low_clk;
   logic         middle_clk;
   logic         high_clk;
   logic         load_low;
@@ -575,12 +597,21 @@ module dru_dispatch #(
   assign load_high = arrival & arrival_high;
   assign load_middle = arrival & (arrival_high ^ arrival_piece);
 
-  dru_clock_gate u_low_gate (
-    .clk         (core_clk),
-    .enable      (load_low),
-    .test_enable (scan_en),
-    .gated_clk   (low_clk)
-  );
+  for (genvar c = 0; c < 2; c++) begin : g_image
+    logic low_clk;
+
+    dru_clock_gate u_low_gate (
+      .clk         (core_clk),
+      .enable      (load_low & (arrival_context == 1'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      image_low[c] <= arrival_piece ? packed_samples[319:0] : read_data[319:0];
+      count_low[c] <= read_data[321:320];
+    end
+  end
 
   dru_clock_gate u_middle_gate (
     .clk         (core_clk),
@@ -596,25 +627,20 @@ module dru_dispatch #(
     .gated_clk   (high_clk)
   );
 
-  always_ff @(posedge low_clk) begin
-    image_low <= arrival_piece ? packed_samples[319:0] : read_data[319:0];
-    count_low <= read_data[321:320];
-  end
-
   always_ff @(posedge middle_clk) begin
     image_middle <= arrival_piece ? packed_samples[383:320] : read_data[63:0];
   end
 
   always_ff @(posedge high_clk) begin
     image_high <= arrival_piece ? {64'd0, packed_samples} : read_data[511:64];
-    count_high <= count_low;
+    count_high <= count_low[arrival_context];
   end
 
   // FLIT OUTPUT
   always_comb begin
     case (flit_index[1:0])
-      2'd0: flit_data = image_low[255:0];
-      2'd1: flit_data = {image_high[127:0], image_middle, image_low[319:256]};
+      2'd0: flit_data = image_low[older][255:0];
+      2'd1: flit_data = {image_high[127:0], image_middle, image_low[older][319:256]};
       2'd2: flit_data = image_high[383:128];
       default: flit_data = {190'd0, count_high, image_high[447:384]};
     endcase
@@ -634,41 +660,44 @@ module dru_dispatch #(
   // here and reaches the SRAM a cycle after the choice, because the choice does not fit ahead
   // of the SRAM's setup in the rows. The packer reads the words only after the tile's closing
   // flits, long after that.
-  logic        meta_clk;
-  logic [7:0]  meta_next_address;
-  logic [63:0] meta_next_data;
+  for (genvar r = 0; r < 2; r++) begin : g_meta
+    logic        meta_clk;
+    logic [2:0]  word;
+    logic [7:0]  next_address;
+    logic [63:0] next_data;
 
-  assign meta_next_address = context_meta_base[meta_context] + {5'd0, context_meta[meta_context]};
+    assign word = context_meta[meta_context[r]];
+    assign next_address = context_meta_base[meta_context[r]] + {5'd0, word};
 
-  always_comb begin
-    case (context_meta[meta_context])
-      3'd0: meta_next_data = image_low[63:0];
-      3'd1: meta_next_data = image_low[127:64];
-      3'd2: meta_next_data = image_low[191:128];
-      3'd3: meta_next_data = image_low[255:192];
-      default: meta_next_data = image_low[319:256];
-    endcase
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      meta_write <= 2'b00;
-    end else begin
-      meta_write[0] <= meta_now & !context_row[meta_context];
-      meta_write[1] <= meta_now & context_row[meta_context];
+    always_comb begin
+      case (word)
+        3'd0: next_data = image_low[meta_context[r]][63:0];
+        3'd1: next_data = image_low[meta_context[r]][127:64];
+        3'd2: next_data = image_low[meta_context[r]][191:128];
+        3'd3: next_data = image_low[meta_context[r]][255:192];
+        default: next_data = image_low[meta_context[r]][319:256];
+      endcase
     end
-  end
 
-  dru_clock_gate u_meta_gate (
-    .clk         (core_clk),
-    .enable      (meta_now),
-    .test_enable (scan_en),
-    .gated_clk   (meta_clk)
-  );
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        meta_write[r] <= 1'b0;
+      end else begin
+        meta_write[r] <= meta_now[r];
+      end
+    end
 
-  always_ff @(posedge meta_clk) begin
-    meta_address <= meta_next_address;
-    meta_data <= meta_next_data;
+    dru_clock_gate u_meta_gate (
+      .clk         (core_clk),
+      .enable      (meta_now[r]),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
+      meta_address[8*r +: 8] <= next_address;
+      meta_data[64*r +: 64] <= next_data;
+    end
   end
 
   // INVARIANTS
@@ -678,6 +707,7 @@ module dru_dispatch #(
       assert (!(descriptor_write & |(pair_busy & pair_set)));
       assert (!(take_head & push_piece & !active_free_any));
       assert (!(take_head & lane_taken[POSITIONS * int'(push_row) + int'(push_position)]));
+      assert (!(newer_meta & older_meta & (context_row[older] == context_row[newer])));
     end
   end
 

@@ -33,6 +33,7 @@ module dru_row #(
   input  logic                  meta_write,
   input  logic [7:0]            meta_address,
   input  logic [63:0]           meta_data,
+  output logic [2:0]            meta_backlog,
 
   // FEED CHAIN TO POSITION 0
   output logic                  feed_valid,
@@ -343,21 +344,83 @@ module dru_row #(
   end
 
   // METADATA SRAM
+  // Packer reads go first, since the packer's plane assembly has no slack. A write that meets a
+  // read waits in a queue of six, and the dispatch sends a write only while the queue and the
+  // write on its way leave an entry free.
+  localparam int QUEUE = 6;
+
   logic        meta_read;
   logic [7:0]  meta_read_address;
   logic        meta_read_grant;
   logic [63:0] meta_read_data;
+  logic [71:0] queue_entry [QUEUE];
+  logic        queue_clk;
+  logic        write_now;
+  logic        write_queued;
+  logic        dequeue;
+  logic        enqueue;
+  logic [7:0]  sram_write_address;
+  logic [63:0] sram_write_data;
 
-  assign meta_read_grant = meta_read & !meta_write;
+  assign meta_read_grant = meta_read;
+  assign write_queued = (meta_backlog != 3'd0);
+  assign write_now = !meta_read & (write_queued | meta_write);
+  assign dequeue = write_now & write_queued;
+  assign enqueue = meta_write & !(write_now & !write_queued);
+  assign sram_write_address = write_queued ? queue_entry[0][71:64] : meta_address;
+  assign sram_write_data = write_queued ? queue_entry[0][63:0] : meta_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      meta_backlog <= 3'd0;
+    end else begin
+      meta_backlog <= meta_backlog + {2'd0, enqueue} - {2'd0, dequeue};
+    end
+  end
+
+  dru_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (enqueue | dequeue),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // Entries move up by one on each write from the queue, and a new write lands behind the last.
+  for (genvar k = 0; k < QUEUE; k++) begin : g_queue
+    logic [71:0] behind;
+    logic        landing;
+
+    if (k == QUEUE - 1) begin : g_last
+      assign behind = {meta_address, meta_data};
+    end else begin : g_inner
+      assign behind = queue_entry[k+1];
+    end
+
+    assign landing = enqueue & (meta_backlog == 3'(dequeue ? k + 1 : k));
+
+    always_ff @(posedge queue_clk) begin
+      queue_entry[k] <= landing ? {meta_address, meta_data} : dequeue ? behind : queue_entry[k];
+    end
+  end
 
   dru_sram_256x64 u_metadata (
     .clk   (core_clk),
-    .ce    (meta_write | meta_read),
-    .we    (meta_write),
-    .addr  (meta_write ? meta_address : meta_read_address),
-    .wdata (meta_data),
+    .ce    (write_now | meta_read),
+    .we    (write_now),
+    .addr  (meta_read ? meta_read_address : sram_write_address),
+    .wdata (sram_write_data),
     .rdata (meta_read_data)
   );
+
+  // The packer reads a tile's words long after its dispatch has written them.
+  always_ff @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!(enqueue & !dequeue & (meta_backlog == 3'(QUEUE))));
+      for (int k = 0; k < QUEUE; k++) begin
+        assert (!(meta_read & (meta_backlog > 3'(k)) & (queue_entry[k][71:64] == meta_read_address)));
+      end
+    end
+  end
 
   // PACKER
   dru_packer #(

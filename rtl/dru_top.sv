@@ -381,8 +381,9 @@ module dru_top #(
   logic [1:0]             flit_mode;
   logic [255:0]           flit_data;
   logic [1:0]             meta_write;
-  logic [7:0]             meta_address;
-  logic [63:0]            meta_data;
+  logic [5:0]             meta_backlog;
+  logic [15:0]            meta_address;
+  logic [127:0]           meta_data;
 
   dru_dispatch #(
     .LANES     (LANES),
@@ -428,6 +429,7 @@ module dru_top #(
     .flit_last             (flit_last),
     .flit_mode             (flit_mode),
     .flit_data             (flit_data),
+    .meta_backlog          (meta_backlog),
     .meta_write            (meta_write),
     .meta_address          (meta_address),
     .meta_data             (meta_data)
@@ -519,8 +521,9 @@ module dru_top #(
       .flit_last          (flit_last),
       .flit_mode          (flit_mode),
       .meta_write         (meta_write[r]),
-      .meta_address       (meta_address),
-      .meta_data          (meta_data),
+      .meta_address       (meta_address[8*r +: 8]),
+      .meta_data          (meta_data[64*r +: 64]),
+      .meta_backlog       (meta_backlog[3*r +: 3]),
       .feed_valid         (launch_valid),
       .feed_kind          (launch_kind),
       .feed_hop           (launch_hop),
