@@ -577,17 +577,17 @@ module dru_dispatch #(
   // packed 24-bit samples for a piece. Bits 319:0 come from line 0 and are kept for each
   // context, since the metadata words are written from them. Bits 383:320 come from line 1 of
   // a tile but from line 0 of a piece, so they have a gate of their own.
-  logic [319:0] image_low [2];
-  logic [1:0]   count_low [2];
-  logic [63:0]  image_middle;
-  logic [447:0] image_high;
-  logic [1:0]   count_high;
-  logic [383:0] packed_samples;
-  logic         middle_clk;
-  logic         high_clk;
-  logic         load_low;
-  logic         load_middle;
-  logic         load_high;
+  logic [1:0][319:0] image_low;
+  logic [1:0][1:0]   count_low;
+  logic [63:0]       image_middle;
+  logic [447:0]      image_high;
+  logic [1:0]        count_high;
+  logic [383:0]      packed_samples;
+  logic              middle_clk;
+  logic              high_clk;
+  logic              load_low;
+  logic              load_middle;
+  logic              load_high;
 
   for (genvar j = 0; j < 16; j++) begin : g_pack
     assign packed_samples[24*j +: 24] = read_data[32*j +: 24];

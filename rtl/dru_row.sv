@@ -353,7 +353,7 @@ module dru_row #(
   logic [7:0]  meta_read_address;
   logic        meta_read_grant;
   logic [63:0] meta_read_data;
-  logic [71:0] queue_entry [QUEUE];
+  logic [QUEUE-1:0][71:0] queue_entry;
   logic        queue_clk;
   logic        write_now;
   logic        write_queued;
