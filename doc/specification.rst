@@ -334,11 +334,20 @@ builder. Each row must finish a tile in ``2T`` cycles (10 at 16 lanes), so
 two slots would allow only one tile in 13.5 cycles a row. Three slots allow
 one in 9 cycles.
 
+The dispatch must keep up with both rows' metadata SRAMs. It has a metadata
+writer for each row, and each of its two contexts keeps line 0 of its tile,
+which holds the planes, until the tile's words are written. A four-plane tile
+therefore costs the dispatch its four flit cycles rather than five write
+cycles, and the two rows' writes go on side by side. At each metadata SRAM
+the packer's reads go first. A write that meets a read waits in a queue of
+six entries in the row, so the writes fill the cycles between the packer's
+jobs, and the dispatch stops writing to a row only when its queue is full.
+
 After the metadata SRAM, staging is the busiest resource at 14 and 16
 lanes. Its 2 writes and 2 reads a tile take 80% of its cycles at ``T = 5``.
 The line returns come at random cycles, while the two dispatch contexts share
-one slot image and must read each line within two or three cycles to keep a
-flit leaving every cycle. A dispatch read therefore takes staging ahead of a
+the upper part of the slot image and must read each line within two or three
+cycles to keep a flit leaving every cycle. A dispatch read therefore takes staging ahead of a
 line return, and the return waits in a held-line register. A read gives way
 only when a held line meets a second return, because then one of the two
 lines must be written.

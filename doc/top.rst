@@ -29,10 +29,10 @@ Units
      - the two destination status buffers
    * - ``dru_dispatch``
      - tile descriptors, lane choice, the staging reads, the slot image and
-       the feed flits, metadata writes
+       the feed flits, a metadata writer for each row
    * - ``dru_row``
      - one lane row: return flop stage, credits, value queues, grant queue,
-       holding and metadata SRAMs, feed launch sideband
+       holding and metadata SRAMs, metadata write queue, feed launch sideband
    * - ``dru_packer``
      - one row's packer: tile table, three packer slots, metadata reader,
        holding reader and line builder
@@ -264,8 +264,15 @@ A return written directly takes staging for its cycle even
 when it writes nothing there (a destination status line or a dropped
 return), because the address is chosen before the tag is decoded. A pair
 whose line is held does not count as arrived, so dispatch never reads it
-before it is written. Dispatch writes win the metadata SRAM over packer
-reads.
+before it is written.
+
+Packer reads win the metadata SRAM over dispatch writes. A write that meets
+a read waits in a six-entry queue in the row and is written, in order, in the
+next cycles without a read. The row reports its queue depth to the dispatch,
+which starts a row's write only while the queue can take it and the write
+already on its way. The packer reads a tile's words only after its closing
+flits, long after its dispatch, and an assertion checks that no read meets a
+queued write to its address.
 
 Accesses at 12 lanes, with one tile in 6 cycles and each row seeing one tile
 in 12:
