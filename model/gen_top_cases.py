@@ -4,7 +4,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from dru_model import MODE_MIN, isolated_offsets, resolve, resolve_tile
+from dru_model import MODE_MAX, MODE_MIN, MODE_SAMPLE0, isolated_offsets, resolve, resolve_tile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -214,18 +214,21 @@ def workload_maker(rng):
     return fitting_tile(rng, rng.randint(1, 4))
 
 
-# Rate runs resolve by min, and each of their tiles must give the output that the run is for.
-def min_output(maker, fallback):
+# Each tile of a rate run must give the output that the run is for in its command's mode. A tile
+# that gives another is drawn again, and a run whose tiles keep missing stops the generator.
+def output_maker(maker, fallback, mode=MODE_MIN, planes=None):
     def make(rng):
-        code, lines = maker(rng)
-        if resolve(lines, code, MODE_MIN).fallback != fallback:
-            raise SystemExit("a rate run's tile gives the other output")
-        return code, lines
+        for _ in range(64):
+            code, lines = maker(rng)
+            result = resolve(lines, code, mode)
+            if result.fallback == fallback and (planes is None or len(result.kept) == planes):
+                return code, lines
+        raise SystemExit("a rate run's tiles keep giving another output")
     return make
 
 
-fallback_maker = min_output(lambda rng: steep_tile(rng, rng.randint(1, 4)), True)
-compressed_maker = min_output(lambda rng: fitting_tile(rng, rng.randint(1, 4)), False)
+fallback_maker = output_maker(lambda rng: steep_tile(rng, rng.randint(1, 4)), True)
+compressed_maker = output_maker(lambda rng: fitting_tile(rng, rng.randint(1, 4)), False)
 
 
 def one_in_five_maker():
@@ -721,10 +724,40 @@ def mixed_rate_run():
     return run
 
 
+# Every output keeps all four source planes, so each tile takes five metadata words in and five out.
+def planes_rate_run():
+    run = Run("planes_rate", 1515)
+    config = standard_config(run, 64)
+    maker = output_maker(lambda rng: fitting_tile(rng, 4), False, planes=4)
+    for row in range(3):
+        run.command(0, config, MODE_MIN, 0xD4 + row, 0, 4 * row, 64, 4, maker)
+    run.expect(ERRORS, 0)
+    run.expect_counters([0])
+    return run
+
+
+# Tile i of the surface falls back when i mod 4 is 0, in the mode of its command, and every other
+# tile stays compressed. A falling tile has four steep planes, so its five metadata words are
+# written at dispatch and never read.
+def modes_rate_run():
+    run = Run("modes_rate", 1616)
+    pitch = 64
+    config = standard_config(run, pitch)
+    for row, mode in enumerate((MODE_MIN, MODE_MAX, MODE_SAMPLE0, MODE_MIN, MODE_MAX)):
+        fallback = output_maker(lambda rng: steep_tile(rng, 4), True, mode)
+        kept = output_maker(lambda rng: fitting_tile(rng, rng.randint(1, 4)), False, mode)
+        makers = [fallback if (pitch * (4 * row + y) + x) % 4 == 0 else kept for y in range(4) for x in range(pitch)]
+        run.command(0, config, mode, 0xE4 + row, 0, 4 * row, pitch, 4, makers)
+    run.expect(ERRORS, 0)
+    run.expect_counters([0])
+    return run
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (formats_run, random_run, uncompressed_run, ecc_run, ecc_backlog_run, core_reset_run, fabric_reset_run,
-                  config_run, order_run, errors_run, workload_run, fallback_rate_run, stream_rate_run, mixed_rate_run):
+                  config_run, order_run, errors_run, workload_run, fallback_rate_run, stream_rate_run, mixed_rate_run,
+                  planes_rate_run, modes_rate_run):
         run = build()
         path = run.write()
         print(os.path.relpath(path, ROOT), len(run.commands), "commands", len(run.tiles), "tiles", run.summary())
