@@ -137,8 +137,10 @@ module dru_tb #(
 `endif
 
   // RUN SETTINGS
+  localparam int MODES_RATE_SEED = 1;  // latency draws of modes_rate unless +seed is given
   string test_name = "formats";
   int unsigned random_state = 32'h2545_f491;
+  int seed = -1;
   int cycle_limit = 60000;
   int latency_min = 4;
   int latency_max = 40;
@@ -1525,6 +1527,12 @@ module dru_tb #(
     if (test_name != "fallback_rate" && 4 * fallbacks > tile_final_code.size())
       fault($sformatf("%s: %0d of %0d outputs fall back, more than one in four", test_name, fallbacks, tile_final_code.size()));
 
+    // Line 0 of a compressed output holds its plane count less one in bits [1:0]
+    if (test_name == "planes_rate")
+      foreach (tile_final_code[t])
+        if (tile_final_code[t] != 2'd1 || expected_line[tile_first_line[t]][1:0] != 2'd3)
+          fault($sformatf("%s: output of tile %0d does not keep four planes", test_name, t));
+
     configure(0);
     @(negedge core_clk);
     measuring = 1'b1;
@@ -1589,11 +1597,8 @@ module dru_tb #(
   // MAIN
 
   initial begin
-    int seed;
-
     void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed))
-      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+    void'($value$plusargs("seed=%d", seed));
     for (int tag = 0; tag < 256; tag++)
       tag_outstanding[tag] = 1'b0;
     load_case(test_name);
@@ -1681,11 +1686,30 @@ module dru_tb #(
         write_pattern = 1'b1;
         cycle_limit = 30000;
       end
+      // A read due L cycles after its request is returned at the port L + 1 cycles after it. These
+      // two runs are stated in port cycles, so they set one cycle less.
+      "planes_rate": begin
+        latency_min = 7;
+        latency_max = 7;
+        cycle_limit = 20000;
+      end
+      "modes_rate": begin
+        latency_min = 3;
+        latency_max = 59;
+        write_pattern = 1'b1;
+        cycle_limit = 30000;
+        if (seed < 0)
+          seed = MODES_RATE_SEED;
+      end
       default: begin
         fault({"unknown test ", test_name});
         finish_run();
       end
     endcase
+    if (seed >= 0) begin
+      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+      $display("%s: seed %0d", test_name, seed);
+    end
 
     start_up();
     case (test_name)
@@ -1698,7 +1722,7 @@ module dru_tb #(
       "config": run_config();
       "order": run_order();
       "workload": run_workload();
-      "fallback_rate", "stream_rate", "mixed_rate": run_rate();
+      "fallback_rate", "stream_rate", "mixed_rate", "planes_rate", "modes_rate": run_rate();
       default: run_traffic();
     endcase
     final_checks();

@@ -126,11 +126,12 @@ xprop-fault: $(LANE_NETLIST)
 # RATE AT OTHER LANE COUNTS
 # Sign-off runs the top bench at the design's 10 lanes. The rate runs are
 # repeated here at the largest count, where the stream bound is the metadata
-# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6. A run
-# that misses its bound and stands in the list of expected misses is reported
-# with its figure and passes the step.
+# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6. The
+# runs planes_rate and modes_rate are run only here, since sign-off's list of
+# bench runs is full. A run that misses its bound and stands in the list of
+# expected misses is reported with its figure and passes the step.
 RATE_LANES ?= 16
-RATE_TESTS ?= stream_rate mixed_rate fallback_rate
+RATE_TESTS ?= stream_rate mixed_rate fallback_rate planes_rate modes_rate
 RATE_MISSES ?= tests/bench/rate_misses.txt
 
 rate-tests:
