@@ -938,9 +938,21 @@ Test plan
      - Four commands with one output in five falling back, ``l2_wr_ready``
        1 in two cycles of three and reads returned after 4 to 60 cycles,
        held to the stream bound.
+   * - ``planes_rate``
+     - Three commands of compressed sources whose outputs keep all four
+       planes, so that every tile takes five metadata words in and five out,
+       with every read returned 8 cycles after its request at the port, held
+       to the stream bound.
+   * - ``modes_rate``
+     - Five commands in the modes min, max, sample 0, min and max, in which
+       tile ``i`` falls back when ``i`` mod 4 is 0, with ``l2_wr_ready`` 1
+       in two cycles of three and reads returned 4 to 60 cycles after their
+       requests at the port (seed 1 unless ``+seed`` is given), held to the
+       stream bound.
    * - rate at 16 lanes
-     - The three rate runs above with the design built at ``LANES`` = 16
-       (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes.
+     - The five rate runs above with the design built at ``LANES`` = 16
+       (``make rate-tests``). Sign-off runs ``fallback_rate`` at 10 lanes,
+       and ``planes_rate`` and ``modes_rate`` are run only here.
        A run that misses its bound stands, with its figure, in the list of
        expected misses (``tests/bench/rate_misses.txt``), which is empty
        while every run meets its bound. A listed run that fails on its

@@ -267,7 +267,7 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make prove-refit` | the equivalence proof of top mutant 104 and its failing control |
-| `make rate-tests` | the top bench's three rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
+| `make rate-tests` | the top bench's five rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
 | `make threshold-swap-test` | one round of the threshold swap on a five-cell path, and `threshold-swap-fault` on the round without its rule |
 | `make overlap-fault` | the routed repair's placement check seen to fail on an overlap |
 | `make handoff` | the hand-off folder `build/handoff/` from the signed-off levels, with a list of its files, sizes and checksums |
