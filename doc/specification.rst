@@ -340,7 +340,7 @@ which holds the planes, until the tile's words are written. A four-plane tile
 therefore costs the dispatch its four flit cycles rather than five write
 cycles, and the two rows' writes go on side by side. At each metadata SRAM
 the packer's reads go first. A write that meets a read waits in a queue of
-six entries in the row, so the writes fill the cycles between the packer's
+eight entries in the row, so the writes fill the cycles between the packer's
 jobs, and the dispatch stops writing to a row only when its queue is full.
 
 After the metadata SRAM, staging is the busiest resource at 14 and 16

@@ -267,7 +267,7 @@ whose line is held does not count as arrived, so dispatch never reads it
 before it is written.
 
 Packer reads win the metadata SRAM over dispatch writes. A write that meets
-a read waits in a six-entry queue in the row and is written, in order, in the
+a read waits in an eight-entry queue in the row and is written, in order, in the
 next cycles without a read. The row reports its queue depth to the dispatch,
 which starts a row's write only while the queue can take it and the write
 already on its way. The packer reads a tile's words only after its closing

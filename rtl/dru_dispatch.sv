@@ -57,7 +57,7 @@ module dru_dispatch #(
   output logic [255:0]              flit_data,
 
   // METADATA WRITES (row A first)
-  input  logic [5:0]                meta_backlog,
+  input  logic [7:0]                meta_backlog,
   output logic [1:0]                meta_write,
   output logic [15:0]               meta_address,
   output logic [127:0]              meta_data
@@ -427,10 +427,10 @@ module dru_dispatch #(
   // METADATA WRITERS
   // Each row has a writer of its own. Both contexts keep line 0 in their own image, so the newer
   // one writes as soon as its line 0 has landed and waits only for an older context of its row.
-  // A row takes a write only while its queue of six can hold it and the write already on its way.
+  // A row takes a write only while its queue of eight can hold it and the write already on its way.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      meta_room[r] = (meta_backlog[3*r +: 3] + {2'd0, meta_write[r]}) < 3'd6;
+      meta_room[r] = (meta_backlog[4*r +: 4] + {3'd0, meta_write[r]}) < 4'd8;
     end
   end
 

@@ -33,7 +33,7 @@ module dru_row #(
   input  logic                  meta_write,
   input  logic [7:0]            meta_address,
   input  logic [63:0]           meta_data,
-  output logic [2:0]            meta_backlog,
+  output logic [3:0]            meta_backlog,
 
   // FEED CHAIN TO POSITION 0
   output logic                  feed_valid,
@@ -345,9 +345,9 @@ module dru_row #(
 
   // METADATA SRAM
   // Packer reads go first, since the packer's plane assembly has no slack. A write that meets a
-  // read waits in a queue of six, and the dispatch sends a write only while the queue and the
+  // read waits in a queue of eight, and the dispatch sends a write only while the queue and the
   // write on its way leave an entry free.
-  localparam int QUEUE = 6;
+  localparam int QUEUE = 8;
 
   logic        meta_read;
   logic [7:0]  meta_read_address;
@@ -363,7 +363,7 @@ module dru_row #(
   logic [63:0] sram_write_data;
 
   assign meta_read_grant = meta_read;
-  assign write_queued = (meta_backlog != 3'd0);
+  assign write_queued = (meta_backlog != 4'd0);
   assign write_now = !meta_read & (write_queued | meta_write);
   assign dequeue = write_now & write_queued;
   assign enqueue = meta_write & !(write_now & !write_queued);
@@ -372,9 +372,9 @@ module dru_row #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      meta_backlog <= 3'd0;
+      meta_backlog <= 4'd0;
     end else begin
-      meta_backlog <= meta_backlog + {2'd0, enqueue} - {2'd0, dequeue};
+      meta_backlog <= meta_backlog + {3'd0, enqueue} - {3'd0, dequeue};
     end
   end
 
@@ -396,7 +396,7 @@ module dru_row #(
       assign behind = queue_entry[k+1];
     end
 
-    assign landing = enqueue & (meta_backlog == 3'(dequeue ? k + 1 : k));
+    assign landing = enqueue & (meta_backlog == 4'(dequeue ? k + 1 : k));
 
     always_ff @(posedge queue_clk) begin
       queue_entry[k] <= landing ? {meta_address, meta_data} : dequeue ? behind : queue_entry[k];
@@ -415,9 +415,9 @@ module dru_row #(
   // The packer reads a tile's words long after its dispatch has written them.
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
-      assert (!(enqueue & !dequeue & (meta_backlog == 3'(QUEUE))));
+      assert (!(enqueue & !dequeue & (meta_backlog == 4'(QUEUE))));
       for (int k = 0; k < QUEUE; k++) begin
-        assert (!(meta_read & (meta_backlog > 3'(k)) & (queue_entry[k][71:64] == meta_read_address)));
+        assert (!(meta_read & (meta_backlog > 4'(k)) & (queue_entry[k][71:64] == meta_read_address)));
       end
     end
   end

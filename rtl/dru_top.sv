@@ -381,7 +381,7 @@ module dru_top #(
   logic [1:0]             flit_mode;
   logic [255:0]           flit_data;
   logic [1:0]             meta_write;
-  logic [5:0]             meta_backlog;
+  logic [7:0]             meta_backlog;
   logic [15:0]            meta_address;
   logic [127:0]           meta_data;
 
@@ -523,7 +523,7 @@ module dru_top #(
       .meta_write         (meta_write[r]),
       .meta_address       (meta_address[8*r +: 8]),
       .meta_data          (meta_data[64*r +: 64]),
-      .meta_backlog       (meta_backlog[3*r +: 3]),
+      .meta_backlog       (meta_backlog[4*r +: 4]),
       .feed_valid         (launch_valid),
       .feed_kind          (launch_kind),
       .feed_hop           (launch_hop),
