@@ -232,3 +232,121 @@ proc delay_register_tree {port_net masters} {
   puts [format "register tree: %s from %s to %s, gated registers %.1f ps later at the median, %.1f ps before" \
     [$driver getName] $original $best $best_gap $first_gap]
 }
+
+# FAR LEAVES
+# The tree builder can leave a register leaf buffer far from part of its
+# sinks, where a small group of registers is placed away from the rest of its
+# tree (run P31: fabric leaves reached sinks 112 um away, and the register
+# clock slew was 76.7 ps at TT). Each leaf buffer with a sink farther than
+# max_distance (Manhattan) has its sinks cut at the widest gaps until each
+# part spans at most max_distance (half perimeter), and its dummy loads are
+# removed. The buffer moves to its first part's centre, and each other part
+# gets a buffer of part_master on the leaf's input net at its own centre,
+# whose driver becomes driver_master. The depth of the tree is unchanged, and
+# the balance steps that follow see the new leaves.
+proc gap_split {points limit} {
+  set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] == 1 || $dx + $dy <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [gap_split [lrange $sorted 0 [expr {$cut - 1}]] $limit] [gap_split [lrange $sorted $cut end] $limit]]
+}
+
+proc split_far_leaves {max_distance part_master driver_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set limit [expr {int($max_distance * 1000)}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [clock_gate_sinks $net] {
+      if {[is_flop [$iterm getInst]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+
+  set split 0
+  foreach leaf [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves] {
+    set net [[$leaf findITerm Y] getNet]
+    lassign [iterm_centre [$leaf findITerm Y]] x y
+    set points {}
+    set loads {}
+    set farthest 0
+    foreach iterm [clock_gate_sinks $net] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+        continue
+      }
+      set point [iterm_centre $iterm]
+      set farthest [expr {max($farthest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+      lappend points [concat $point [list $iterm]]
+    }
+    if {$farthest <= $limit} {
+      continue
+    }
+    set input [[$leaf findITerm A] getNet]
+    set touch [list [$input isDoNotTouch] [$net isDoNotTouch]]
+    $input setDoNotTouch 0
+    $net setDoNotTouch 0
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    set parts [gap_split $points $limit]
+    set insts [list $leaf]
+    for {set i 1} {$i < [llength $parts]} {incr i} {
+      set buffer [odb::dbInst_create $block [$db findMaster $part_master] [$leaf getName]_part$i]
+      set part_net [odb::dbNet_create $block [$net getName]_part$i]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $part_net
+      foreach point [lindex $parts $i] {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      $part_net setDoNotTouch [lindex $touch 1]
+      lappend insts $buffer
+    }
+    $input setDoNotTouch [lindex $touch 0]
+    $net setDoNotTouch [lindex $touch 1]
+    foreach inst $insts part $parts {
+      set xs [lmap p $part {lindex $p 0}]
+      set ys [lmap p $part {lindex $p 1}]
+      $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    if {[llength $parts] > 1} {
+      set driver [net_driver $input]
+      if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        $driver swapMaster [$db findMaster $driver_master]
+      }
+    }
+    puts [format "far leaf: %s, farthest sink %.1f um, %d parts, %d dummy loads removed" [$leaf getName] \
+      [expr {$farthest / 1000.0}] [llength $parts] [llength $loads]]
+    incr split
+  }
+  puts "far leaves split: $split"
+}

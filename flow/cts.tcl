@@ -104,6 +104,10 @@ if {[info exists ::env(CTS_GATE_CLUSTER_SIZE)]} {
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+if {[info exists ::env(SPLIT_FAR_LEAVES)]} {
+  split_far_leaves $::env(CTS_CLUSTER_DIAMETER) {*}$::env(SPLIT_FAR_LEAVES)
+  legalize
+}
 
 set port_net [[$block findBTerm core_clk] getNet]
 if {[llength $capture_clocks]} {

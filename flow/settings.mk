@@ -117,7 +117,9 @@ dru_lane_cts_ENV = CLOCK_GATE_SINKS=20 CLOCK_GATE_EXTENT=24 \
 # each early leaf of the tree builder takes a weaker buffer, down to BUFx2,
 # before the groups are balanced. On run P30's placed top the tree stage then
 # made 1,179 gates and 471 balance buffers, against 1,369 and 690.
-TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL \
+# Register leaves with sinks beyond the cluster diameter are split
+# (split_far_leaves in clock_gates.tcl).
+TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL SPLIT_FAR_LEAVES="BUFx8_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" \
   CLOCK_GATE_SPREAD=2 LEAF_SIZES="BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL"
 TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16 CAPTURE_LEAD=20
 dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD) \
