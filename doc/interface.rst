@@ -558,14 +558,17 @@ first source line and the acceptance of its last destination line.
        register each.
    * - ``N`` tiles of a stream of compressed sources, at most one in four
        falling back, counted as for the workload figure of the
-       *Kaikoura-DRU specification* and with ``l2_wr_ready`` 1 in at least
-       two cycles of three
+       *Kaikoura-DRU specification*, with ``l2_wr_ready`` 1 in at least
+       two cycles of three and every read returned at most 70 cycles after
+       its request
      - at most ``max(64 * N / LANES, 5 * N) + 64`` cycles
      - Each lane takes 64 cycles a tile and loads the next into its second
        input slot while the first runs, and the lane choice keeps every lane
        in use. The 64 extra cycles cover where the ends of the count fall
        within the lanes' tiles, and ``5 * N`` is the metadata SRAM limit
-       (*Kaikoura-DRU specification*, Throughput and bandwidth).
+       (*Kaikoura-DRU specification*, Throughput and bandwidth). Longer read
+       latencies leave the lanes waiting for source lines, because the fetch
+       allocates at most 32 tiles ahead of dispatch (the descriptor queue).
 
 Configuration
 -------------
@@ -705,6 +708,19 @@ counted from the edge at which its event is seen at the ports.
        ``ERRORS.RESERVED``, ``ERRORS.COMMAND``
      - no port event
      - no later than the command's ``cmd_done``
+   * - ``STATUS.CORE_IDLE``
+     - the acceptance of a command (0), or the ``cmd_done`` after which no
+       command is in progress (1)
+     - 1 cycle after the acceptance, and the edge at which that ``cmd_done``
+       is seen
+   * - applied state
+     - the apply of a committed set (``cmd_ready`` is 1 from 2 cycles after
+       it)
+     - 1 cycle after the apply
+
+A set sampled at the last edge at which ``cmd_ready`` is 1 before a commit
+is applied shows ``CORE_IDLE`` 0 even with no command in progress, because a
+command can still be accepted at that edge.
 
 Resets
 ------
