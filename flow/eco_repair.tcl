@@ -31,15 +31,51 @@ puts "before: $before"
 
 # NETS AND CELLS BEFORE
 # Each net's pins and their cells' places, to find the wires that the repair
-# makes stale.
+# makes stale, and each pin's access points. A cell resized in place keeps
+# the wires on a pin whose new shapes still hold every old access point, so
+# that a routed SRAM clock swap does not make the clock net above it stale.
+# Where any new master made the net stale, such swaps had a 382 um clock net
+# rerouted on lower layers, which moved its sinks by up to 22 ps (run P31:
+# hold -13.9 ps at FF and both metadata SRAMs after their sources, where the
+# repair had read +5.0 ps and a lead of 6.9 and 10.6 ps).
 set block [ord::get_db_block]
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]:[[$inst getMaster] getName]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[$inst getOrient]"
   }
   return [lsort $pins]
+}
+proc access_points {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  set points {}
+  foreach ap [$iterm getPrefAccessPoints] {
+    lassign [$ap getPoint] ax ay
+    lappend points [list [[$ap getLayer] getName] [expr {$x + $ax}] [expr {$y + $ay}]]
+  }
+  return $points
+}
+proc pin_holds {iterm points} {
+  if {![llength $points]} {
+    return 0
+  }
+  set shapes [$iterm getGeometries]
+  foreach point $points {
+    lassign $point layer x y
+    set inside 0
+    foreach shape $shapes {
+      lassign $shape pin_layer box
+      if {[$pin_layer getName] eq $layer && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
 }
 set signatures [dict create]
 foreach net [$block getNets] {
@@ -48,10 +84,22 @@ foreach net [$block getNets] {
   }
   dict set signatures [$net getName] [net_signature $net]
 }
+set pin_access [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set pin_access [$inst getName]/[[$iterm getMTerm] getName] [access_points $iterm]
+    }
+  }
+}
 
 # REPAIR
 # Cells that the repair leaves as they were are locked around detailed
 # placement, so that only new and resized cells move.
+set swapped_srams {}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -81,8 +129,25 @@ if {abs($extracted - $before_setup) > 0.01} {
 if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
   source flow/sram_lead.tcl
   hold_clock_nets 0
-  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4
+  # An SRAM clock buffer takes only masters whose input pin holds the access
+  # points of its routed wire, so that the clock net above it keeps its wire
+  # (see NETS AND CELLS BEFORE). The buffers stay where they are and grow in
+  # place, as resized fixed cells do below.
+  proc input_wire_holds {driver} {
+    global pin_access
+    set key [$driver getName]/A
+    return [expr {[dict exists $pin_access $key] && [pin_holds [$driver findITerm A] [dict get $pin_access $key]]}]
+  }
+  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4 input_wire_holds
   hold_clock_nets 1
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend swapped_srams $inst
+    }
+  }
   # The repair refuses parasitics that the swaps left stale (EST-0104).
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -142,7 +207,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $swapped_srams] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -250,20 +315,47 @@ proc nets_cut_on_pins {} {
 # in its first. Those wires are taken out with the stale ones, so that the
 # router reaches the pin from an access point again.
 set cut [nets_cut_on_pins]
+# 0 where no cell on the net was resized, 1 where every resized cell's pin
+# still holds its access points, 2 otherwise.
+proc resized_pins {net} {
+  global masters pin_access
+  set state 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      set key $name/[[$iterm getMTerm] getName]
+      if {![dict exists $pin_access $key] || ![pin_holds $iterm [dict get $pin_access $key]]} {
+        return 2
+      }
+      set state 1
+    }
+  }
+  return $state
+}
 set stale 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] || $net in $cut} {
+  set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net] || $net in $cut}]
+  if {!$changed} {
+    set resized [resized_pins $net]
+    set changed [expr {$resized == 2}]
+    if {$resized == 1 && [$net getWire] ne "NULL"} {
+      incr kept
+    }
+  }
+  if {$changed} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr stale
   }
 }
-puts "nets to reroute: $stale, [llength $cut] of them cut inside their own pins"
+puts "nets to reroute: $stale, [llength $cut] of them cut inside their own pins; $kept routed nets kept over resized pins"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # ROUTE

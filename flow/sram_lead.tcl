@@ -357,7 +357,10 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
 # corner keeps less of the lead (run P30: row 0's metadata SRAM came level
 # with its source at SS and 1.4 ps after it at FF, and a BUFx12f there put it
 # 13.0 and 4.9 ps ahead).
-proc floor_sram_clocks_routed {room lead rounds} {
+#
+# With keep given, a driver takes only the masters for which the command
+# keep, called with the driver swapped to that master, returns 1.
+proc floor_sram_clocks_routed {room lead rounds {keep {}}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach size {x2 x3 x4 x6f x8 x12f} {
@@ -388,7 +391,7 @@ proc floor_sram_clocks_routed {room lead rounds} {
       if {$arrival >= $floor - 1.0} {
         if {$arrival > $earliest - $lead && ![dict exists $swapped $name]} {
           dict set swapped $name 1
-          lead_routed_sram $sram $driver $floor $lead $candidates
+          lead_routed_sram $sram $driver $floor $lead [usable_masters $driver $candidates $keep]
           incr changed
         }
         continue
@@ -398,7 +401,7 @@ proc floor_sram_clocks_routed {room lead rounds} {
         set original [[$driver getMaster] getName]
         set best {}
         set slowest {}
-        foreach master $candidates {
+        foreach master [usable_masters $driver $candidates $keep] {
           replace_cell $name $master
           set trial [sink_arrival $clock]
           if {$slowest eq "" || $trial > [lindex $slowest 1]} {
@@ -423,6 +426,22 @@ proc floor_sram_clocks_routed {room lead rounds} {
       break
     }
   }
+}
+
+proc usable_masters {driver candidates keep} {
+  if {![llength $keep]} {
+    return $candidates
+  }
+  set original [$driver getMaster]
+  set usable {}
+  foreach name $candidates {
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    if {[{*}$keep $driver]} {
+      lappend usable $name
+    }
+  }
+  $driver swapMaster $original
+  return $usable
 }
 
 # Swaps the driver of a late SRAM's clock pin for the candidate that sets the
