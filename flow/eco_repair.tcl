@@ -140,12 +140,35 @@ if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
   }
   floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4 input_wire_holds
   hold_clock_nets 1
+  # A buffer that grows onto a fixed cell, such as a tap at a row's end, is
+  # left to the legalizer (run P32 before this rule: DPL-0033, a BUFx12f
+  # over an edge tap).
+  set grown_buffers {}
+  set fixed_boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend grown_buffers $inst
+    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend fixed_boxes [$inst getBBox]
+    }
+  }
+  foreach inst $grown_buffers {
+    set box [$inst getBBox]
+    set clear 1
+    foreach cell $fixed_boxes {
+      if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax]
+          && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
       $inst setPlacementStatus FIRM
       lappend swapped_srams $inst
+    } else {
+      puts "placement: [$inst getName] grows onto a fixed cell and is left to the legalizer"
     }
   }
   # The repair refuses parasitics that the swaps left stale (EST-0104).
