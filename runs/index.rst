@@ -500,6 +500,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 11,088
      - 65,716
+   * - P32
+     - dru_lane
+     - clone built up to ``aeec342``; rebuilt from its tree stage, equal to run P29's lane by checksum, sign-off (PASS)
+     - +28.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P32
+     - dru_top (10 lanes)
+     - metadata writer for each row and write queues, far clock leaves split, routed repair keeps wires over resized pins; sign-off PASS; scan shift (chains of 1,598) and SRAM clocks at FF fail
+     - +7.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,365
+     - 73,440
 
 Records:
 
@@ -563,3 +583,7 @@ Records:
   step and the routed SRAM lead laid out; sign-off fails at the top, first
   from a scan order fault in the tree stage, now mended in the flow
   (``p31_dispatch_scan_power_build.rst``)
+- P32: a metadata writer for each row and the metadata write queues laid
+  out with the mends of run P31's misses (SIGNOFF PASS at both levels; the
+  top's chains, one staging SRAM's clock at FF and the top's power miss)
+  (``p32_metadata_writer_build.rst``)
