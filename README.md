@@ -152,7 +152,8 @@ another run):
 - Closed: the top's refit mutant (105 on run P32, 104 and 102 before) is proven equivalent to the RTL by `make
   prove-refit`, which CI runs.
 - `tb/pending` lists the scan, SRAM clock and power items of the signed-off layout with their figures. Clean-checkout CI
-  (`.ci/run`, empty HOME) passed 13 of 13 steps on commit `e15f491` in 13 min 49 s (08:41 UTC on 2026-12-25).
+  (`.ci/run`, empty HOME) passed 13 of 13 steps on commit `9867893` in 15 min 40 s (10:51 to 11:07 UTC on 2026-12-25;
+the commit after it changes only this file), and on `e15f491` before it.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P32's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
