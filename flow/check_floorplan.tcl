@@ -490,12 +490,12 @@ if {$level eq "dru_lane" && [llength $lengths]} {
 }
 
 # At the top the lanes' chains come first, four for each lane instance, then
-# eleven core chains of the top's own and the fabric chain last. No chain of
+# twelve core chains of the top's own and the fabric chain last. No chain of
 # the top's own may be longer than the longest lane chain, which is traced in
 # the lane's database (LANE_DB), so that the lanes set the shift cycles.
 if {$level eq "dru_top"} {
-  if {$chains != 4 * $lane_count + 12} {
-    fail "the top has $chains scan chains for $lane_count lanes, not [expr {4 * $lane_count + 12}]"
+  if {$chains != 4 * $lane_count + 13} {
+    fail "the top has $chains scan chains for $lane_count lanes, not [expr {4 * $lane_count + 13}]"
   }
   dict for {chain entry} $own_chains {
     set expected [expr {$chain == $chains - 1 ? "fabric_clk" : "core_clk"}]

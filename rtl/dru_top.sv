@@ -47,8 +47,8 @@ module dru_top #(
 
   // SCAN
   input  logic                  scan_en,
-  input  logic [4*LANES+11:0]   scan_in,
-  output logic [4*LANES+11:0]   scan_out
+  input  logic [4*LANES+12:0]   scan_in,
+  output logic [4*LANES+12:0]   scan_out
 );
 
   localparam int POSITIONS = LANES / 2;
@@ -731,6 +731,6 @@ module dru_top #(
 
   // SCAN
   // The chains of the top are stitched after placement, so their outputs are tied low here.
-  assign scan_out[4*LANES +: 12] = 12'd0;
+  assign scan_out[4*LANES +: 13] = 13'd0;
 
 endmodule

@@ -4,7 +4,7 @@ module dru_tb #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 4 * LANES + 12;
+  localparam int CHAINS = 4 * LANES + 13;
   localparam int RECORD_LIMIT = 8192;
   localparam int ERROR_LIMIT = 20;
 

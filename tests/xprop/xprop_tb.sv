@@ -22,7 +22,7 @@ module xprop_tb;
   // Every input is held at a known idle value, so only missing resets can
   // leave a control output unknown.
 `ifdef TOP
-  localparam int CHAINS = 4 * `LANES + 12;
+  localparam int CHAINS = 4 * `LANES + 13;
 
   wire              l2_rreq_valid;
   wire              l2_rret_ready;
