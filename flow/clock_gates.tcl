@@ -141,7 +141,7 @@ proc clock_ancestry {net} {
   while {$net ne "NULL"} {
     lappend nets [$net getName]
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
@@ -272,7 +272,7 @@ proc split_far_leaves {max_distance part_master driver_master} {
   set limit [expr {int($max_distance * 1000)}]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![is_buffer [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -340,7 +340,7 @@ proc split_far_leaves {max_distance part_master driver_master} {
     }
     if {[llength $parts] > 1} {
       set driver [net_driver $input]
-      if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      if {$driver ne "NULL" && [is_buffer [[$driver getMaster] getName]]} {
         $driver swapMaster [$db findMaster $driver_master]
       }
     }

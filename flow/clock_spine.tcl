@@ -157,7 +157,7 @@ proc clock_source_net {net} {
       return $net
     }
     set master [[$driver getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[is_buffer $master]} {
       set net [[$driver findITerm A] getNet]
     } elseif {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
@@ -192,7 +192,7 @@ proc leaf_groups {port_net} {
   set root [$port_net getName]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[is_buffer $master]} {
       set input [$inst findITerm A]
     } elseif {[string match ICG* $master]} {
       set input [$inst findITerm CLK]
@@ -246,7 +246,7 @@ proc tree_driver {iterm} {
     if {[$pin isOutputSignal]} {
       set inst [$pin getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
+      if {[is_buffer $master] || [string match ICG* $master]} {
         return $inst
       }
       return NULL
@@ -261,8 +261,11 @@ proc tree_input {inst} {
 
 # The target is kept from the first round, since groups that one round
 # raised past it would raise the percentile of the next (run P18: 343.7 and
-# then 352.6 ps at the tree stage).
+# then 352.6 ps at the tree stage). A delay buffer in front of a single pin
+# (a tree buffer or a clock gate) is BALANCE_PIN_BUFFER where that is given;
+# the rest that a group takes on its register pins stays with master.
 proc raise_early_groups {port_net fraction window step master {target {}}} {
+  set pin_master [expr {[info exists ::env(BALANCE_PIN_BUFFER)] ? $::env(BALANCE_PIN_BUFFER) : $master}]
   set groups [leaf_groups $port_net]
   if {$target eq ""} {
     set target [percentile [lmap g $groups {lindex $g 2}] $fraction]
@@ -323,7 +326,7 @@ proc raise_early_groups {port_net fraction window step master {target {}}} {
       set load [$iterm getInst]
       set load_master [[$load getMaster] getName]
       if {[dict exists $need [$load getName]] || [string match fakeram* $load_master]
-          || !([string match BUF* $load_master] || [string match ICG* $load_master] || [[$load getMaster] isBlock])} {
+          || !([is_buffer $load_master] || [string match ICG* $load_master] || [[$load getMaster] isBlock])} {
         continue
       }
       set up $inst
@@ -346,7 +349,7 @@ proc raise_early_groups {port_net fraction window step master {target {}}} {
     lassign [$inst getLocation] x y
     set input [tree_input $inst]
     for {set i 0} {$i < $count} {incr i} {
-      delay_pins [$input getNet] [list $input] $master $x $y clock_balance
+      delay_pins [$input getNet] [list $input] $pin_master $x $y clock_balance
       incr added
       if {![dict exists $own $name]} {
         incr shared

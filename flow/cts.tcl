@@ -129,7 +129,7 @@ proc tree_root {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[is_buffer [[$inst getMaster] getName]]} {
         return [tree_root [[$inst findITerm A] getNet]]
       }
       return $net
@@ -153,7 +153,7 @@ proc leaf_nets {root} {
         incr flops
       }
     }
-    if {$flops && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]
+    if {$flops && $driver ne "NULL" && [is_buffer [[$driver getMaster] getName]]
         && [[tree_root $net] getName] eq $root} {
       lappend leaves [list $net $driver]
     }
@@ -171,7 +171,7 @@ proc vote_flop {votes_name flop root} {
     set clock [[$gate findITerm CLK] getNet]
     set gate [net_driver $clock]
   }
-  if {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]] && [[tree_root $clock] getName] eq $root} {
+  if {$gate ne "NULL" && [is_buffer [[$gate getMaster] getName]] && [[tree_root $clock] getName] eq $root} {
     dict incr votes [$clock getName]
   }
 }

@@ -57,6 +57,13 @@ proc repair_design_scan_free {} {
   sta::worst_slack_cmd min
 }
 
+# A buffer: the kit's BUF cells and its delay cells (HB), which the top's
+# clock balance puts in front of a single clock pin. Walks through the clock
+# tree and through buffered nets pass both.
+proc is_buffer {master} {
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
 # Nets of the clock network, from the clock ports through buffers, inverters
 # and clock gates.
 proc clock_network_nets {ports} {
@@ -80,7 +87,7 @@ proc clock_network_nets {ports} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {([string match BUF* $master] || [string match INV* $master]) && $pin eq "A"} {
+      if {([is_buffer $master] || [string match INV* $master]) && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
         set out [[$inst findITerm GCLK] getNet]
@@ -168,7 +175,7 @@ proc buffered_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[is_buffer [[$inst getMaster] getName]]} {
       set sinks [concat $sinks [buffered_sinks [[$inst findITerm Y] getNet]]]
     } else {
       lappend sinks $iterm
@@ -182,7 +189,7 @@ proc buffered_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[is_buffer [[$inst getMaster] getName]]} {
         return [buffered_driver [[$inst findITerm A] getNet]]
       }
       return $inst

@@ -119,9 +119,15 @@ dru_lane_cts_ENV = CLOCK_GATE_SINKS=20 CLOCK_GATE_EXTENT=24 \
 # made 1,179 gates and 471 balance buffers, against 1,369 and 690.
 # Register leaves with sinks beyond the cluster diameter are split
 # (split_far_leaves in clock_gates.tcl).
+# A balance delay in front of a single tree buffer or clock gate is the kit's
+# delay cell HB1xp67 in SLVT, like the BUFx4 that it replaces. Swapped in
+# place on run P32's extraction, where 1,067 of its 1,118 balance buffers drove
+# one pin, HB1xp67 gave a median 29.5 ps a cell at SS against 27.5 ps and took
+# 1.44 mW against 4.28 mW at SS; the balance buffers were 5.27 mW of the clock
+# network's 12.41 mW at TT.
 TOP_CLOCK = CTS_GATE_CLUSTER_SIZE=16 CTS_GATE_CLUSTER_DIAMETER=40 CTS_LEAF_BUFFER=BUFx8_ASAP7_75t_SL SPLIT_FAR_LEAVES="BUFx8_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" \
   CLOCK_GATE_SPREAD=2 LEAF_SIZES="BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL"
-TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16 CAPTURE_LEAD=20
+TOP_BALANCE = BALANCE_FRACTION=0.75 BALANCE_WINDOW=16 CAPTURE_LEAD=20 BALANCE_PIN_BUFFER=HB1xp67_ASAP7_75t_SL
 dru_top_cts_ENV = SPINE_STEP=100 SPINE_OFFSET=8 CAPTURE_COMB="16 8" SCAN_REORDER=1 $(TOP_REPAIR) $(TOP_HOLD) \
   $(TOP_CLOCK) $(TOP_BALANCE) $(SRAM_CLOCKS)
 

@@ -95,7 +95,7 @@ proc net_arrival {net} {
 
 proc climb_net {net} {
   set driver [net_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "NULL" || ![is_buffer [[$driver getMaster] getName]]} {
     return NULL
   }
   set above [[$driver findITerm A] getNet]

@@ -46,7 +46,8 @@ if {[catch {
   # CELL COUNTS AND AREAS
   # Cells are the standard cells of class CORE, as in the flow's reports, so
   # taps, fill and decaps are left out. Hold buffers are the resizer's hold*
-  # instances and every delay cell (HB*).
+  # instances and every delay cell (HB*) but the clock balance's
+  # (clock_balance*), which sit in the clock tree.
   set cells 0
   set slvt 0
   set cell_area 0.0
@@ -71,7 +72,8 @@ if {[catch {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+    if {[string match hold* [$inst getName]]
+        || ([string match HB* [$master getName]] && ![string match clock_balance* [$inst getName]])} {
       incr hold_buffers
       set hold_area [expr {$hold_area + $area}]
     }
