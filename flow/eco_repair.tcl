@@ -138,7 +138,12 @@ if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
     set key [$driver getName]/A
     return [expr {[dict exists $pin_access $key] && [pin_holds [$driver findITerm A] [dict get $pin_access $key]]}]
   }
-  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4 input_wire_holds
+  # The lead is judged at FF too (SRAM_ROUTED_FAST_LEAD).
+  set fast {}
+  if {[info exists ::env(SRAM_ROUTED_FAST_LEAD)] && "FF" in $::env(CORNERS)} {
+    set fast [list FF $::env(SRAM_ROUTED_FAST_LEAD)]
+  }
+  floor_sram_clocks_routed $::env(SRAM_ROUTED_ROOM) $::env(SRAM_ROUTED_LEAD) 4 input_wire_holds $fast
   hold_clock_nets 1
   # A buffer that grows onto a fixed cell, such as a tap at a row's end, is
   # left to the legalizer (run P32 before this rule: DPL-0033, a BUFx12f

@@ -184,7 +184,9 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 # to 427.8 ps with every SRAM still ahead of its sources. An SRAM less than
 # 10 ps ahead of its earliest source at SS then has its own clock driver
 # swapped to bring it ahead, since the floor alone left staging SRAM 3 after
-# its source in run P30.
+# its source in run P30. The same swap is made for an SRAM less than 3 ps
+# ahead at FF, since staging SRAM 0 of run P32 was 11.0 ps ahead at SS and
+# 1.5 ps after its source at FF.
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
   SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
-  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
+  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL

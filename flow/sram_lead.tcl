@@ -65,6 +65,35 @@ proc sram_timing {sram} {
   return [list $arrival $earliest $hold $setup $first]
 }
 
+# The latest rising arrival at a pin in one corner, read from the timer's
+# arrival report, since get_property gives the latest over every loaded
+# corner, which at the top is always SS.
+proc scene_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:(-?[0-9.]+)} $text - late]} {
+    error "no rising arrival at [get_full_name $pin] at $scene in: $text"
+  }
+  return $late
+}
+
+# How far an SRAM's clock pin is ahead of its earliest source flop in one
+# corner, and that flop's arrival.
+proc scene_lead {sram scene} {
+  set earliest 1e9
+  foreach start [get_fanin -to [sram_data_pins $sram] -flat -startpoints_only] {
+    if {[string match */CLK [get_full_name $start]]} {
+      set earliest [expr {min($earliest, [scene_arrival $start $scene])}]
+    }
+  }
+  if {$earliest == 1e9} {
+    error "no flop feeds [$sram getName]"
+  }
+  set clock [scene_arrival [sta::find_pin "[$sram getName]/clk"] $scene]
+  return [list [expr {$earliest - $clock}] $earliest]
+}
+
 # The net one level above the clock pin of a flop: the input of its leaf
 # buffer, or the clock of its clock gate.
 proc source_parent {name} {
@@ -353,14 +382,16 @@ proc lead_sram_clocks {parasitics rounds with_lanes} {
 #
 # An SRAM less than lead ps ahead of its earliest source flop gets its
 # driver swapped the other way, if that driver clocks the SRAM alone (see
-# lead_routed_sram). The timer here reads the slow corner, and the fast
+# lead_routed_sram). The timer's arrivals are the slow corner's, and the fast
 # corner keeps less of the lead (run P30: row 0's metadata SRAM came level
-# with its source at SS and 1.4 ps after it at FF, and a BUFx12f there put it
-# 13.0 and 4.9 ps ahead).
+# with its source at SS and 1.4 ps after it at FF; run P32: staging SRAM 0
+# was 11.0 ps ahead at SS and 1.5 ps after at FF). With fast given as {scene
+# lead}, the lead is also judged in that corner's scene, and an SRAM short of
+# either lead is swapped.
 #
 # With keep given, a driver takes only the masters for which the command
 # keep, called with the driver swapped to that master, returns 1.
-proc floor_sram_clocks_routed {room lead rounds {keep {}}} {
+proc floor_sram_clocks_routed {room lead rounds {keep {}} {fast {}}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach size {x2 x3 x4 x6f x8 x12f} {
@@ -389,9 +420,16 @@ proc floor_sram_clocks_routed {room lead rounds {keep {}}} {
       set driver [net_driver [$clock getNet]]
       set name [$driver getName]
       if {$arrival >= $floor - 1.0} {
-        if {$arrival > $earliest - $lead && ![dict exists $swapped $name]} {
+        set short [expr {$arrival > $earliest - $lead}]
+        if {[llength $fast]} {
+          lassign $fast scene fast_lead
+          set fast_figure [lindex [scene_lead $sram $scene] 0]
+          puts [format "routed SRAM clock round %d: %s %.1f ps ahead at %s" $round [$sram getName] $fast_figure $scene]
+          set short [expr {$short || $fast_figure < $fast_lead}]
+        }
+        if {$short && ![dict exists $swapped $name]} {
           dict set swapped $name 1
-          lead_routed_sram $sram $driver $floor $lead [usable_masters $driver $candidates $keep]
+          lead_routed_sram $sram $driver $floor $lead [usable_masters $driver $candidates $keep] $fast
           incr changed
         }
         continue
@@ -446,11 +484,12 @@ proc usable_masters {driver candidates keep} {
 
 # Swaps the driver of a late SRAM's clock pin for the candidate that sets the
 # pin the given lead ahead of its earliest source with the least move, or,
-# where none reaches the lead, earliest above the floor. Each move towards
-# the floor adds to the core skew, whose 100 ps the floor's room bounds only
-# as well as the lane view's insertion matches the lane's flops. A driver
-# with other sinks is left alone.
-proc lead_routed_sram {sram driver floor lead candidates} {
+# where none reaches the lead, earliest above the floor. With fast given as
+# {scene lead}, a candidate must also keep that lead in that corner. Each
+# move towards the floor adds to the core skew, whose 100 ps the floor's room
+# bounds only as well as the lane view's insertion matches the lane's flops.
+# A driver with other sinks is left alone.
+proc lead_routed_sram {sram driver floor lead candidates {fast {}}} {
   set clock [$sram findITerm clk]
   set name [$driver getName]
   set sinks 0
@@ -464,6 +503,10 @@ proc lead_routed_sram {sram driver floor lead candidates} {
     return
   }
   lassign [sram_timing $sram] arrival earliest
+  if {[llength $fast]} {
+    lassign $fast scene fast_lead
+    set fast_earliest [lindex [scene_lead $sram $scene] 1]
+  }
   set original [[$driver getMaster] getName]
   set nearest {}
   set earliest_above [list $original $arrival]
@@ -473,7 +516,12 @@ proc lead_routed_sram {sram driver floor lead candidates} {
     if {$trial < $floor} {
       continue
     }
-    if {$trial <= $earliest - $lead && ($nearest eq "" || $trial > [lindex $nearest 1])} {
+    set leads [expr {$trial <= $earliest - $lead}]
+    if {[llength $fast]} {
+      set fast_trial [scene_arrival [sta::find_pin "[$sram getName]/clk"] $scene]
+      set leads [expr {$leads && $fast_trial <= $fast_earliest - $fast_lead}]
+    }
+    if {$leads && ($nearest eq "" || $trial > [lindex $nearest 1])} {
       set nearest [list $master $trial]
     }
     if {$trial < [lindex $earliest_above 1]} {
@@ -483,7 +531,13 @@ proc lead_routed_sram {sram driver floor lead candidates} {
   set best [expr {$nearest ne "" ? $nearest : $earliest_above}]
   replace_cell $name [lindex $best 0]
   lassign [sram_timing $sram] arrival earliest
-  puts [format "routed SRAM lead of %s: %s from %s to %s, clock %.1f ps, earliest source %.1f ps%s" \
+  set fast_note ""
+  if {[llength $fast]} {
+    set fast_figure [lindex [scene_lead $sram $scene] 0]
+    set fast_note [format ", %.1f ps ahead at %s%s" $fast_figure $scene \
+      [expr {$fast_figure < $fast_lead ? " (short of $fast_lead ps)" : ""}]]
+  }
+  puts [format "routed SRAM lead of %s: %s from %s to %s, clock %.1f ps, earliest source %.1f ps%s%s" \
     [$sram getName] $name $original [lindex $best 0] $arrival $earliest \
-    [expr {$arrival > $earliest - $lead ? ", short of the $lead ps lead" : ""}]]
+    [expr {$arrival > $earliest - $lead ? ", short of the $lead ps lead" : ""}] $fast_note]
 }
