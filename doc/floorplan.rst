@@ -369,7 +369,7 @@ Pins
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - after the AHB port, ``scan_in`` from x = 32.940, ``scan_out`` ending at x = 52.716
+     - after the AHB port, ``scan_in`` from x = 32.940, ``scan_out`` ending at x = 53.100
 
 Every pin takes four tracks. The 1,111 west pins span y = 12.156 to 225.276.
 
@@ -502,9 +502,16 @@ lane view's insertion at SS fell from 184.2 to 179.2 ps in the same runs.
 
 Leaf groups (the registers of one leaf buffer or clone) are then raised to a
 target, the given percentile of the group means, whenever they are more than
-a window earlier, with one BUFx4 for every 20 ps. The delay that every group
-below a tree buffer or clock gate needs is placed once, ahead of that
-buffer, and each group takes only what is left. At the top little is shared
+a window earlier, with one delay cell for every 20 ps. The delay that every
+group below a tree buffer or clock gate needs is placed once, ahead of that
+buffer, and each group takes only what is left. A delay in front of a single
+tree buffer or clock gate is a ``BUFx4`` in the lane and the delay cell
+``HB1xp67`` at the top, both SLVT; a group's own rest on its register pins is
+a ``BUFx4``. Swapped in place on run P32's extraction, the 1,067 top balance
+buffers that drove one pin gave 21.3 ps a cell at TT as ``HB1xp67`` against
+20.3 ps as ``BUFx4`` (29.5 and 27.5 ps at SS), for 1.74 mW against 4.72 mW at
+TT, and the balance buffers had been 5.27 mW of the top's 12.41 mW of clock
+power. At the top little is shared
 outside the read-return capture comb, because the spread lies within the
 gate groups, one gate below a leaf: the clones drive 1 to 16 registers, and
 their own delay spreads from 21 to 39 ps at SS (run P20). The lane raises
@@ -569,9 +576,12 @@ repair sets the SRAMs once more on the extraction, with a floor 95 ps under
 the latest core sink. There an SRAM under the floor has the buffer that
 drives its clock pin swapped for the size and threshold voltage that bring
 it nearest above the floor. An SRAM less than 10 ps ahead of its earliest
-source at SS, whose buffer clocks it alone, has that buffer swapped for the
-one that brings it earliest above the floor, since the fast corner keeps
-less of the lead than SS shows. The scripts are
+source at SS, or less than 3 ps ahead at FF, whose buffer clocks it alone,
+has that buffer swapped for the one that sets it both leads ahead with the
+least move, or else the one that brings it earliest above the floor, since
+the fast corner keeps less of the lead than SS shows (run P32: staging SRAM
+0 was 11.0 ps ahead at SS and 1.5 ps after its source at FF). The FF lead
+is read from the timer's arrival report in the FF scene. The scripts are
 flow/clock_gates.tcl, flow/clock_spine.tcl, flow/sram_lead.tcl and
 flow/cts.tcl, run from the tree stage, and flow/global_route.tcl.
 ``fabric_clk`` has its own tree over the control registers in the top
@@ -725,15 +735,15 @@ Scan
 
 Every flop is an ``SDFHx1``. The flow swaps each ``DFFHQNx1`` for it before
 placement and stitches the chains by location after global placement. A
-lane has four core-clock chains. The top has eleven core-clock chains
-(``scan_in[4*LANES]`` to ``scan_in[4*LANES+10]``) and one fabric-clock chain
-(``scan_in[4*LANES+11]``). The ports of the lane chains go straight to the
+lane has four core-clock chains. The top has twelve core-clock chains
+(``scan_in[4*LANES]`` to ``scan_in[4*LANES+11]``) and one fabric-clock chain
+(``scan_in[4*LANES+12]``). The ports of the lane chains go straight to the
 lanes' own scan pins.
 
 - A chain takes a vertical strip of its domain's flops, runs away from its
   scan-in pin along the west half of the strip and back along the east half
-  to its scan-out pin. The top's eleven core strips each hold 1,456 or 1,457
-  of its 16,022 core flops, so that no top chain is longer than a lane chain
+  to its scan-out pin. The top's twelve core strips each hold 1,464 or 1,465
+  of its 17,576 core flops, so that no top chain is longer than a lane chain
   (1,494 flops). Where a synchronizer pair would overfill a strip by one, the
   nearest single flop to the east takes its place.
 - At the top, each chain is ordered again by clock leaf once the tree
@@ -953,7 +963,7 @@ and fails on any miss:
    * - scan
      - every flop a scan flop and on a chain, one clock domain a chain, lane
        chains within 10% of each other, no chain ending on a synchronizer's
-       first stage. At the top, ``4 * LANES + 12`` chains with the last on
+       first stage. At the top, ``4 * LANES + 13`` chains with the last on
        ``fabric_clk``, and none of the top's own longer than the longest lane
        chain
 

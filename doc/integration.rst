@@ -59,7 +59,7 @@ north edges have no pins.
        L2 control pins and bits 256 to 511 north of them.
    * - south
      - M5
-     - 263 pins from x = 2.412 to 52.716 um, in this order: ``core_clk``,
+     - 265 pins from x = 2.412 to 53.100 um, in this order: ``core_clk``,
        ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``, ``cmd_*``,
        ``ahb_*``, ``scan_en``, ``scan_in``, ``scan_out``.
 
@@ -256,13 +256,13 @@ cycles old, so software should poll them rather than read them once.
 Test
 ----
 
-``NC`` is ``4 * LANES + 12``, 52 chains for the delivered 10 lanes. Every
+``NC`` is ``4 * LANES + 13``, 53 chains for the delivered 10 lanes. Every
 flop is an ``SDFHx1`` scan flop, and the chains are stitched by placement
 after global placement. The lane chain lengths below are those of run P30's
 final netlists, as its scan shift simulation read them. The top's own chain
-lengths are those of the stitch at global placement, since the 52-chain top
-has not yet been routed. No chain of the top's own is longer than the lanes'
-longest, so a full load takes 1,494 shift cycles.
+lengths are those of run P33's stitch at global placement. No chain of the
+top's own is longer than the lanes' longest, so a full load takes 1,494
+shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +274,18 @@ longest, so a full load takes 1,494 shift cycles.
    * - ``4n`` to ``4n + 3`` (0 to 39)
      - core
      - lane ``n``, 1,493 to 1,494
-   * - ``4 * LANES`` to ``4 * LANES + 10`` (40 to 50)
+   * - ``4 * LANES`` to ``4 * LANES + 11`` (40 to 51)
      - core
-     - the top's 16,022 core-clock flops, 1,456 or 1,457 a chain, each chain
-       a vertical strip of them from west (40) to east (50)
-   * - ``4 * LANES + 11`` (51)
+     - the top's 17,576 core-clock flops, 1,464 or 1,465 a chain, each chain
+       a vertical strip of them from west (40) to east (51)
+   * - ``4 * LANES + 12`` (52)
      - fabric
      - the top's fabric-clock flops, 431
 
 - The scan pins sit on M5 on the south edge after the AHB port, every pin on
-  four tracks: ``scan_en``, then ``scan_in[51]`` down to ``scan_in[0]`` from
-  x = 32.940 um, then ``scan_out[51]`` down to ``scan_out[0]``, ending at x
-  = 52.716 um. The pin order files list each position.
+  four tracks: ``scan_en``, then ``scan_in[52]`` down to ``scan_in[0]`` from
+  x = 32.940 um, then ``scan_out[52]`` down to ``scan_out[0]``, ending at x
+  = 53.100 um. The pin order files list each position.
 - The lane chains run from ``scan_in[4n + c]`` straight to lane ``n``'s
   ``scan_in[c]`` and back out on ``scan_out[4n + c]``. Lane ``n`` sits in
   row A for ``n`` < 5 and in row B otherwise (interface specification, Lane

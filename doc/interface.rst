@@ -28,8 +28,8 @@ Conventions
 Top-level ports
 ---------------
 
-``NC`` is ``4 * LANES + 12``: four scan chains per lane and twelve chains of
-the top's own, 52 at 10 lanes.
+``NC`` is ``4 * LANES + 13``: four scan chains per lane and thirteen chains
+of the top's own, 53 at 10 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ the top's own, 52 at 10 lanes.
      - scan chain outputs
 
 Scan chains ``4*n`` to ``4*n+3`` belong to lane ``n``. Chains ``4*LANES`` to
-``4*LANES+10`` hold the top's core-clock flops and chain ``4*LANES+11`` its
+``4*LANES+11`` hold the top's core-clock flops and chain ``4*LANES+12`` its
 fabric-clock flops. In the RTL the chains are not yet stitched and
 ``scan_out`` is driven low.
 

@@ -532,16 +532,18 @@ Scan
   an inverted output, and the data inverts along a chain.
 - A lane has four chains. As built in release 1.2 (run P23), a lane chain
   holds 1,493 or 1,494 flops.
-- The top has eleven core-clock chains and one fabric-clock chain of its
-  own, which makes ``4 * LANES + 12`` chains (52 at 10 lanes). No chain of
+- The top has twelve core-clock chains and one fabric-clock chain of its
+  own, which makes ``4 * LANES + 13`` chains (53 at 10 lanes). No chain of
   the top may hold more flops than the lanes' longest, so that the top adds
-  no shift cycles to a load. Its eleven core chains hold 16,022 flops, 1,456
-  or 1,457 each, and its fabric chain 431.
+  no shift cycles to a load. Its twelve core chains hold 17,576 flops, 1,464
+  or 1,465 each, and its fabric chain 431.
 - Up to release 1.2 the top had three core chains of 4,338 to 4,340 flops,
   which nearly tripled the block's test time (43.4 us against 14.9 us a
   load). The scan ports of the top were widened after the RTL freeze for
-  that reason alone, first to 50 chains and then to 52, once the packer's
-  third slots and holding queues had made nine core chains 1,723 flops long.
+  that reason alone: to 50 chains, to 52 once the packer's third slots and
+  holding queues had made nine core chains 1,723 flops long, and to 53 once
+  the metadata writers and write queues had made eleven core chains 1,598
+  flops long.
 - Clock gates take ``scan_en`` on their test pin.
 - Chains do not cross a clock domain, and no lockup latch is needed. No
   chain ends on the first stage of a synchronizer.
