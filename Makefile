@@ -80,7 +80,7 @@ LANE_LIBS = $(LANE)/views/dru_lane_ss.lib $(LANE)/views/dru_lane_ff.lib
 
 dru_top_global_place_LIBS_SS = $(LANE)/views/dru_lane_ss.lib
 dru_top_global_place_LIBS_FF = $(LANE)/views/dru_lane_ff.lib
-$(foreach stage,detail_place cts global_route detail_route eco eco_repair final,\
+$(foreach stage,detail_place cts global_route detail_route eco eco_repair final_swap final,\
   $(eval dru_top_$(stage)_LIBS_SS = $(dru_top_global_place_LIBS_SS))\
   $(eval dru_top_$(stage)_LIBS_FF = $(dru_top_global_place_LIBS_FF)))
 
@@ -106,7 +106,8 @@ $(eval $(call physical_stage,dru_top,global_route,flow/global_route.tcl,cts,$(TO
 $(eval $(call physical_stage,dru_top,detail_route,flow/detail_route.tcl,global_route,$(TOP)/global_route/dru_top.odb))
 $(eval $(call physical_stage,dru_top,eco,flow/eco.tcl,detail_route,$(TOP)/detail_route/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,eco_repair,flow/eco_repair.tcl,eco,$(TOP)/eco/dru_top.odb,constraints/dru_top.func.sdc flow/clock_spine.tcl flow/sram_lead.tcl $(LANE_LIBS)))
-$(eval $(call physical_stage,dru_top,final,flow/final.tcl,eco_repair,$(TOP)/eco_repair/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS)))
+$(eval $(call physical_stage,dru_top,final_swap,flow/eco.tcl,eco_repair,$(TOP)/eco_repair/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl $(LANE_LIBS)))
+$(eval $(call physical_stage,dru_top,final,flow/final.tcl,final_swap,$(TOP)/final_swap/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS)))
 
 # GDS
 # The kit's cells and each block's own GDS replace the LEF placeholders. The

@@ -190,3 +190,9 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
   SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
   SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
+# The routed repair's own reroute leaves a few paths short on the final
+# extraction: run P33 missed setup by 2.2 ps at a clock gate clone's enable,
+# from a register that the repair's clock floor had made later. A last round
+# of threshold swaps on the repaired database, as in the swap stage, takes
+# them up to the same 5 ps margin without touching a wire.
+final_swap_ENV = $(eco_ENV)
