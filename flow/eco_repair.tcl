@@ -138,6 +138,36 @@ if {[info exists ::env(SRAM_ROUTED_ROOM)]} {
     set key [$driver getName]/A
     return [expr {[dict exists $pin_access $key] && [pin_holds [$driver findITerm A] [dict get $pin_access $key]]}]
   }
+  # SRAM SOURCES NEAR THE FLOOR
+  # A register that feeds an SRAM and lies less than SRAM_SOURCE_ROOM ps above
+  # the floor takes delay buffers on its clock pin, as registers under the
+  # floor do, so that its SRAMs have that room between the floor and their
+  # earliest source. In run P33 the earliest source of row 0's holding SRAMs
+  # lay 2.1 ps under the floor and that of the staging SRAMs 2.3 ps above
+  # it, no swap landed in between, and five SRAMs ended after their sources
+  # at SS.
+  if {[info exists ::env(SRAM_SOURCE_ROOM)]} {
+    set clocks [core_register_clocks]
+    set latest [tcl::mathfunc::max {*}[lmap entry $clocks {lindex $entry 1}]]
+    set floor [expr {[lindex [later_lane $latest {}] 0] - $::env(SRAM_ROUTED_ROOM)}]
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+      if {[string match fakeram* [[$inst getMaster] getName]]} {
+        foreach start [get_fanin -to [sram_data_pins $inst] -flat -startpoints_only] {
+          if {[string match */CLK [get_full_name $start]]} {
+            dict set sources [[[sta::sta_to_db_pin $start] getInst] getName] 1
+          }
+        }
+      }
+    }
+    set source_clocks [lmap entry $clocks {expr {[dict exists $sources [[[lindex $entry 0] getInst] getName]] ? $entry : [continue]}}]
+    if {![llength $source_clocks]} {
+      error "no SRAM source register found among [llength $clocks] core registers"
+    }
+    set raised [raise_registers_under $source_clocks [expr {$floor + $::env(SRAM_SOURCE_ROOM)}]]
+    puts [format "SRAM sources: %d of %d less than %s ps above the floor of %.1f ps raised" \
+      $raised [llength $source_clocks] $::env(SRAM_SOURCE_ROOM) $floor]
+  }
   # The lead is judged at FF too (SRAM_ROUTED_FAST_LEAD).
   set fast {}
   if {[info exists ::env(SRAM_ROUTED_FAST_LEAD)] && "FF" in $::env(CORNERS)} {

@@ -186,10 +186,12 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 # swapped to bring it ahead, since the floor alone left staging SRAM 3 after
 # its source in run P30. The same swap is made for an SRAM less than 3 ps
 # ahead at FF, since staging SRAM 0 of run P32 was 11.0 ps ahead at SS and
-# 1.5 ps after its source at FF.
+# 1.5 ps after its source at FF. Registers that feed an SRAM and lie less
+# than 15 ps above the floor are raised first, so that the SRAMs have room
+# between the floor and their sources (run P33 left them none).
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
   SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
-  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
+  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 SRAM_SOURCE_ROOM=15 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
 # The routed repair's own reroute leaves a few paths short on the final
 # extraction: run P33 missed setup by 2.2 ps at a clock gate clone's enable,
 # from a register that the repair's clock floor had made later. A last round
