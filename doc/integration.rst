@@ -498,14 +498,13 @@ Status
 
 Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
 commit ``e9d78f2``) is signed off and its views are the ones for
-integration. The later work, which widens the top's scan
-ports to ``4 * LANES + 10`` chains, delivers a scan chain description and
-mends the packer's rate, is laid out as run P30 and passes sign-off at
-both levels, but its top chains are longer than the lanes', one staging
-SRAM is clocked after its sources and the top's own power is over its
-target, so its views are not yet for integration. The scan ports have since
-been widened to ``4 * LANES + 12`` chains, as the Test section above
-describes, and that design has been taken through detailed placement only.
+integration. The later work widens the top's scan ports to ``4 * LANES +
+13`` chains, delivers a scan chain description, mends the packer's rate and
+the stream rate at 12 to 16 lanes, and lowers the top's clock power. Its
+latest layout, run P33 (commit ``dcfe78d``), passes sign-off at both levels
+and the project's own checks but one: five SRAMs are clocked after their
+earliest source flop at SS, with their hold repaired. Its views are
+therefore not yet for integration.
 Release 1.2's build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,

@@ -520,6 +520,26 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 12,365
      - 73,440
+   * - P33
+     - dru_lane
+     - clone at ``2f25aa7`` to ``dcfe78d``; rebuilt from its floorplan, equal to run P32's lane by checksum, sign-off (PASS)
+     - +28.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,072
+     - 25,691
+   * - P33
+     - dru_top (10 lanes)
+     - twelve core scan chains, HB1xp67 balance cells, SRAM lead at FF, last swap stage; sign-off PASS; scan shift, flat timing, targets, IR split and both power targets pass; SRAM clocks fail (five SRAMs after their sources at SS)
+     - +8.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 12,304
+     - 72,223
 
 Records:
 
@@ -587,3 +607,7 @@ Records:
   out with the mends of run P31's misses (SIGNOFF PASS at both levels; the
   top's chains, one staging SRAM's clock at FF and the top's power miss)
   (``p32_metadata_writer_build.rst``)
+- P33: twelve core scan chains, delay cells in the top's clock balance, the
+  SRAM lead judged at FF and a last swap stage laid out (SIGNOFF PASS at
+  both levels; scan shift, flat timing and both power targets pass; SRAM
+  clocks fail) (``p33_scan_power_build.rst``)
