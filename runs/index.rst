@@ -540,6 +540,16 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 12,304
      - 72,223
+   * - P34
+     - dru_top (10 lanes)
+     - run P33's build from its swap stage at ``e8f16b7``: SRAM sources raised to 15 ps above the clock floor; not signed off; SRAM clocks fail (two SRAMs 0.1 and 0.7 ps late at SS, two 0.6 and 1.0 ps at FF)
+     - +6.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -611,3 +621,5 @@ Records:
   SRAM lead judged at FF and a last swap stage laid out (SIGNOFF PASS at
   both levels; scan shift, flat timing and both power targets pass; SRAM
   clocks fail) (``p33_scan_power_build.rst``)
+- P34: run P33's top from its routed repair with SRAM sources raised above
+  the clock floor, not signed off (in ``p33_scan_power_build.rst``)

@@ -107,8 +107,19 @@ register trees, where run P32's took one.
 
 Commit ``e8f16b7`` raises the registers that feed an SRAM and lie less
 than 15 ps above the floor before the SRAMs are set, so that each SRAM has
-room between the floor and its sources. Run P34 builds it from run P33's
-swap stage.
+room between the floor and its sources. Run P34 is run P33's build copied
+from its swap stage into a clone of that commit, with ``make top`` from the
+routed repair on (15:42 to 16:26 UTC; a first start was killed for
+memory while run P33's top sign-off ran beside it). The repair raised 390
+of 2,096 SRAM source registers; the last swap stage took setup from -1.0
+to +6.5 ps (hold +3.2 ps). ``make sram-clocks`` on its final database
+(``p33/p34_sram_clocks.txt``): at SS row 1's metadata SRAM 0.7 ps and staging
+SRAM 0 0.1 ps after their earliest sources, at FF staging SRAMs 0 and 2
+0.6 and 1.0 ps after theirs; every other SRAM ahead. The two SS misses are
+the SRAMs that the floor lifted from under it by a threshold-voltage swap
+of their clock buffer (``BUFx8`` from SL to R, 406.5 to 440.9 ps at staging
+SRAM 0), a step larger than the 15 ps of room. Run P34 was not signed off.
+Commit ``5f90ed8`` gives 30 ps of room.
 
 Timing after the routed repair
 ------------------------------

@@ -145,8 +145,10 @@ another run):
   staging SRAM 0 2.9 ps after it at FF (`make sram-clocks`, `runs/p33/sram_clocks.txt`; run P32: only staging SRAM 0,
   1.5 ps at FF). Their hold is repaired, so sign-off passes. Every SRAM's earliest source lay within 3 ps of the routed
   repair's clock floor (the latest core sink less 95 ps), and the swaps that lifted the SRAMs onto the floor overshot
-  their sources. The routed repair now judges the lead at FF too (`4d8d128`), and commit `e8f16b7` raises the registers
-  that feed an SRAM to 15 ps above the floor before the SRAMs are set; that is not yet laid out and signed off.
+  their sources. The routed repair now judges the lead at FF too (`4d8d128`) and raises the registers that feed an SRAM
+  above the floor before the SRAMs are set (`e8f16b7`). Run P34, run P33's top from its routed repair with 15 ps of
+  room, left two SRAMs 0.1 and 0.7 ps after their sources at SS and two 0.6 and 1.0 ps after them at FF (`make
+  sram-clocks` on its final database; it was not signed off). Commit `5f90ed8` gives 30 ps; run P35 builds it.
 - Open: core clock skew margin. Flat timing passes at 95.6 ps at SS and 99.8 ps at FF against 100 ps.
 - Margin. Top setup is +8.2 ps (release 1.2 +9.8 ps) and hold +4.2 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
   hold +4.2 ps (+4.6 ps). The first `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's
@@ -164,8 +166,9 @@ another run):
 - Closed: the top's refit mutant (105 on runs P32 and P33, 104 and 102 before) is proven equivalent to the RTL by `make
   prove-refit`, which CI runs.
 - `tb/pending` lists the SRAM clock item of the signed-off layout with its figures. Clean-checkout CI (`.ci/run`, empty
-  HOME) passed 13 of 13 steps on commit `4d8d128` in 21 min 0 s with `SIGNOFF_JOBS=4` beside a layout run (11:42 to
-  12:03 UTC on 2026-12-25).
+  HOME) passed 13 of 13 steps on commit `09f1e71` in 21 min 24 s with `SIGNOFF_JOBS=3` beside a layout run (16:06 to
+  16:28 UTC on 2026-12-25; later commits change only the routed repair's settings, documents and run records), and on
+  `4d8d128` before it.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P33's last `make signoff` ran scan shift, four-state, flat timing, targets, IR
