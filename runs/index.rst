@@ -550,6 +550,16 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - n/a
      - n/a
+   * - P35
+     - dru_top (10 lanes)
+     - run P34's build from its swap stage at ``5f90ed8``: SRAM sources raised to 30 ps above the clock floor; SRAM clocks pass at SS and FF; hold -11.4 ps at FF on one scan hop; not signed off
+     - +7.5
+     - 0
+     - -11.4
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -623,3 +633,5 @@ Records:
   clocks fail) (``p33_scan_power_build.rst``)
 - P34: run P33's top from its routed repair with SRAM sources raised above
   the clock floor, not signed off (in ``p33_scan_power_build.rst``)
+- P35: the same with 30 ps of room; SRAM clocks pass, one hold miss, not
+  signed off (in ``p33_scan_power_build.rst``)

@@ -121,6 +121,22 @@ of their clock buffer (``BUFx8`` from SL to R, 406.5 to 440.9 ps at staging
 SRAM 0), a step larger than the 15 ps of room. Run P34 was not signed off.
 Commit ``5f90ed8`` gives 30 ps of room.
 
+Run P35 is run P34's build copied from its swap stage into a clone of
+``5f90ed8``, with ``make top`` from the routed repair on (16:28 to 17:10
+UTC). The repair raised 1,169 of the 2,096 SRAM source registers, and on
+its own extraction set every SRAM ahead of its earliest source, at least
+4.3 ps at SS and 5.6 ps at FF. ``make sram-clocks`` on the final database
+passes at SS and FF (``p33/p35_sram_clocks.txt``): the least leads are 4.8
+ps at SS and 7.0 ps at FF, both at staging SRAMs. The last swap stage took
+setup from -14.9 to +7.5 ps, but the final database misses hold by 11.4 ps
+at FF on one endpoint (``p33/p35_final_hold.txt``): the scan hop from
+``u_dispatch.context_row[1]`` to ``u_dispatch.context_read[0]``, whose
+capture register's clock the repair had raised (324.9 ps against 253.8 ps
+at the launch). The repair's hold fix on that hop, timed on estimates,
+fell short on the extraction, and the swap stage only speeds cells up. Run
+P35 was therefore not signed off; a hold mend on the routed database is
+the next step.
+
 Timing after the routed repair
 ------------------------------
 

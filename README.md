@@ -148,7 +148,10 @@ another run):
   their sources. The routed repair now judges the lead at FF too (`4d8d128`) and raises the registers that feed an SRAM
   above the floor before the SRAMs are set (`e8f16b7`). Run P34, run P33's top from its routed repair with 15 ps of
   room, left two SRAMs 0.1 and 0.7 ps after their sources at SS and two 0.6 and 1.0 ps after them at FF (`make
-  sram-clocks` on its final database; it was not signed off). Commit `5f90ed8` gives 30 ps; run P35 builds it.
+  sram-clocks` on its final database; it was not signed off). Run P35, the same with 30 ps of room (`5f90ed8`), passes
+  `make sram-clocks` at SS and FF (least leads 4.8 and 7.0 ps), but its final database misses hold by 11.4 ps at FF on
+  one scan hop into a raised register, so it was not signed off; a hold mend on the routed database is the next step
+  (`runs/p33_scan_power_build.rst`).
 - Open: core clock skew margin. Flat timing passes at 95.6 ps at SS and 99.8 ps at FF against 100 ps.
 - Margin. Top setup is +8.2 ps (release 1.2 +9.8 ps) and hold +4.2 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
   hold +4.2 ps (+4.6 ps). The first `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's
