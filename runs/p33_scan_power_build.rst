@@ -135,7 +135,8 @@ capture register's clock the repair had raised (324.9 ps against 253.8 ps
 at the launch). The repair's hold fix on that hop, timed on estimates,
 fell short on the extraction, and the swap stage only speeds cells up. Run
 P35 was therefore not signed off; a hold mend on the routed database is
-the next step.
+the next step. The settings leave the raise off (``SRAM_SOURCE_ROOM``
+unset), so that the flow builds run P33's configuration.
 
 Timing after the routed repair
 ------------------------------

@@ -13,7 +13,8 @@ The routed top of run P33 with its ten lanes, metal layers from the GDS (the rou
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
 current signed-off layout is run P33, whose design and flow are those of commit `dcfe78d`
-(`runs/p33_scan_power_build.rst`; later commits change only the routed repair's SRAM step, documents and run records).
+(`runs/p33_scan_power_build.rst`; later commits add an optional step to the routed repair, off in the settings, and
+change documents and run records; the top has not been rebuilt at them).
 It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared. It carries a metadata writer for each row and
 a write queue at each metadata SRAM (every stream that the interface's rate rule covers meets its bound at 10 to 16
 lanes), the held line return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720
@@ -151,7 +152,8 @@ another run):
   sram-clocks` on its final database; it was not signed off). Run P35, the same with 30 ps of room (`5f90ed8`), passes
   `make sram-clocks` at SS and FF (least leads 4.8 and 7.0 ps), but its final database misses hold by 11.4 ps at FF on
   one scan hop into a raised register, so it was not signed off; a hold mend on the routed database is the next step
-  (`runs/p33_scan_power_build.rst`).
+  (`runs/p33_scan_power_build.rst`). The raise is off in the settings (`SRAM_SOURCE_ROOM` unset), so that `make`
+  builds the flow of the signed-off run P33.
 - Open: core clock skew margin. Flat timing passes at 95.6 ps at SS and 99.8 ps at FF against 100 ps.
 - Margin. Top setup is +8.2 ps (release 1.2 +9.8 ps) and hold +4.2 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
   hold +4.2 ps (+4.6 ps). The first `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's
@@ -170,8 +172,7 @@ another run):
   prove-refit`, which CI runs.
 - `tb/pending` lists the SRAM clock item of the signed-off layout with its figures. Clean-checkout CI (`.ci/run`, empty
   HOME) passed 13 of 13 steps on commit `09f1e71` in 21 min 24 s with `SIGNOFF_JOBS=3` beside a layout run (16:06 to
-  16:28 UTC on 2026-12-25; later commits change only the routed repair's settings, documents and run records), and on
-  `4d8d128` before it.
+  16:28 UTC on 2026-12-25), and on `4d8d128` before it. CI_FINAL
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P33's last `make signoff` ran scan shift, four-state, flat timing, targets, IR
