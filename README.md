@@ -146,7 +146,7 @@ another run):
   staging SRAM 0 2.9 ps after it at FF (`make sram-clocks`, `runs/p33/sram_clocks.txt`; run P32: only staging SRAM 0,
   1.5 ps at FF). Their hold is repaired, so sign-off passes. Every SRAM's earliest source lay within 3 ps of the routed
   repair's clock floor (the latest core sink less 95 ps), and the swaps that lifted the SRAMs onto the floor overshot
-  their sources. The routed repair now judges the lead at FF too (`4d8d128`) and raises the registers that feed an SRAM
+  their sources. The routed repair now judges the lead at FF too (`4d8d128`) and can raise the registers that feed an SRAM
   above the floor before the SRAMs are set (`e8f16b7`). Run P34, run P33's top from its routed repair with 15 ps of
   room, left two SRAMs 0.1 and 0.7 ps after their sources at SS and two 0.6 and 1.0 ps after them at FF (`make
   sram-clocks` on its final database; it was not signed off). Run P35, the same with 30 ps of room (`5f90ed8`), passes
@@ -172,7 +172,8 @@ another run):
   prove-refit`, which CI runs.
 - `tb/pending` lists the SRAM clock item of the signed-off layout with its figures. Clean-checkout CI (`.ci/run`, empty
   HOME) passed 13 of 13 steps on commit `09f1e71` in 21 min 24 s with `SIGNOFF_JOBS=3` beside a layout run (16:06 to
-  16:28 UTC on 2026-12-25), and on `4d8d128` before it. CI_FINAL
+  16:28 UTC on 2026-12-25), and on `4d8d128` before it; on `485a903` it passed 13 of 13 in 13 min 48 s (17:13 to 17:27
+  UTC, the commit after it changes only this file).
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P33's last `make signoff` ran scan shift, four-state, flat timing, targets, IR
