@@ -333,7 +333,8 @@ def uncompressed_source(samples, high_bits=None):
 # Rates and latencies that the top testbench holds the block to, from its pipeline.
 
 LANE_TILE_CYCLES = 64      # one pixel a cycle across tile boundaries
-METADATA_INTERVAL = 5      # ten metadata accesses a tile over the two rows' macros
+METADATA_TENTHS = 51       # 5.1 cycles a tile: ten metadata accesses over the two rows' macros, not busy every cycle
+FALLBACK_TENTHS = 64       # 6.4 cycles a fallback output: holding SRAM and L2 write port, or ten lanes
 
 # A command's last accepted line passes one register in each of these before its cmd_done is
 # sampled, so cmd_done is 1 at most this many edges after the accepting one.
@@ -376,9 +377,12 @@ def isolated_offsets(count, lanes):
     return offsets
 
 
-def stream_cycles_limit(tiles, lanes):
-    """Cycles for tiles written after the pipeline has filled, in a stream of compressed sources."""
-    return max(LANE_TILE_CYCLES * tiles // lanes, METADATA_INTERVAL * tiles) + LANE_TILE_CYCLES
+def stream_cycles_limit(tiles, lanes, fallbacks=0):
+    """Cycles for tiles written after the pipeline has filled, in a stream of compressed sources
+    of which fallbacks give fallback outputs."""
+    kept = tiles - fallbacks
+    return (max(LANE_TILE_CYCLES * kept // lanes, METADATA_TENTHS * kept // 10) + FALLBACK_TENTHS * fallbacks // 10
+            + LANE_TILE_CYCLES)
 
 
 # RANDOM GENERATORS

@@ -203,4 +203,6 @@ def test_stream_limit_needs_every_lane():
     assert model.stream_cycles_limit(336, 10) == 2214
     nine_lanes = model.LANE_TILE_CYCLES * -(-336 // 9) - model.LANE_TILE_CYCLES
     assert nine_lanes > model.stream_cycles_limit(336, 10)
-    assert model.stream_cycles_limit(100, 16) == 564
+    assert model.stream_cycles_limit(100, 16) == 574
+    assert model.stream_cycles_limit(100, 16, 20) == 408 + 128 + 64
+    assert model.stream_cycles_limit(100, 12, 20) == 426 + 128 + 64

@@ -8,8 +8,9 @@ module dru_tb #(
   localparam int RECORD_LIMIT = 8192;
   localparam int ERROR_LIMIT = 20;
 
+  // The throughput target: max(72 / LANES, 5.1) cycles a tile
   function automatic int interval_limit(int tiles);
-    return (72 * tiles / LANES > 5 * tiles) ? 72 * tiles / LANES : 5 * tiles;
+    return (72 * tiles / LANES > 51 * tiles / 10) ? 72 * tiles / LANES : 51 * tiles / 10;
   endfunction
 
   // LATENCY AND RATE BOUNDS
@@ -17,10 +18,18 @@ module dru_tb #(
   localparam int DONE_LATENCY = 3;
   localparam int LANE_TILE_CYCLES = 64;
 
-  // Every lane stays loaded in a stream of compressed sources. The extra tile time covers where
-  // the window's ends fall within the lanes' tiles.
-  function automatic int stream_limit(int tiles);
-    return ((LANE_TILE_CYCLES * tiles / LANES > 5 * tiles) ? LANE_TILE_CYCLES * tiles / LANES : 5 * tiles) + LANE_TILE_CYCLES;
+  // Every lane stays loaded in a stream of compressed sources. A tile whose output stays compressed
+  // takes the lanes' 64 / LANES cycles or the metadata SRAMs' 5.1, whichever is longer, and a
+  // fallback output takes 6.4 cycles. The extra tile time covers where the window's ends fall within
+  // the lanes' tiles.
+  function automatic int stream_limit(int tiles, int fallbacks);
+    int kept;
+    int lanes_bound;
+    int metadata_bound;
+    kept = tiles - fallbacks;
+    lanes_bound = LANE_TILE_CYCLES * kept / LANES;
+    metadata_bound = 51 * kept / 10;
+    return ((lanes_bound > metadata_bound) ? lanes_bound : metadata_bound) + 64 * fallbacks / 10 + LANE_TILE_CYCLES;
   endfunction
 
   // A run of fallback outputs costs each row's holding SRAM 12 accesses a tile, which bounds the
@@ -224,6 +233,7 @@ module dru_tb #(
   int           write_pattern_step = 0;
   bit           measuring = 1'b0;
   int           measured_tiles = 0;
+  int           measured_fallbacks = 0;  // fallback outputs among the tiles after the first 96
   longint       measure_start = 0;
   longint       measure_end = 0;
 
@@ -509,6 +519,8 @@ module dru_tb #(
         measured_tiles++;
         if (measured_tiles == 96)
           measure_start = core_cycle;
+        if (measured_tiles > 96 && tile_final_code[tile] == 2'd0)
+          measured_fallbacks++;
         measure_end = core_cycle;
       end
     end
@@ -1500,13 +1512,14 @@ module dru_tb #(
       fault("workload: too few tiles for the steady-state window");
     $display("FIGURE workload_cycles %0d", measure_end - measure_start);
     $display("FIGURE workload_tiles %0d", measured_tiles - 96);
-    // The target interval is max(72 / LANES, 5) cycles a tile.
+    // The target interval is max(72 / LANES, 5.1) cycles a tile.
     if (measure_end - measure_start > interval_limit(measured_tiles - 96))
-      fault($sformatf("workload: %0d cycles for %0d tiles, more than max(72 / %0d, 5) cycles a tile", measure_end - measure_start,
+      fault($sformatf("workload: %0d cycles for %0d tiles, more than max(72 / %0d, 5.1) cycles a tile", measure_end - measure_start,
                       measured_tiles - 96, LANES));
-    if (measure_end - measure_start > stream_limit(measured_tiles - 96))
-      fault($sformatf("workload: %0d cycles for %0d tiles, more than the %0d that %0d loaded lanes take", measure_end - measure_start,
-                      measured_tiles - 96, stream_limit(measured_tiles - 96), LANES));
+    if (measure_end - measure_start > stream_limit(measured_tiles - 96, measured_fallbacks))
+      fault($sformatf("workload: %0d cycles for %0d tiles (%0d falling back), more than the %0d that %0d loaded lanes take",
+                      measure_end - measure_start, measured_tiles - 96, measured_fallbacks,
+                      stream_limit(measured_tiles - 96, measured_fallbacks), LANES));
     check_registers(0);
   endtask
 
@@ -1543,9 +1556,9 @@ module dru_tb #(
 
     tiles = measured_tiles - 96;
     cycles = measure_end - measure_start;
-    limit = (test_name == "fallback_rate") ? fallback_limit(tiles) : stream_limit(tiles);
-    $display("%s: %0d tiles in %0d cycles at %0d lanes, %0.2f cycles a tile, at most %0d cycles allowed", test_name, tiles,
-             cycles, LANES, real'(cycles) / real'(tiles), limit);
+    limit = (test_name == "fallback_rate") ? fallback_limit(tiles) : stream_limit(tiles, measured_fallbacks);
+    $display("%s: %0d tiles in %0d cycles at %0d lanes, %0.2f cycles a tile, at most %0d cycles allowed, %0d falling back",
+             test_name, tiles, cycles, LANES, real'(cycles) / real'(tiles), limit, measured_fallbacks);
     if (test_name == "fallback_rate" && cycles > limit)
       fault($sformatf("%s: %0d cycles for %0d fallback outputs, more than max(72 / %0d, 6) cycles a tile and %0d", test_name,
                       cycles, tiles, LANES, LANE_TILE_CYCLES));

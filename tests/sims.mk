@@ -126,7 +126,7 @@ xprop-fault: $(LANE_NETLIST)
 # RATE AT OTHER LANE COUNTS
 # Sign-off runs the top bench at the design's 10 lanes. The rate runs are
 # repeated here at the largest count, where the stream bound is the metadata
-# SRAM's 5 cycles a tile and a fallback run's is the holding SRAM's 6. The
+# SRAMs' 5.1 cycles a tile and a fallback run's is the holding SRAM's 6. The
 # runs planes_rate and modes_rate are run only here, since sign-off's list of
 # bench runs is full. A run that misses its bound and stands in the list of
 # expected misses is reported with its figure and passes the step.

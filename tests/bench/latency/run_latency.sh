@@ -11,6 +11,7 @@
 #   JOBS       parallel runs, 3 at most on this machine (default 3)
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
+. "$here/../probe_lib.sh"
 root=${ROOT:-$(cd "$here/../../.." && pwd)}
 out=${1:?usage: run_latency.sh OUT_DIR}
 lanes_list=${LANES_LIST:-10 12 14 16}
@@ -22,18 +23,13 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # BENCH COPY
-python3 "$here/patch_bench.py" "$root/tb/dru_tb.sv" "$here/monitor.svh" "$out/dru_tb.sv.new" || exit 1
+python3 "$here/../patch_bench.py" "$root/tb/dru_tb.sv" "$here/monitor.svh" "$out/dru_tb.sv.new" || exit 1
 if ! cmp -s "$out/dru_tb.sv.new" "$out/dru_tb.sv"; then
   mv "$out/dru_tb.sv.new" "$out/dru_tb.sv"
   rm -rf "$out"/lanes*/bench
 else
   rm "$out/dru_tb.sv.new"
 fi
-sources=$(cd "$root" && python3 -c '
-import json
-design = json.load(open("designs/dru_top.json"))
-print(" ".join("'"$root"'/" + f for f in design["files"]))') || exit 1
-models=("$root/tests/models/fakeram.v" "$root/tests/formal/clock_gate_cell.sv")
 rtl="$(git -C "$root" rev-parse --short HEAD), $(git -C "$root" status --porcelain rtl | wc -l) rtl files changed"
 echo "rtl of $root at $rtl" | tee "$out/summary.txt"
 
@@ -44,14 +40,7 @@ for lanes in $lanes_list; do
   if [ -x "$obj/bench" ] && [ "$(cat "$obj/rtl" 2>/dev/null)" = "$rtl" ] && [ -z "$(git -C "$root" status --porcelain rtl)" ]; then
     continue
   fi
-  rm -rf "$obj"
-  mkdir -p "$obj"
-  (cd "$root" && timeout 1800 verilator --binary --timing -j 3 --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -DLANES_FROM_BENCH -GLANES="$lanes" --top-module dru_tb \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$obj" -o bench \
-    "${models[@]}" $sources "$out/dru_tb.sv") > "$out/verilator$lanes.log" 2>&1 \
-    || { grep -m 10 '%Error' "$out/verilator$lanes.log"; echo "build failed at $lanes lanes"; exit 1; }
+  build_bench "$root" "$out/dru_tb.sv" "$obj" "$lanes" "$out/verilator$lanes.log" || exit 1
   echo "$rtl" > "$obj/rtl"
 done
 
@@ -60,15 +49,11 @@ run() {
   local lanes=$1 test=$2 latency=$3 seed=$4
   local log=$out/lanes$lanes/${test}_${latency}_s$seed.log
   local args
-  if [[ $latency == *-* ]]; then
-    args="+read_latency_low=${latency%-*} +read_latency_high=${latency#*-}"
-  else
-    args="+read_latency=$latency"
-  fi
+  args=$(latency_args "$latency")
   (cd "$root" && timeout 900 "$out/lanes$lanes/bench" +verilator+seed+$seed +seed=$seed +test="$test" $args \
     +cycle_limit=80000) > "$log" 2>&1
 }
-export -f run
+export -f run latency_args
 export out root
 
 for lanes in $lanes_list; do
