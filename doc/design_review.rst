@@ -120,8 +120,9 @@ First review
        nearest lane. Header decode also read line 0 back from staging, which
        put staging at 83% rather than 67%.
      - medium
-     - The interval is ``max(72 / LANES, 5)`` cycles. Line 0 is read from
-       staging once, at dispatch.
+     - The interval is ``max(72 / LANES, 5.1)`` cycles, since the metadata
+       SRAMs cannot be kept busy in every cycle. Line 0 is read from staging
+       once, at dispatch.
      - top ``workload`` interval figure, lane ``throughput``, and the budget
        table of the specification for the chosen ``LANES``
    * - R10

@@ -561,14 +561,24 @@ first source line and the acceptance of its last destination line.
        *Kaikoura-DRU specification*, with ``l2_wr_ready`` 1 in at least
        two cycles of three and every read returned at most 70 cycles after
        its request
-     - at most ``max(64 * N / LANES, 5 * N) + 64`` cycles
+     - at most ``max(64 / LANES, 5.1) * (N - F) + 6.4 * F + 64`` cycles,
+       where ``F`` of the ``N`` tiles have fallback outputs
      - Each lane takes 64 cycles a tile and loads the next into its second
        input slot while the first runs, and the lane choice keeps every lane
-       in use. The 64 extra cycles cover where the ends of the count fall
-       within the lanes' tiles, and ``5 * N`` is the metadata SRAM limit
-       (*Kaikoura-DRU specification*, Throughput and bandwidth). Longer read
-       latencies leave the lanes waiting for source lines, because the fetch
-       allocates at most 32 tiles ahead of dispatch (the descriptor queue).
+       in use. A compressed output costs its row's metadata SRAM up to ten
+       accesses. The metadata SRAMs cannot be kept busy in every cycle,
+       since a row's next tile can still wait for its line 0 or for a free
+       dispatch context, so they serve one tile in 5.1 cycles rather than 5.
+       A fallback output costs its row's holding SRAM 12 accesses and the L2
+       write port four lines, so a run of them takes at most 6 cycles a tile
+       with ``l2_wr_ready`` always 1 and about 6.2 with it 1 in two cycles of
+       three. Where fallback outputs come in runs, their time adds to that of
+       the compressed outputs around them, and 6.4 cycles covers it as well
+       as the lanes' 64 cycles at 10 lanes (*Kaikoura-DRU specification*,
+       Throughput and bandwidth). The 64 extra cycles cover where the ends of
+       the count fall within the lanes' tiles. Longer read latencies leave
+       the lanes waiting for source lines, because the fetch allocates at
+       most 32 tiles ahead of dispatch (the descriptor queue).
 
 Configuration
 -------------

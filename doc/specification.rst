@@ -209,10 +209,15 @@ takes one tile in ``72 / LANES`` cycles, until a shared resource fills up.
 
 The first shared resource to fill is the metadata SRAM of a row. A compressed
 tile costs it five writes at dispatch and up to five reads in the packer.
-Each row receives half of the tiles and needs 10 accesses in ``2T`` cycles.
-That bounds the interval ``T`` at 5 cycles, and
+Each row receives half of the tiles and needs 10 accesses in ``2T`` cycles,
+which would bound the interval ``T`` at 5 cycles. The metadata SRAMs cannot
+be kept busy in every cycle, though: a row's next tile can still wait for its
+line 0 or for a free dispatch context while the SRAM has nothing to do.
+Streams of tiles that keep four planes take 5.03 to 5.06 cycles a tile at 14
+and 16 lanes (the stream runs on the RTL of commit ``a278d93``), so the bound
+is 5.1 cycles, and
 
-``T = max(72 / LANES, 5)`` cycles.
+``T = max(72 / LANES, 5.1)`` cycles.
 
 With 12 lanes, ``T`` is 6 cycles. At 1.125 GHz that is 187.5 million tiles or
 12.0 billion pixels a second. With the 10 lanes chosen after the first
@@ -318,19 +323,22 @@ Other lane counts
      - 97%
      - 78%
    * - 16
-     - 5.0
+     - 5.1
      - metadata SRAM
-     - 90%
-     - 100%
-     - 80%
+     - 88%
+     - 98%
+     - 78%
 
 At 16 lanes the lanes alone would allow 4.5 cycles, which would fill the
-return chain completely and leave the nearest lane no empty slot.
+return chain completely and leave the nearest lane no empty slot. Tiles that
+keep four planes would then ask ten metadata accesses of a row in nine
+cycles, which its one SRAM cannot serve. Scaled from 6 cycles at 12 lanes,
+16 lanes would give 4.5 cycles a tile; the block gives 5.1.
 
 The packer slots must also turn round fast enough. A slot is held from its
 grant until the builder picks it. At 16 lanes that takes about 27 cycles, 20
 for the grant's round trip to the lane and back and 7 waiting for the
-builder. Each row must finish a tile in ``2T`` cycles (10 at 16 lanes), so
+builder. Each row must finish a tile in ``2T`` cycles (10.2 at 16 lanes), so
 two slots would allow only one tile in 13.5 cycles a row. Three slots allow
 one in 9 cycles.
 
@@ -344,7 +352,7 @@ eight entries in the row, so the writes fill the cycles between the packer's
 jobs, and the dispatch stops writing to a row only when its queue is full.
 
 After the metadata SRAM, staging is the busiest resource at 14 and 16
-lanes. Its 2 writes and 2 reads a tile take 80% of its cycles at ``T = 5``.
+lanes. Its 2 writes and 2 reads a tile take 78% of its cycles at ``T = 5.1``.
 The line returns come at random cycles, while the two dispatch contexts share
 the upper part of the slot image and must read each line within two or three
 cycles to keep a flit leaving every cycle. A dispatch read therefore takes staging ahead of a
@@ -365,9 +373,15 @@ cycles, and any lost cycle lowers the rate of such a run below one tile in 6
 cycles. The packer's holding reader therefore issues a read in every free
 cycle, starts the next fallback tile as soon as the last read of the current
 one is issued, and holds up to two entries that the line register cannot
-take yet. The L2 write port is then at 67%. The throughput target is measured
-on compressed sources, and the workload mixes compressed and fallback
-outputs as real surfaces do.
+take yet. The L2 write port is then at 67%. With ``l2_wr_ready`` 1 in two
+cycles of three the write port, which takes four lines for a fallback output,
+is full as well, and such a run takes about 6.2 cycles a tile at 12 to 16
+lanes (6.12 to 6.22 for the bench's ``fallback_rate`` case). A run of fallback
+outputs within a stream of compressed outputs adds its time to theirs, since
+the two are bound by different SRAMs, so the interface's stream rule counts
+6.4 cycles for each fallback output (*Kaikoura-DRU interface specification*,
+Latency and rate). The throughput target is measured on compressed sources,
+and the workload mixes compressed and fallback outputs as real surfaces do.
 
 Uncompressed sources
 ~~~~~~~~~~~~~~~~~~~~

@@ -484,4 +484,4 @@ the metadata write is registered ahead of its SRAM, and the packer's next job
 is registered from the next slot states. The workload interval moved from
 2,126 to 2,156 cycles with these stages.
 
-No run measured a fallback-only or an uncompressed-only rate.
+The bench's ``fallback_rate`` run measures a fallback-only rate. No run measures an uncompressed-only rate.
