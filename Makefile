@@ -105,7 +105,7 @@ $(eval $(call physical_stage,dru_top,cts,flow/cts.tcl,detail_place,$(TOP)/detail
 $(eval $(call physical_stage,dru_top,global_route,flow/global_route.tcl,cts,$(TOP)/cts/dru_top.odb,constraints/dru_top.func.sdc flow/hold_mend.tcl flow/clock_spine.tcl flow/sram_lead.tcl $(LANE_LIBS) $(PLACEMENT)))
 $(eval $(call physical_stage,dru_top,detail_route,flow/detail_route.tcl,global_route,$(TOP)/global_route/dru_top.odb))
 $(eval $(call physical_stage,dru_top,eco,flow/eco.tcl,detail_route,$(TOP)/detail_route/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl $(LANE_LIBS)))
-$(eval $(call physical_stage,dru_top,eco_repair,flow/eco_repair.tcl,eco,$(TOP)/eco/dru_top.odb,constraints/dru_top.func.sdc flow/clock_spine.tcl flow/sram_lead.tcl $(LANE_LIBS)))
+$(eval $(call physical_stage,dru_top,eco_repair,flow/eco_repair.tcl,eco,$(TOP)/eco/dru_top.odb,constraints/dru_top.func.sdc flow/clock_spine.tcl flow/sram_lead.tcl flow/hold_mend.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,final_swap,flow/eco.tcl,eco_repair,$(TOP)/eco_repair/dru_top.odb,constraints/dru_top.func.sdc flow/eco_apply.tcl flow/threshold_swap.tcl $(LANE_LIBS)))
 $(eval $(call physical_stage,dru_top,final,flow/final.tcl,final_swap,$(TOP)/final_swap/dru_top.odb,constraints/dru_top.func.sdc $(LANE_LIBS)))
 

@@ -231,6 +231,44 @@ if {[llength $lane_pins]} {
   unset_clock_uncertainty -hold $lane_pins
 }
 
+# ROUTED HOLD MEND
+# repair_timing -hold can leave an endpoint short of its margin (RSZ-0064).
+# In run P35 it stopped at u_dispatch.context_read[0]/SI, a scan hop into a
+# register that the raise of SRAM sources had made later, 1.4 ps short on
+# the repair's estimates, and the final extraction read -11.4 ps at FF. With
+# ROUTED_HOLD_MEND=N each register endpoint still short of HOLD_MARGIN takes
+# delay buffers in front of its pin for a margin N ps larger
+# (flow/hold_mend.tcl), which covers the estimates' error on the rerouted
+# nets. The extra margin is set as hold uncertainty on those registers' clock
+# pins alone, over the constraints' 8 ps, and taken off again.
+if {[info exists ::env(ROUTED_HOLD_MEND)]} {
+  source flow/hold_mend.tcl
+  set register_clocks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set short_clocks {}
+  foreach endpoint [hold_endpoints $::env(HOLD_MARGIN)] {
+    set pin [get_pins -quiet [lindex $endpoint 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $register_clocks $cell]} {
+      lappend short_clocks [dict get $register_clocks $cell]
+    }
+    puts [format "routed hold mend: %s short at %.1f ps" [lindex $endpoint 0] [lindex $endpoint 1]]
+  }
+  if {[llength $short_clocks]} {
+    set_clock_uncertainty -hold [expr {8 + $::env(ROUTED_HOLD_MEND)}] $short_clocks
+  }
+  mend_hold $::env(HOLD_MARGIN) BUFx2_ASAP7_75t_R 11 25 $::env(SETUP_MARGIN) 4
+  if {[llength $short_clocks]} {
+    unset_clock_uncertainty -hold $short_clocks
+  }
+  puts [format "routed hold mend: hold %.1f ps after it" [sta::worst_slack -min]]
+}
+
 # A fixed cell that the repair resizes grows in place, so the cells that it
 # then overlaps stay free. The resized capture flop capture_data[147] at the
 # read-return column overlapped a locked hold buffer in run P18, and placing

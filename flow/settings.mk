@@ -188,14 +188,17 @@ dru_lane_eco_ENV = SETUP_MARGIN=17
 # ahead at FF, since staging SRAM 0 of run P32 was 11.0 ps ahead at SS and
 # 1.5 ps after its source at FF.
 # SRAM_SOURCE_ROOM=N raises the registers that feed an SRAM and lie less than
-# N ps above the floor before the SRAMs are set (flow/eco_repair.tcl). It is
-# off: with 15 ps (run P34) two SRAMs still came up to 0.7 ps after their
-# raised sources at SS, and with 30 ps (run P35) every SRAM was ahead at SS
-# and FF but a scan hop into a raised register missed hold by 11.4 ps at FF
-# on the final extraction. Run P33, the signed-off layout, ran without it.
+# N ps above the floor before the SRAMs are set (flow/eco_repair.tcl). With
+# 15 ps (run P34) two SRAMs still came up to 0.7 ps after their raised
+# sources at SS; with 30 ps (run P35) every SRAM was ahead at SS and FF. The
+# hold repair then left one scan hop into a raised register short, and the
+# final extraction read -11.4 ps at FF there, so each endpoint that the
+# repair leaves short takes delay buffers for 10 ps more than its margin
+# (ROUTED_HOLD_MEND).
 dru_top_eco_repair_ENV = SPEF=$(TOP)/eco/routed.spef $(ROUTE_ADJUST) GRT_ADJUST_UPPER=0 $(TOP_CLOCK_LAYERS) $(TOP_REPAIR) $(TOP_HOLD) \
   SETUP_MARGIN=8 HOLD_MARGIN=5 REPAIR_PASSES=3 ROUTE_ITERATIONS=64 \
-  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL
+  SRAM_ROUTED_ROOM=95 SRAM_ROUTED_LEAD=10 SRAM_ROUTED_FAST_LEAD=3 BALANCE_STEP=20 BALANCE_BUFFER=BUFx4_ASAP7_75t_SL \
+  SRAM_SOURCE_ROOM=30 ROUTED_HOLD_MEND=10
 # The routed repair's own reroute leaves a few paths short on the final
 # extraction: run P33 missed setup by 2.2 ps at a clock gate clone's enable,
 # from a register that the repair's clock floor had made later. A last round
