@@ -440,9 +440,15 @@ The trial's global route did not complete, so no case below rests on it.
        SRAMs once more on its extraction, by clock buffer size and
        threshold voltage. Run P30 meets the skew at 91.0 ps at SS and 83.7
        ps at FF, but staging SRAM 3 ends 10.8 ps after its sources at SS.
+       Fourth attempt: the routed repair raises the registers that feed an
+       SRAM to 30 ps above the floor before the SRAMs are set, and mends
+       the hold endpoints that its repair leaves short. Run P36 sets every
+       SRAM ahead of its sources, by at least 4.8 ps at SS and 6.2 ps at
+       FF, with the skew at 94.2 ps at SS and 99.8 ps at FF.
      - trial tree stage of run P24 (``SRAM clock round`` lines), runs P25
        and P28 ``make flat-timing`` skew at SS and FF (FAIL at SS, 115.2
        and 113.6 ps), run P30 (PASS, 91.0 ps) and ``make sram-clocks``
+       (FAIL on runs P30 to P33, PASS on run P36)
    * - C13
      - A climbed SRAM buffer hangs its long input wire on an upper tree net
        after balancing. Both metadata SRAMs climbed onto

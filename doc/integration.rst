@@ -504,10 +504,11 @@ at 12 to 16 lanes, and lowers the top's clock power. The stream rule of the
 interface now counts 5.1 cycles a tile for the metadata SRAMs and 6.4 cycles
 for each fallback output, and 16 lanes would give 5.1 cycles a tile rather
 than the 4.5 of a scaling from 12 lanes (*Kaikoura-DRU interface
-specification*, Latency and rate). The latest layout, run P33 (commit
-``dcfe78d``), passes sign-off at both levels and the project's own checks but
-one: five SRAMs are clocked after their earliest source flop at SS, with their
-hold repaired. Its views are therefore not yet for integration.
+specification*, Latency and rate). The latest layout, run P36 (commit
+``3c141be``), passes sign-off at both levels and every one of the project's
+own checks, SRAM clocks included. It was built in steps from earlier runs'
+stages rather than from an empty build of one commit, and no release is named
+for it, so its views are not yet the ones for integration.
 Release 1.2's build, run P23, one ``make signoff`` from an empty build of
 the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,

@@ -560,6 +560,16 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - n/a
      - n/a
+   * - P36
+     - dru_top (10 lanes)
+     - run P35's build from its routed repair at ``3c141be``: SRAM sources raised 30 ps, hold endpoints that the repair leaves short mended for 10 ps more (18 delay buffers); sign-off PASS at both levels (lane of run P33); every own check passes, SRAM clocks included
+     - +7.5
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 12,352
+     - 72,829
 
 Records:
 
@@ -635,3 +645,6 @@ Records:
   the clock floor, not signed off (in ``p33_scan_power_build.rst``)
 - P35: the same with 30 ps of room; SRAM clocks pass, one hold miss, not
   signed off (in ``p33_scan_power_build.rst``)
+- P36: the SRAM sources raised with a hold mend in the routed repair
+  (SIGNOFF PASS at both levels; every own check passes, SRAM clocks
+  included) (``p36_sram_source_build.rst``)

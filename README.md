@@ -6,52 +6,52 @@ four samples by min, max or sample 0, refits the result as a single-sample compr
 and writes it back with its destination tile status. It is hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a
 flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) placed as hard macros in two rows.
 
-<img src="runs/images/dru_top_p33_routed.png" width="640" alt="Routed top with its ten lanes, run P33, metal layers from the GDS">
+<img src="runs/images/dru_top_p36_routed.png" width="640" alt="Routed top with its ten lanes, run P36, metal layers from the GDS">
 
-The routed top of run P33 with its ten lanes, metal layers from the GDS (the routed lane alone is
-`runs/images/dru_lane_routed.png`, run P29's lane, which runs P30 to P33 equal by checksum).
+The routed top of run P36 with its ten lanes, metal layers from the GDS (the routed lane alone is
+`runs/images/dru_lane_routed.png`, run P29's lane, which runs P30 to P36 equal by checksum).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
-current signed-off layout is run P33, whose design and flow are those of commit `dcfe78d`
-(`runs/p33_scan_power_build.rst`; later commits add an optional step to the routed repair, off in the settings, give
-the bench and model the stream rule's new bound, add probe scripts and change documents and run records; the top has
-not been rebuilt at them, and the RTL is unchanged).
-It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared. It carries a metadata writer for each row and
+current signed-off layout is run P36, whose design and flow are those of commit `3c141be`
+(`runs/p36_sram_source_build.rst`; later commits change only documents and run records).
+It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared, and passes every own check. It carries a metadata writer for each row and
 a write queue at each metadata SRAM (every rate run and stream run of the interface's stream rule meets its bound at 10
 to 16 lanes), the held line return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720
-free-running top flops, delay cells in the top's clock balance, and the clock tree and routed SRAM steps. Scan shift,
-flat timing, targets, the IR split and both power targets pass; its one miss is under Status: five SRAMs are clocked
-after their earliest source flop at SS. Release 1.2 (commit `f075491`, run P23) stays the last release that passed
+free-running top flops, delay cells in the top's clock balance, the clock tree and routed SRAM steps, and the routed
+repair's raise of the SRAMs' source registers with its hold mend. Scan shift, four-state, flat timing, targets, the IR
+split, SRAM clocks and both power targets pass. No release is named for it yet (Release). Release 1.2 (commit `f075491`, run P23) stays the last release that passed
 every own check and target. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports (last
 in `2f25aa7`), the packer's rate (commit `8b595a4`), the held line return (`c9b194d`), the clock gates (`039769f` to
 `fa42ccc`) and the metadata writers (`4aa18b8` to `1e4839b`).
 
-## Current build (run P33)
+## Current build (run P36)
 
-Run P33 is one clone of the project beside the folder of the locked limits, top on fourteen threads, lane on ten,
-built with `make` in steps as the flow changed before each stage ran (its record says which), ending in one `make
-signoff` that ran the top from its last swap stage and both sign-off runs with the lock compared. Its lane equals run
-P32's (and P29's) by checksum. Setup is at SS and hold at FF, extracted, every corner and mode.
+Run P36 is one clone of the project at commit `3c141be` beside the folder of the locked limits, top on fourteen
+threads, lane on ten. Its build folder was run P35's (whose stages up to the swap stage, and whose lane, are run
+P33's); `make top` ran the top from its routed repair on, and one `make signoff` then ran both sign-off runs with the
+lock compared and the six own checks, each passing at the first try. Its lane equals run P33's by checksum. Setup is
+at SS and hold at FF, extracted, every corner and mode.
 
-| figure | specification | run P33 | run P32 | release 1.2 (P23) |
+| figure | specification | run P36 | run P33 | release 1.2 (P23) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | PASS at both levels (27 and 29 checks) | PASS | PASS |
 | lane setup, hold | 888.9 ps at SS | +28.4 ps, +4.2 ps | +28.4 ps, +4.2 ps | +22.4 ps, +4.6 ps |
-| top setup, hold | 888.9 ps at SS | +8.2 ps (`u_capture.hold_tag[3]` to row 0's `tile_slot[1]`), +4.2 ps | +7.8 ps, +5.0 ps | +9.8 ps, +5.1 ps |
+| top setup, hold | 888.9 ps at SS | +7.5 ps (`l2_rret_data[373]` to `capture_data[373]`), +1.5 ps (a scan hop in row 1's holding write data) | +8.2 ps, +4.2 ps | +9.8 ps, +5.1 ps |
 | throughput | at most 7.2 cycles a tile at 10 lanes | 6.42 (2,156 cycles, 336 tiles) | 6.42 | 6.42 |
-| stream rule | `max(64 / LANES, 5.1) * (N - F) + 6.4 * F + 64` cycles for `N` tiles of which `F` fall back, reads within 70 cycles | all five rate runs within it at 10 to 16 lanes (`make rate-tests`), and all 240 stream runs (`tests/bench/streams`, least margin 52 to 166 cycles by lane count), on the bench and RTL of `a278d93` | RTL as P33 but for the scan ports | |
-| top size | 48,000 cells (estimate) | 61,233 synthesized, 72,223 placed, 18,007 flops | 61,232, 73,440, 18,007 | 48,349, 57,379, 13,448 |
-| register clock slew | 60 ps at TT | 47.4 ps | 48.3 ps | 38.2 ps |
-| SLVT, hold buffers | at most 28% of cells, under 8% | lane 2.19%, top 6.16%; 3.75%, 1.77% | lane 2.19%, top 6.12%; 3.75%, 1.96% | 2.20%, 4.77%; 3.75%, 2.23% |
-| static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.342%, top 1.131%, 1.472% together | lane 0.342%, top 1.195% | 1.477% |
-| top power at TT | own at most 25.0 mW, clock at most 11.0 mW | 206.49 mW, own 23.55 mW, clock 9.64 mW | 209.30, 26.34 (MISS), 12.41 mW (MISS) | 206.52, 23.12, 9.30 mW |
+| stream rule | `max(64 / LANES, 5.1) * (N - F) + 6.4 * F + 64` cycles for `N` tiles of which `F` fall back, reads within 70 cycles | all five rate runs within it at 10 to 16 lanes (`make rate-tests`), and all 240 stream runs (`tests/bench/streams`, least margin 52 to 166 cycles by lane count), on the bench and RTL of `a278d93` (the RTL of both runs) | the same RTL | |
+| top size | 48,000 cells (estimate) | 61,233 synthesized, 72,223 placed, 72,829 routed, 18,007 flops | 61,233, 72,223, 18,007 | 48,349, 57,379, 13,448 |
+| register clock slew | 60 ps at TT | 45.6 ps | 47.4 ps | 38.2 ps |
+| SLVT, hold buffers | at most 28% of cells, under 8% | lane 2.19%, top 6.38%; 3.75%, 2.04% | lane 2.19%, top 6.16%; 3.75%, 1.77% | 2.20%, 4.77%; 3.75%, 2.23% |
+| static IR drop | 2% (0.5% lane, 1.5% top) | lane 0.342%, top 1.131%, 1.473% together | lane 0.342%, top 1.131%, 1.472% | 1.477% |
+| top power at TT | own at most 25.0 mW, clock at most 11.0 mW | 206.85 mW, own 23.91 mW, clock 9.96 mW | 206.49, 23.55, 9.64 mW | 206.52, 23.12, 9.30 mW |
 | lane power at TT | at most 11.7 mW, clock 3.9 mW | 11.04 mW, clock 3.23 mW | the same | 11.05, 3.23 mW |
-| scan | top chains no longer than the lanes' 1,494 flops | twelve core chains of 1,464 or 1,465 flops, fabric 431; a load takes 1,494 cycles | eleven of 1,597 or 1,598 (MISS) | 4,340 (before the rule) |
-| core clock skew (flat) | 100 ps | 95.6 ps at SS (422.8 to 518.4 ps), 99.8 ps at FF | 92.3 ps at SS, 93.2 ps at FF | 78.4 ps |
-| SRAM clocks | no later than their earliest source | five SRAMs after it at SS by 0.3 to 13.7 ps, staging SRAM 0 2.9 ps after it at FF (MISS) | at FF staging SRAM 0 1.5 ps after (MISS) | all ten after |
+| scan | top chains no longer than the lanes' 1,494 flops | twelve core chains of 1,464 or 1,465 flops, fabric 431; a load takes 1,494 cycles | the same | 4,340 (before the rule) |
+| core clock skew (flat) | 100 ps | 94.2 ps at SS (424.4 to 518.6 ps), 99.8 ps at FF | 95.6 ps at SS, 99.8 ps at FF | 78.4 ps |
+| SRAM clocks | no later than their earliest source | all ten ahead, by at least 4.8 ps at SS (staging SRAM 0) and 6.2 ps at FF (staging SRAM 1) | five SRAMs after it at SS by 0.3 to 13.7 ps, staging SRAM 0 2.9 ps after it at FF (MISS) | all ten after |
 
-The SRAM views are typical only, so the SRAM power and the macro share of the block's power are estimates. Run P32
-(commit `aeec342`, `runs/p32_metadata_writer_build.rst`) is the layout before run P33's mends.
+The SRAM views are typical only, so the SRAM power and the macro share of the block's power are estimates. Run P33
+(commit `dcfe78d`, `runs/p33_scan_power_build.rst`) is the layout before run P36's routed repair, and also records
+runs P34 and P35, the two trials of the source raise.
 
 ## Targets and results
 
@@ -118,7 +118,7 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 ## Status
 
-What is closed and open at this commit (figures from run P33, `runs/p33_scan_power_build.rst`, unless they name
+What is closed and open at this commit (figures from run P36, `runs/p36_sram_source_build.rst`, unless they name
 another run):
 
 - Closed: streams at 12 to 16 lanes (issue 33, item 1). The dispatch has a metadata writer for each row, each context
@@ -156,73 +156,71 @@ another run):
   Equivalence, the gate-level runs, power and IR pass.
 - Closed: top scan chains. The top has twelve core chains of its own (scan ports `4 * LANES + 13`, 53 at 10 lanes),
   of 1,464 or 1,465 flops against the lanes' 1,494, and `make scan-shift` shifts every chain of both final netlists
-  through. In `make signoff` the step's Verilator build of the top's netlist stopped on a truncated generated header;
-  `make scan-shift` on the same build passed (`runs/p33/make_signoff.txt`).
-- Closed: top power. Own power is 23.55 mW against 25.0 mW and the clock network 9.64 mW against 11.0 mW at TT (run
-  P32: 26.34 and 12.41 mW). The top's balance delays in front of a single pin are now the delay cell `HB1xp67`: 1,107
-  balance cells take 2.33 mW, where run P32's 1,118 buffers took 5.27 mW.
-- Open: SRAM clocks. On run P33 five SRAMs are clocked after their earliest source flop at SS, by 0.3 to 13.7 ps, and
-  staging SRAM 0 2.9 ps after it at FF (`make sram-clocks`, `runs/p33/sram_clocks.txt`; run P32: only staging SRAM 0,
-  1.5 ps at FF). Their hold is repaired, so sign-off passes. Every SRAM's earliest source lay within 3 ps of the routed
-  repair's clock floor (the latest core sink less 95 ps), and the swaps that lifted the SRAMs onto the floor overshot
-  their sources. The routed repair now judges the lead at FF too (`4d8d128`) and can raise the registers that feed an SRAM
-  above the floor before the SRAMs are set (`e8f16b7`). Run P34, run P33's top from its routed repair with 15 ps of
-  room, left two SRAMs 0.1 and 0.7 ps after their sources at SS and two 0.6 and 1.0 ps after them at FF (`make
-  sram-clocks` on its final database; it was not signed off). Run P35, the same with 30 ps of room (`5f90ed8`), passes
-  `make sram-clocks` at SS and FF (least leads 4.8 and 7.0 ps), but its final database misses hold by 11.4 ps at FF on
-  one scan hop into a raised register, so it was not signed off; a hold mend on the routed database is the next step
-  (`runs/p33_scan_power_build.rst`). The raise is off in the settings (`SRAM_SOURCE_ROOM` unset), so that `make`
-  builds the flow of the signed-off run P33.
-- Open: core clock skew margin. Flat timing passes at 95.6 ps at SS and 99.8 ps at FF against 100 ps.
-- Margin. Top setup is +8.2 ps (release 1.2 +9.8 ps) and hold +4.2 ps (+5.1 ps); lane setup +28.4 ps (+22.4 ps),
-  hold +4.2 ps (+4.6 ps). The first `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's
-  enable after the routed repair; a last threshold-swap stage (`final_swap`, commit `dcfe78d`) mends it.
-- Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below. Not run on run P33: `signoff run
-  --release`. Run on its build after its sign-off: `make check-floorplan` (PASS), `make handoff` (21 files), and
-  `check-floorplan-fault`, `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and
-  `handoff-fault`, each failing its bad input as it must. `scan-length-fault` first stopped on the same broken
-  Verilator build of the top's netlist as scan shift, and passed when run again.
+  through (run P36 at the first try; in run P33's `make signoff` the step's Verilator build of the top's netlist
+  stopped on a truncated generated header, and `make scan-shift` on the same build passed, `runs/p33/make_signoff.txt`).
+- Closed: top power. Own power is 23.91 mW against 25.0 mW and the clock network 9.96 mW against 11.0 mW at TT (run
+  P33: 23.55 and 9.64 mW; run P32: 26.34 and 12.41 mW). The top's balance delays in front of a single pin are the
+  delay cell `HB1xp67`: 1,107 balance cells take 2.30 mW, where run P32's 1,118 buffers took 5.27 mW
+  (`runs/p36/power_parts.txt`).
+- Closed: SRAM clocks (run P36). Every SRAM is clocked ahead of its earliest source flop, by at least 4.8 ps at SS
+  (staging SRAM 0) and 6.2 ps at FF (staging SRAM 1) (`make sram-clocks`, `runs/p36/sram_clocks.txt`). On run P33
+  five SRAMs came after their sources at SS, by 0.3 to 13.7 ps, since every SRAM's earliest source lay within 3 ps of
+  the routed repair's clock floor. The routed repair now raises the registers that feed an SRAM to 30 ps above the
+  floor before the SRAMs are set (`SRAM_SOURCE_ROOM=30`; 1,169 of 2,096 raised), and judges the SRAM lead at SS and
+  FF. Its hold repair leaves a few scan hops into raised registers under the margin (RSZ-0064), and on run P35 one of
+  them read -11.4 ps at FF once extracted; each register endpoint under the margin now takes delay buffers for a
+  margin 10 ps larger (`ROUTED_HOLD_MEND=10`, commit `3c141be`): eight endpoints, 18 buffers. Runs P34 and P35, the
+  trials of 15 and 30 ps of room, are in `runs/p33_scan_power_build.rst`.
+- Open: core clock skew margin. Flat timing passes at 94.2 ps at SS and 99.8 ps at FF against 100 ps.
+- Margin. Top setup is +7.5 ps (release 1.2 +9.8 ps, run P33 +8.2 ps) and hold +1.5 ps (+5.1 ps, +4.2 ps); lane
+  setup +28.4 ps (+22.4 ps), hold +4.2 ps (+4.6 ps). The top's hold is least on scan hops into registers that the
+  routed repair raised for the SRAMs (`g_row[1].u_row.g_holding[1].u_holding.wdata[28]` to `wdata[20]`). The first
+  `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's enable after the routed repair; a last
+  threshold-swap stage (`final_swap`, commit `dcfe78d`) mends it.
+- Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below. Run on run P36's build after its
+  sign-off: `make check-floorplan` (PASS), `make handoff` (21 files), and `check-floorplan-fault`,
+  `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and `handoff-fault`, each failing
+  its bad input as it must. `signoff run --release` on the same build: SIGNOFF PASS at `dru_lane` (28 checks) and
+  `dru_top` (30 checks) (`runs/p36/release_*.txt`).
 - Open: the scan shift simulation's Verilator build of the top (the lane as a hierarchical block, three jobs) stopped
-  twice in four tries in this session on a truncated generated header of the lane block
+  twice in four tries on run P33's build on a truncated generated header of the lane block
   (`Vdru_lane___024root.h: unterminated #ifndef`), both while a layout run took fourteen threads beside it; the
-  cause is not found.
+  cause is not found. In run P36's `make signoff`, with nothing beside it, it passed at the first try.
 - Open: routed stages were compared on one machine only.
-- Closed: the top's refit mutant (105 on runs P32 and P33, 104 and 102 before) is proven equivalent to the RTL by `make
+- Closed: the top's refit mutant (105 on runs P32 to P36, 104 and 102 before) is proven equivalent to the RTL by `make
   prove-refit`, which CI runs.
-- `tb/pending` lists the SRAM clock item of the signed-off layout with its figures. Clean-checkout CI (`.ci/run`, empty
-  HOME) passed 13 of 13 steps on commit `09f1e71` in 21 min 24 s with `SIGNOFF_JOBS=3` beside a layout run (16:06 to
-  16:28 UTC on 2026-12-25), and on `4d8d128` before it; on `485a903` it passed 13 of 13 in 13 min 48 s (17:13 to 17:27
-  UTC, the commit after it changes only this file).
+- `tb/pending` is empty: nothing of the signed-off layout is pending. Clean-checkout CI (`.ci/run`, empty HOME) passed
+  13 of 13 steps on commit `21883cb` in 13 min 40 s (19:20 to 19:34 UTC on 2026-12-25), with the top's mutants 30 of 30
+  and 19 of 20 on the bench of the new stream bound.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
-The own checks and where they stand (run P33's last `make signoff` ran scan shift, four-state, flat timing, targets, IR
-split and SRAM clocks; scan shift failed on a broken Verilator build and passed when run again on the same build, and
-SRAM clocks failed; run P23, the empty build of release 1.2, passed all it had):
+The own checks and where they stand (run P36's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
+and SRAM clocks, and each passed at the first try; run P23, the empty build of release 1.2, passed all it had):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on run P33 (`make scan-shift` after the step in `make signoff` stopped on a truncated Verilator header): the top's 53 chains, twelve core chains of 1,464 or 1,465 flops, shift through in 1,494 cycles; the lane's four chains of 1,493 to 1,494. FAIL on run P32 (1,597 or 1,598) |
-| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P33's top (chain 40 at 1,495 flops, with the clean top passing first; the first try stopped on the Verilator build), on run P28's top and on the detailed placement of the 52-chain top |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on run P36 (in its `make signoff`): the top's 53 chains, twelve core chains of 1,464 or 1,465 flops, shift through in 1,494 cycles; the lane's four chains of 1,493 to 1,494 (`runs/p36/scan_shift.txt`). On run P33 the step in `make signoff` stopped on a truncated Verilator header and passed when run again. FAIL on run P32 (1,597 or 1,598) |
+| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P36's top (chain 40 at 1,495 flops, with the clean top passing first), on run P33's (its first try stopped on the Verilator build), on run P28's top and on the detailed placement of the 52-chain top |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P33, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P33: setup +8.2 ps at SS, skew 95.6 ps at SS and 99.8 ps at FF, hops within 4.1 and 2.5 ps; FAIL on its first `make signoff` (setup -2.2 ps). FAIL on run P28 (113.6 ps) and P25 (115.2 ps) |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P33): lane utilization 57.05%, SLVT 2.19% and 6.16%, hold buffers 3.75% and 1.77% (the balance's HB cells not counted) |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P33): lane 0.342%, top 1.131%, 1.472% together against 2% |
-| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P33 (twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
-| the refit mutant (105 on runs P32 and P33, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P36, and CI) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P36: setup +7.5 ps at SS, skew 94.2 ps at SS and 99.8 ps at FF, hops within 4.0 and 2.5 ps (`runs/p36/flat_timing.txt`). FAIL on run P33's first `make signoff` (setup -2.2 ps), on run P28 (113.6 ps) and P25 (115.2 ps) |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P36): lane utilization 57.05%, SLVT 2.19% and 6.38%, hold buffers 3.75% and 2.04% (the balance's HB cells not counted) |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P36): lane 0.342%, top 1.131%, 1.473% together against 2% |
+| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P36 (run P33's placement: twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
+| the refit mutant (105 on runs P32 to P36, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes) and the dispatch before its metadata writers (`planes_rate` and `modes_rate`), against the bound of that time (on the dispatch's RTL `planes_rate` took 3,684 cycles, over today's 3,491 as well, and `modes_rate` 6,031, within today's 6,489), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with no listed miss (bench and RTL of `a278d93`): `planes_rate` 3,370 of 3,491, `modes_rate` 5,716 of 6,489, `stream_rate` 3,085 of 3,491, `mixed_rate` 4,280 of 5,037, `fallback_rate` 2,430 of 2,560; at 10, 12 and 14 lanes (`RATE_LANES`), all within their bounds |
 | the stream rule over longer streams and fallback outputs in runs | `tests/bench/streams/run_streams.sh OUT` (not in CI, about 2 min with 12 jobs) | two streams with reads after 120 cycles, outside the rule (`four_min` 445 cycles over) | PASS on `a278d93`: 240 runs at 10 to 16 lanes within the bound (`runs/stream_rule.txt`) |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
-| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on run P33's placed lane and on run P28's (`make overlap-fault` after each sign-off) |
-| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P33's build (21 files, `runs/p33/handoff_manifest.txt`), where `make handoff-fault` fails on each of its six faults as it must; P28 (21 files), P22, P23 (19 files) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`, again on run P33), the vote-hung SRAMs of a release 1.1 build | FAIL on run P33: five SRAMs after their earliest source at SS (0.3 to 13.7 ps) and staging SRAM 0 2.9 ps after it at FF (listed in `tb/pending`). FAIL on runs P32 (FF only), P31 and P30. PASS on run P28; FAIL as it must on a release 1.1 build |
-| scan order changes no logic driver | tree stage (`flow/scan_reorder.tcl`) | the chain-end logic before `0d47917`, on run P31's placed top (`_57391_/B2` moved from `line_tops[51]` to `header[391]`) | PASS in the tree stages of runs P32 and P33, whose equivalence and RTL checks pass |
+| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on the placed lane of runs P33 and P36 and on run P28's (`make overlap-fault` after each sign-off) |
+| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P36's build (21 files, `runs/p36/handoff_manifest.txt`), where `make handoff-fault` fails on each of its six faults as it must; P33, P28 (21 files), P22, P23 (19 files) |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`, again on run P33), the vote-hung SRAMs of a release 1.1 build | PASS on run P36 at SS and FF (least leads 4.8 and 6.2 ps), where `make sram-clocks-fault` fails on both bad inputs as it must. FAIL on runs P33 (five SRAMs after their sources at SS, 0.3 to 13.7 ps), P32 (FF only), P31 and P30. PASS on run P28; FAIL as it must on a release 1.1 build |
+| scan order changes no logic driver | tree stage (`flow/scan_reorder.tcl`) | the chain-end logic before `0d47917`, on run P31's placed top (`_57391_/B2` moved from `line_tops[51]` to `header[391]`) | PASS in the tree stages of runs P32 and P33 (run P36's tree stage is run P33's), whose equivalence and RTL checks pass |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
-The top's mutants pass their bars on runs P32 and P33 (30 of 30, 19 of 20 in control logic), as before (`signoff run --only
+The top's mutants pass their bars on runs P32, P33 and P36 (30 of 30, 19 of 20 in control logic), as before (`signoff run --only
 lock,design,bench,coverage,mutants` on branch `verif` at commit `4900f70`, merged as `7e6f819`). The bench bounds the delay from a command's last accepted line to
 its `cmd_done` (at most 3 cycles, settled in the interface specification's Latency and rate section and in the model),
-times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 105 on runs P32 and P33 (104 before the metadata writers, 102 before the packer's mend),
+times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 105 on runs P32 to P36 (104 before the metadata writers, 102 before the packer's mend),
 in which `r5_valid` is stuck at 1 in the refit's position write, so that a pipeline bubble can write a plane's position.
 `make prove-refit` proves it equivalent to the RTL by k-induction in SymbiYosys, on a miter of two whole lanes with
 gated clocks modelled by clk2fflogic, `scan_en` low, a reset at power-up and every other input free (depth 4, 13 s).
@@ -234,8 +232,11 @@ mutant run.
 
 ## Release
 
-No release is named after release 1.2. The current signed-off layout, run P33 (commit `dcfe78d`), passes sign-off
-at both levels and every own check and target but SRAM clocks (Status). Release 1.3's build, run P28 of commit `fbf1eaf`
+No release is named after release 1.2. The current signed-off layout, run P36 (commit `3c141be`), passes sign-off
+at both levels and every own check and target of the current build (Status). It was built in steps from run P33's
+and P35's stages, not from an empty build of one commit as the releases were, and the throughput scaling at 16 lanes,
+a count it is not built with, stands as a miss under Targets and results. `signoff run --release` passes at both
+levels on its build (`runs/p36/release_*.txt`). Release 1.3's build, run P28 of commit `fbf1eaf`
 (`runs/p28_release_build.rst`), failed the core domain's skew. Release 1.2 below is the last release that passed every
 own check and target.
 
@@ -281,7 +282,7 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 | `make top` | the top to GDS on the lane views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
-| `make prove-refit` | the equivalence proof of the top's refit mutant (105 on runs P32 and P33) and its failing control |
+| `make prove-refit` | the equivalence proof of the top's refit mutant (105 on runs P32 to P36) and its failing control |
 | `make rate-tests` | the top bench's five rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
 | `tests/bench/streams/run_streams.sh OUT` | the stream rule's runs over longer streams at 10 to 16 lanes, with `compare_bounds.py` to set them against earlier forms of the rule |
 | `make threshold-swap-test` | one round of the threshold swap on a five-cell path, and `threshold-swap-fault` on the round without its rule |
