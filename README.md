@@ -191,7 +191,8 @@ another run):
   prove-refit`, which CI runs.
 - `tb/pending` is empty: nothing of the signed-off layout is pending. Clean-checkout CI (`.ci/run`, empty HOME) passed
   13 of 13 steps on commit `21883cb` in 13 min 40 s (19:20 to 19:34 UTC on 2026-12-25), with the top's mutants 30 of 30
-  and 19 of 20 on the bench of the new stream bound.
+  and 19 of 20 on the bench of the new stream bound, and on `c56984c` in 13 min 16 s (21:32 to 21:45 UTC; the commit
+  after it changes only this file).
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P36's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
