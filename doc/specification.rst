@@ -925,9 +925,14 @@ Test plan
        case follows a core reset: the write port is held off until the lanes
        are full and then opens one cycle in eight, so failing tiles, both
        compressed and uncompressed sources, finish behind good tiles whose
-       last line still waits at the port. Every command completes in order
-       with ``cmd_done_error``, and ``ERRORS``, ``ECC_TILE`` and
-       ``TILES_DONE`` count that case alone.
+       last line still waits at the port. A third case follows another
+       core reset: every uncompressed source fails on one line past its
+       first pair, between good compressed tiles, so that good tiles of each
+       row hold the slot numbers of failing sources in the other row while
+       those sources' later pieces are dispatched; each good tile must still
+       be written. Every command completes in order with
+       ``cmd_done_error``, and ``ERRORS``, ``ECC_TILE`` and ``TILES_DONE``
+       count each reset case alone.
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic with reads outstanding, while the
        L2 model drops its queue. ``cmd_ready`` stays 0 until a new commit,

@@ -592,6 +592,28 @@ def ecc_backlog_run():
     return run
 
 
+# Third case of the ecc run, started from a core reset. Uncompressed sources fail on one line past
+# their first pair, so the error reaches the tile table with a later piece, not with the tile's
+# allocation. Good compressed tiles come between them, so that both rows hold good tiles in the
+# slot numbers of failing sources in the other row while those sources' pieces are dispatched.
+def ecc_pieces_run():
+    run = Run("ecc_pieces", 1717)
+    config = standard_config(run, 48)
+    pattern = [uncompressed_tile, fit(2), fit(3), uncompressed_tile, fit(1), fit(4)]
+    pieces = run.command(0, config, MODE_MIN, 0xF4, 0, 0, 48, 2, pattern * 16)
+    for offset in range(96):
+        if offset % 3 == 0:
+            run.mark_ecc(pieces, offset, run.rng.randrange(2, 16))
+
+    # One failing tile alone, so that ECC_TILE names it.
+    last = run.command(1, config, MODE_MIN, 0xF5, 20, 3, 2, 1, [fit(2), uncompressed_tile])
+    run.mark_ecc(last, 1, 7)
+    run.expect(ERRORS, ERROR_ECC)
+    run.expect(ECC_TILE, run.tile_of(last, 1)["index"])
+    run.expect_counters([0, 1])
+    return run
+
+
 def core_reset_run():
     run = Run("core_reset", 505)
     config = standard_config(run, 32)
@@ -755,7 +777,7 @@ def modes_rate_run():
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (formats_run, random_run, uncompressed_run, ecc_run, ecc_backlog_run, core_reset_run, fabric_reset_run,
+    for build in (formats_run, random_run, uncompressed_run, ecc_run, ecc_backlog_run, ecc_pieces_run, core_reset_run, fabric_reset_run,
                   config_run, order_run, errors_run, workload_run, fallback_rate_run, stream_rate_run, mixed_rate_run,
                   planes_rate_run, modes_rate_run):
         run = build()

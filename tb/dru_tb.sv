@@ -1136,6 +1136,24 @@ module dru_tb #(
     check_registers(0);
   endtask
 
+  // The third case starts from a core reset as well. Its uncompressed sources fail past their
+  // first pair while good tiles of the other row hold the same slot numbers, so an error that
+  // reaches the wrong row's tile table shows as a good tile that is not written.
+  task automatic run_ecc_pieces();
+    final_checks();
+    pulse_core_reset(4);
+    clear_case();
+    load_case("ecc_pieces");
+    @(negedge fabric_clk);
+    configure(0);
+    @(negedge core_clk);
+    send_phase(0);
+    wait_until_idle();
+    send_phase(1);
+    wait_until_idle();
+    check_registers(0);
+  endtask
+
   task automatic run_core_reset();
     configure(0);
     @(negedge core_clk);
@@ -1729,6 +1747,7 @@ module dru_tb #(
       "ecc": begin
         run_ecc();
         run_ecc_backlog();
+        run_ecc_pieces();
       end
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();

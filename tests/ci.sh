@@ -11,6 +11,7 @@ step model python3 -m pytest -q model
 step lane-function signoff run -j "$jobs" signoff/dru_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane-function
 step top-function signoff run -j "$jobs" signoff/dru_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
 step rate-tests make rate-tests
+step error-row-fault make error-row-fault
 step refit-proof make prove-refit
 step threshold-swap make threshold-swap-test
 step threshold-swap-fault make threshold-swap-fault

@@ -1,5 +1,6 @@
 # SIMULATION CHECKS
-.PHONY: scan-shift scan-shift-lane scan-shift-fault scan-length-fault scan-description-fault xprop xprop-fault rate-tests
+.PHONY: scan-shift scan-shift-lane scan-shift-fault scan-length-fault scan-description-fault xprop xprop-fault rate-tests \
+  error-row-fault
 
 SIMS = $(BUILD)/sims
 LANES ?= 10
@@ -137,3 +138,9 @@ RATE_MISSES ?= tests/bench/rate_misses.txt
 rate-tests:
 	SIM_THREADS=$(SIM_THREADS) RATE_MISSES=$(abspath $(RATE_MISSES)) \
 	  tests/bench/bench_lanes.sh $(SIMS)/rate/lanes$(RATE_LANES) $(RATE_LANES) $(RATE_TESTS)
+
+# ERROR ROW FAULT
+# The ecc run must fail on a dispatch that gives the ECC error of an uncompressed source's later
+# piece to the other row's tile table as well, in either row.
+error-row-fault:
+	SIM_THREADS=$(SIM_THREADS) tests/bench/error_row_fault.sh $(SIMS)/error_row_fault

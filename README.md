@@ -13,7 +13,7 @@ The routed top of run P36 with its ten lanes, metal layers from the GDS (the rou
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
 current signed-off layout is run P36, whose design and flow are those of commit `3c141be`
-(`runs/p36_sram_source_build.rst`; later commits change only documents and run records).
+(`runs/p36_sram_source_build.rst`; later commits change documents, run records and, for issue 41, the top bench, its cases and its landing checks).
 It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared, and passes every own check. It carries a metadata writer for each row and
 a write queue at each metadata SRAM (every rate run and stream run of the interface's stream rule meets its bound at 10
 to 16 lanes), the held line return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720
@@ -121,6 +121,17 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 What is closed and open at this commit (figures from run P36, `runs/p36_sram_source_build.rst`, unless they name
 another run):
 
+- Closed: an ECC error given to the other row's tile table (issue 41). The `ecc` run has a third case after a core
+  reset (`top_ecc_pieces.hex`, 98 tiles): every uncompressed source (32) fails on one line past its first pair, between
+  good compressed tiles, so that good tiles of each row hold the slot numbers of failing sources in the other row while
+  those sources' later pieces are dispatched. On the RTL it passes (160 tiles written). With `error_update[1] =
+  take_active | push_row` in the dispatch, which gives row B's tile table the ECC errors of row A's later pieces as
+  well, 13 lines of six good tiles are not written and the run fails; with the same fault in row A's update
+  (`take_active | !push_row`) it fails too. `make error-row-fault` (in CI) builds the bench on both faults and
+  requires that failure; run on the bench of `0ab8ab7`, which passes the row B fault, it fails, as it must
+  (`runs/issue41_error_row.txt`). The top's function groups pass on the new bench: bench 16 of 16, coverage 99.435%
+  of lines and 99.021% of branches, mutants 30 of 30 and 19 of 20. RTL and flow are unchanged; run P36's sign-off ran
+  the bench without this case.
 - Closed: streams at 12 to 16 lanes (issue 33, item 1). The dispatch has a metadata writer for each row, each context
   keeps its own line 0, and each row's metadata SRAM serves the packer's reads first with an eight-entry write queue.
   The issue's two streams are the bench's `planes_rate` and `modes_rate`. On the RTL before the mend they fail at 12,
@@ -209,6 +220,7 @@ and SRAM clocks, and each passed at the first try; run P23, the empty build of r
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P36): lane 0.342%, top 1.131%, 1.473% together against 2% |
 | floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P36 (run P33's placement: twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
 | the refit mutant (105 on runs P32 to P36, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
+| the `ecc` run against an ECC error given to the other row's tile table | `make error-row-fault` (in CI) | the bench of commit `0ab8ab7`, which passes the row B fault | PASS: the `ecc` run fails on the fault in either row's update (row B 13 lines of good tiles not written, row A 10; `runs/issue41_error_row.txt`) |
 | rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes) and the dispatch before its metadata writers (`planes_rate` and `modes_rate`), against the bound of that time (on the dispatch's RTL `planes_rate` took 3,684 cycles, over today's 3,491 as well, and `modes_rate` 6,031, within today's 6,489), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with no listed miss (bench and RTL of `a278d93`): `planes_rate` 3,370 of 3,491, `modes_rate` 5,716 of 6,489, `stream_rate` 3,085 of 3,491, `mixed_rate` 4,280 of 5,037, `fallback_rate` 2,430 of 2,560; at 10, 12 and 14 lanes (`RATE_LANES`), all within their bounds |
 | the stream rule over longer streams and fallback outputs in runs | `tests/bench/streams/run_streams.sh OUT` (not in CI, about 2 min with 12 jobs) | two streams with reads after 120 cycles, outside the rule (`four_min` 445 cycles over) | PASS on `a278d93`: 240 runs at 10 to 16 lanes within the bound (`runs/stream_rule.txt`) |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
@@ -278,12 +290,13 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the rate runs at 16 lanes, the proof of mutant 104, the threshold swap test and its fault, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
+| `make ci` | the test command and the landing checks: model tests, sign-off function groups of both levels (bench, coverage, mutants), the rate runs at 16 lanes, the error row fault, the proof of the refit mutant, the threshold swap test and its fault, the lane through global placement with its constraint, floorplan and scan checks, early sign-off of both levels, four-state reset simulation |
 | `make lane` | the lane to GDS (clock tree, routing, threshold-swap ECO), its abstract and its Liberty views at SS, TT and FF |
 | `make top` | the top to GDS on the lane views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make prove-refit` | the equivalence proof of the top's refit mutant (105 on runs P32 to P36) and its failing control |
+| `make error-row-fault` | the top bench's `ecc` run on two one-line faults of the dispatch's error update, each of which must fail it |
 | `make rate-tests` | the top bench's five rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
 | `tests/bench/streams/run_streams.sh OUT` | the stream rule's runs over longer streams at 10 to 16 lanes, with `compare_bounds.py` to set them against earlier forms of the rule |
 | `make threshold-swap-test` | one round of the threshold swap on a five-cell path, and `threshold-swap-fault` on the round without its rule |
