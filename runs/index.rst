@@ -648,3 +648,7 @@ Records:
 - P36: the SRAM sources raised with a hold mend in the routed repair
   (SIGNOFF PASS at both levels; every own check passes, SRAM clocks
   included) (``p36_sram_source_build.rst``)
+- P37: an empty build of commit ``0c4c1b3`` on a second machine, stopped
+  after the top's swap stage, not signed off; the lane's views and the
+  top's stage figures equal those of runs P36 and P33
+  (``p37_partial_build.txt``)

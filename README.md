@@ -132,6 +132,14 @@ another run):
   (`runs/issue41_error_row.txt`). The top's function groups pass on the new bench: bench 16 of 16, coverage 99.435%
   of lines and 99.021% of branches, mutants 30 of 30 and 19 of 20. RTL and flow are unchanged; run P36's sign-off ran
   the bench without this case.
+- Open: the `ecc` run's third case has not run on the netlists (sign-off's gate-level runs). Run P37, an empty build of
+  commit `0c4c1b3` with `make signoff` in a clean clone on a second machine (14:25 UTC on 2026-12-26), was stopped at
+  19:11 UTC after the top's swap stage, since its routed repair and sign-off could not end within the session. Up to
+  there it repeats the signed-off build: the lane's abstract and its SS, TT and FF Liberty views equal run P36's by
+  SHA-256 (`runs/p36/handoff_manifest.txt`, `runs/p37_partial_build.txt`), and the top's detailed placement (setup -8.3 ps, hold -1.5 ps, 66,069
+  cells), tree (+12.6 ps, -33.5 ps, 70,646 cells), global route (+11.6 ps, +3.8 ps, 72,013 cells), detailed route (0
+  violations) and swap stage (+6.9 ps, -5.8 ps) give the figures of run P33, whose stages up to the swap stage run
+  P36 took.
 - Closed: streams at 12 to 16 lanes (issue 33, item 1). The dispatch has a metadata writer for each row, each context
   keeps its own line 0, and each row's metadata SRAM serves the packer's reads first with an eight-entry write queue.
   The issue's two streams are the bench's `planes_rate` and `modes_rate`. On the RTL before the mend they fail at 12,
@@ -197,13 +205,15 @@ another run):
   twice in four tries on run P33's build on a truncated generated header of the lane block
   (`Vdru_lane___024root.h: unterminated #ifndef`), both while a layout run took fourteen threads beside it; the
   cause is not found. In run P36's `make signoff`, with nothing beside it, it passed at the first try.
-- Open: routed stages were compared on one machine only.
+- Open: routed stages were compared on one machine only. On a second machine, run P37 (above) repeated the lane's
+  views and the top's stage figures through its detailed route and swap stage, by summary figures only; it did not
+  reach the routed repair.
 - Closed: the top's refit mutant (105 on runs P32 to P36, 104 and 102 before) is proven equivalent to the RTL by `make
   prove-refit`, which CI runs.
 - `tb/pending` is empty: nothing of the signed-off layout is pending. Clean-checkout CI (`.ci/run`, empty HOME) passed
-  13 of 13 steps on commit `21883cb` in 13 min 40 s (19:20 to 19:34 UTC on 2026-12-25), with the top's mutants 30 of 30
-  and 19 of 20 on the bench of the new stream bound, and on `c56984c` in 13 min 16 s (21:32 to 21:45 UTC; the commit
-  after it changes only this file).
+  14 of 14 steps on commit `0c4c1b3` in 25 min 49 s (14:26 to 14:52 UTC on 2026-12-26), beside an empty layout build
+  of fourteen threads (run P37), with the top's mutants 30 of 30 and 19 of 20 on the bench of issue 41 and the error
+  row fault in 75 s. On `c56984c`, with nothing beside it, 13 of 13 steps took 13 min 16 s.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P36's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
