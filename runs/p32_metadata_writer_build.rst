@@ -66,11 +66,11 @@ for five write cycles, and one row's writes waited for the other's.
 - Synthesis (``make build/dru_top/synth/dru_top.v``): 61,252 cells and
   18,007 flops, against run P31's 53,853 and 16,453.
 
-The issue's two streams are ``planes_rate`` (case A: four-plane tiles, reads
+The two rate cases of the metadata writers are ``planes_rate`` (case A: four-plane tiles, reads
 returned 8 cycles after their request at the port) and ``modes_rate`` (case
 B: one to four planes, one tile in four falling back for its mode, reads
 after 4 to 60 cycles, ``l2_wr_ready`` 1, 1, 0). On the RTL of ``032a0c4``
-they fail at the lane counts the issue names
+``planes_rate`` fails at 12, 14 and 16 lanes and ``modes_rate`` at 14 and 16
 (``rate_cases_present_rtl.txt``). ``make rate-tests RATE_LANES=N`` on the
 RTL of ``1e4839b`` (equal to the run's), cycles against the bound:
 

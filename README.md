@@ -13,7 +13,7 @@ The routed top of run P36 with its ten lanes, metal layers from the GDS (the rou
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
 current signed-off layout is run P36, whose design and flow are those of commit `3c141be`
-(`runs/p36_sram_source_build.rst`; later commits change documents, run records and, for issue 41, the top bench, its cases and its landing checks).
+(`runs/p36_sram_source_build.rst`; later commits change documents, run records, the top bench's `ecc` run, its cases and the landing checks).
 It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared, and passes every own check. It carries a metadata writer for each row and
 a write queue at each metadata SRAM (every rate run and stream run of the interface's stream rule meets its bound at 10
 to 16 lanes), the held line return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720
@@ -121,99 +121,57 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 What is closed and open at this commit (figures from run P36, `runs/p36_sram_source_build.rst`, unless they name
 another run):
 
-- Closed: an ECC error given to the other row's tile table (issue 41). The `ecc` run has a third case after a core
-  reset (`top_ecc_pieces.hex`, 98 tiles): every uncompressed source (32) fails on one line past its first pair, between
-  good compressed tiles, so that good tiles of each row hold the slot numbers of failing sources in the other row while
-  those sources' later pieces are dispatched. On the RTL it passes (160 tiles written). With `error_update[1] =
-  take_active | push_row` in the dispatch, which gives row B's tile table the ECC errors of row A's later pieces as
-  well, 13 lines of six good tiles are not written and the run fails; with the same fault in row A's update
-  (`take_active | !push_row`) it fails too. `make error-row-fault` (in CI) builds the bench on both faults and
-  requires that failure; run on the bench of `0ab8ab7`, which passes the row B fault, it fails, as it must
-  (`runs/issue41_error_row.txt`). The top's function groups pass on the new bench: bench 16 of 16, coverage 99.435%
-  of lines and 99.021% of branches, mutants 30 of 30 and 19 of 20. RTL and flow are unchanged; run P36's sign-off ran
-  the bench without this case.
-- Open: the `ecc` run's third case has not run on the netlists (sign-off's gate-level runs). Run P37, an empty build of
-  commit `0c4c1b3` with `make signoff` in a clean clone on a second machine (14:25 UTC on 2026-12-26), was stopped at
-  19:11 UTC after the top's swap stage, since its routed repair and sign-off could not end within the session. Up to
-  there it repeats the signed-off build: the lane's abstract and its SS, TT and FF Liberty views equal run P36's by
-  SHA-256 (`runs/p36/handoff_manifest.txt`, `runs/p37_partial_build.txt`), and the top's detailed placement (setup -8.3 ps, hold -1.5 ps, 66,069
-  cells), tree (+12.6 ps, -33.5 ps, 70,646 cells), global route (+11.6 ps, +3.8 ps, 72,013 cells), detailed route (0
-  violations) and swap stage (+6.9 ps, -5.8 ps) give the figures of run P33, whose stages up to the swap stage run
-  P36 took.
-- Closed: streams at 12 to 16 lanes (issue 33, item 1). The dispatch has a metadata writer for each row, each context
-  keeps its own line 0, and each row's metadata SRAM serves the packer's reads first with an eight-entry write queue.
-  The issue's two streams are the bench's `planes_rate` and `modes_rate`. On the RTL before the mend they fail at 12,
-  14 and 16 lanes and at 14 and 16 against the bound of that time, `5 * N` (`runs/rate_cases_present_rtl.txt`). With
-  the RTL and bench of `a278d93`, `planes_rate` takes 3,581, 3,373 and 3,370 cycles at 12, 14 and 16 lanes against
-  3,648, 3,491 and 3,491, and `modes_rate` 6,302, 5,590 and 5,716 against 6,694, 6,487 and 6,489. `stream_rate`,
-  `mixed_rate` and `fallback_rate` pass at every lane count. The list of expected rate misses is empty, and `make
-  rate-tests` runs all five at 16 lanes in CI.
-- Closed: the stream rule at 14 and 16 lanes (issue 38). The interface's stream row gave `5 * N`, every cycle of both
-  metadata SRAMs, and streams of tiles that keep four planes take 5.03 to 5.06 cycles a tile at 14 and 16 lanes, over
-  it. The SRAMs cannot be kept busy in every cycle, because a row's next tile can still wait for its line 0 or for a
-  free dispatch context. Fallback outputs that come in runs add their time to the compressed outputs' (a run of them
-  takes about 6.2 cycles a tile with `l2_wr_ready` 1 in two cycles of three), so streams with one output in four
-  falling back in runs of 64 to 1,024 miss `max(64 * N / LANES, 5.1 * N) + 64` by up to 1,059 cycles at 12 to 16
-  lanes, and the old rule at 12 lanes as well. The rule is now `max(64 / LANES, 5.1) * (N - F) + 6.4 * F + 64` for
-  `N` tiles of which `F` fall back, and the specification's interval `T = max(72 / LANES, 5.1)`; the bench's rate
-  runs and the model take the same bound. `tests/bench/streams/run_streams.sh` runs ten streams (tiles that keep four
-  planes, and one output in four falling back, spread or in runs of 8 to 1,024) at 10 to 16 lanes with `l2_wr_ready`
-  1, 1, 0 and reads after 4 to 60, 70 or 4 to 70 cycles: 240 runs on the RTL and bench of `a278d93`, all within the
-  bound, least margin 52, 59, 166 and 120 cycles at 10, 12, 14 and 16 lanes (`runs/stream_rule.txt`, which compares
-  each stream with both earlier forms). Two streams with reads after 120 cycles, outside the rule, miss it and the
-  script fails, as it must. The bound is loose where fallback outputs are spread: `modes_rate` takes 5,716 of 6,489
-  cycles at 16 lanes. Throughput at 16 lanes misses the requirements' scaling (Targets and results).
-- Closed: the stream rule's read latency (issue 34). The interface's stream row now holds for reads returned within
-  70 cycles: every run of the four stream cases within 70 cycles meets the bound at 10 to 16 lanes, and the shortest
-  latency of a miss is 99 cycles with the rule of issue 38 (`runs/stream_rule.txt`; 77 cycles with the rule before,
-  `runs/p32/read_latency.txt`; `tests/bench/latency`). The snapshot table has rows
+- Open: the `ecc` run's third case has not run on the netlists (sign-off's gate-level runs); run P36's sign-off ran
+  the bench before that case was added.
+- Open: routed stages are compared on one machine only. Run P37, an empty build of commit `0c4c1b3` on a second
+  machine, gives the lane's abstract and its SS, TT and FF views equal to run P36's by SHA-256 and the top's stage
+  figures of run P33 up to the swap stage (detailed placement -8.3/-1.5 ps, tree +12.6/-33.5 ps, global route
+  +11.6/+3.8 ps, detailed route 0 violations, swap stage +6.9/-5.8 ps); it has no routed repair and no sign-off
+  (`runs/p37_partial_build.txt`).
+- Open: core clock skew margin. Flat timing passes at 94.2 ps at SS and 99.8 ps at FF against 100 ps.
+- Open: margin. Top setup is +7.5 ps and hold +1.5 ps, least on scan hops into registers that the routed repair
+  raises for the SRAMs (`g_row[1].u_row.g_holding[1].u_holding.wdata[28]` to `wdata[20]`); lane setup +28.4 ps, hold
+  +4.2 ps.
+- Open: the scan shift simulation's Verilator build of the top (the lane as a hierarchical block, three jobs) has
+  stopped on a truncated generated header (`Vdru_lane___024root.h: unterminated #ifndef`) in two of four tries on run
+  P33's build, both beside a layout run of fourteen threads; the cause is not found. Run P36's step passed at the
+  first try.
+- Open: the stream rule is loose where fallback outputs are spread (`modes_rate` takes 5,716 of 6,489 cycles at 16
+  lanes), and throughput at 16 lanes misses the requirements' scaling (Targets and results).
+- Open: no release is named after release 1.2 (Release).
+- Closed: sign-off. SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, and with
+  `--release` (28 and 30 checks, `runs/p36/release_*.txt`). `tb/pending` is empty.
+- Closed: the tile table's error update. The `ecc` run's third case, after a core reset (`top_ecc_pieces.hex`, 98
+  tiles), has every uncompressed source fail on one line past its first pair between good compressed tiles, and every
+  good tile is written (160 tiles). `make error-row-fault` (in CI) requires that run to fail, with lines of good tiles
+  unwritten, on a dispatch that also gives a later piece's ECC error to the other row's tile table, in either row's
+  update (`runs/error_row_fault.txt`).
+- Closed: streams at 12 to 16 lanes. Each row has its own metadata writer, each dispatch context keeps its own line 0,
+  and each row's metadata SRAM serves the packer's reads first with an eight-entry write queue. `make rate-tests` (in
+  CI) runs the five rate runs at 16 lanes with no listed miss (`planes_rate` 3,370 of 3,491 cycles, `modes_rate` 5,716
+  of 6,489), and all five are within their bounds at 10, 12 and 14 lanes (RTL and bench of `a278d93`).
+- Closed: the stream rule. The interface's stream row, `max(64 / LANES, 5.1) * (N - F) + 6.4 * F + 64` cycles for `N`
+  tiles of which `F` fall back, holds for reads returned within 70 cycles: `tests/bench/streams/run_streams.sh` runs
+  240 streams at 10 to 16 lanes within it, least margin 52, 59, 166 and 120 cycles at 10, 12, 14 and 16 lanes, and
+  fails, as it must, on two streams with reads after 120 cycles (`runs/stream_rule.txt`). The snapshot table has rows
   for `STATUS.CORE_IDLE` and the applied state.
-- Closed: run P31's top misses (run P32). The RTL check failed from the tree stage's scan order fault (it passes on P31's
-  detailed placement and fails from its tree stage on); on run P32 it passes 18,014 of 18,014 registers. Register
-  clock slew is 48.3 ps (fabric leaves far from their sinks are now moved or split at the tree stage). Hold is +5.0 ps
-  at FF (the routed repair no longer reroutes a clock net over a swapped SRAM clock buffer whose pin keeps the wire).
-  Equivalence, the gate-level runs, power and IR pass.
 - Closed: top scan chains. The top has twelve core chains of its own (scan ports `4 * LANES + 13`, 53 at 10 lanes),
   of 1,464 or 1,465 flops against the lanes' 1,494, and `make scan-shift` shifts every chain of both final netlists
-  through (run P36 at the first try; in run P33's `make signoff` the step's Verilator build of the top's netlist
-  stopped on a truncated generated header, and `make scan-shift` on the same build passed, `runs/p33/make_signoff.txt`).
-- Closed: top power. Own power is 23.91 mW against 25.0 mW and the clock network 9.96 mW against 11.0 mW at TT (run
-  P33: 23.55 and 9.64 mW; run P32: 26.34 and 12.41 mW). The top's balance delays in front of a single pin are the
-  delay cell `HB1xp67`: 1,107 balance cells take 2.30 mW, where run P32's 1,118 buffers took 5.27 mW
+  through.
+- Closed: top power. Own power is 23.91 mW against 25.0 mW and the clock network 9.96 mW against 11.0 mW at TT. The
+  top's balance delays in front of a single pin are the delay cell `HB1xp67`: 1,107 of them take 2.30 mW
   (`runs/p36/power_parts.txt`).
-- Closed: SRAM clocks (run P36). Every SRAM is clocked ahead of its earliest source flop, by at least 4.8 ps at SS
-  (staging SRAM 0) and 6.2 ps at FF (staging SRAM 1) (`make sram-clocks`, `runs/p36/sram_clocks.txt`). On run P33
-  five SRAMs came after their sources at SS, by 0.3 to 13.7 ps, since every SRAM's earliest source lay within 3 ps of
-  the routed repair's clock floor. The routed repair now raises the registers that feed an SRAM to 30 ps above the
-  floor before the SRAMs are set (`SRAM_SOURCE_ROOM=30`; 1,169 of 2,096 raised), and judges the SRAM lead at SS and
-  FF. Its hold repair leaves a few scan hops into raised registers under the margin (RSZ-0064), and on run P35 one of
-  them read -11.4 ps at FF once extracted; each register endpoint under the margin now takes delay buffers for a
-  margin 10 ps larger (`ROUTED_HOLD_MEND=10`, commit `3c141be`): eight endpoints, 18 buffers. Runs P34 and P35, the
-  trials of 15 and 30 ps of room, are in `runs/p33_scan_power_build.rst`.
-- Open: core clock skew margin. Flat timing passes at 94.2 ps at SS and 99.8 ps at FF against 100 ps.
-- Margin. Top setup is +7.5 ps (release 1.2 +9.8 ps, run P33 +8.2 ps) and hold +1.5 ps (+5.1 ps, +4.2 ps); lane
-  setup +28.4 ps (+22.4 ps), hold +4.2 ps (+4.6 ps). The top's hold is least on scan hops into registers that the
-  routed repair raised for the SRAMs (`g_row[1].u_row.g_holding[1].u_holding.wdata[28]` to `wdata[20]`). The first
-  `make signoff` of run P33 missed top setup by 2.2 ps at a clock gate clone's enable after the routed repair; a last
-  threshold-swap stage (`final_swap`, commit `dcfe78d`) mends it.
-- Closed: release 1.2 (commit `f075491`, run P23), see Release 1.2 build below. Run on run P36's build after its
-  sign-off: `make check-floorplan` (PASS), `make handoff` (21 files), and `check-floorplan-fault`,
-  `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and `handoff-fault`, each failing
-  its bad input as it must. `signoff run --release` on the same build: SIGNOFF PASS at `dru_lane` (28 checks) and
-  `dru_top` (30 checks) (`runs/p36/release_*.txt`).
-- Open: the scan shift simulation's Verilator build of the top (the lane as a hierarchical block, three jobs) stopped
-  twice in four tries on run P33's build on a truncated generated header of the lane block
-  (`Vdru_lane___024root.h: unterminated #ifndef`), both while a layout run took fourteen threads beside it; the
-  cause is not found. In run P36's `make signoff`, with nothing beside it, it passed at the first try.
-- Open: routed stages were compared on one machine only. On a second machine, run P37 (above) repeated the lane's
-  views and the top's stage figures through its detailed route and swap stage, by summary figures only; it did not
-  reach the routed repair.
-- Closed: the top's refit mutant (105 on runs P32 to P36, 104 and 102 before) is proven equivalent to the RTL by `make
-  prove-refit`, which CI runs.
-- `tb/pending` is empty: nothing of the signed-off layout is pending. Clean-checkout CI (`.ci/run`, empty HOME) passed
-  14 of 14 steps on commit `0c4c1b3` in 25 min 49 s (14:26 to 14:52 UTC on 2026-12-26), beside an empty layout build
-  of fourteen threads (run P37), with the top's mutants 30 of 30 and 19 of 20 on the bench of issue 41 and the error
-  row fault in 75 s. On `c56984c`, with nothing beside it, 13 of 13 steps took 13 min 16 s.
+- Closed: SRAM clocks. Every SRAM is clocked ahead of its earliest source flop, by at least 4.8 ps at SS (staging SRAM
+  0) and 6.2 ps at FF (staging SRAM 1) (`make sram-clocks`, `runs/p36/sram_clocks.txt`). The routed repair raises the
+  registers that feed an SRAM to 30 ps above the clock floor (`SRAM_SOURCE_ROOM=30`; 1,169 of 2,096 raised), and each
+  register endpoint that its hold repair leaves under the margin takes delay buffers for a margin 10 ps larger
+  (`ROUTED_HOLD_MEND=10`: eight endpoints, 18 buffers).
+- Closed: the landing checks on run P36's build. `make check-floorplan` passes, `make handoff` writes 21 files, and
+  `check-floorplan-fault`, `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and
+  `handoff-fault` each fail their bad input as they must.
+- Closed: the top's refit mutant (105) is proven equivalent to the RTL by `make prove-refit`, which CI runs.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `0c4c1b3` in 25 min 49 s, beside
+  an empty layout build of fourteen threads (run P37).
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P36's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
@@ -230,7 +188,7 @@ and SRAM clocks, and each passed at the first try; run P23, the empty build of r
 | IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P36): lane 0.342%, top 1.131%, 1.473% together against 2% |
 | floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P36 (run P33's placement: twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
 | the refit mutant (105 on runs P32 to P36, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
-| the `ecc` run against an ECC error given to the other row's tile table | `make error-row-fault` (in CI) | the bench of commit `0ab8ab7`, which passes the row B fault | PASS: the `ecc` run fails on the fault in either row's update (row B 13 lines of good tiles not written, row A 10; `runs/issue41_error_row.txt`) |
+| the `ecc` run against an ECC error given to the other row's tile table | `make error-row-fault` (in CI) | the bench of commit `0ab8ab7`, which passes the row B fault | PASS: the `ecc` run fails on the fault in either row's update (row B 13 lines of good tiles not written, row A 10; `runs/error_row_fault.txt`) |
 | rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes) and the dispatch before its metadata writers (`planes_rate` and `modes_rate`), against the bound of that time (on the dispatch's RTL `planes_rate` took 3,684 cycles, over today's 3,491 as well, and `modes_rate` 6,031, within today's 6,489), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with no listed miss (bench and RTL of `a278d93`): `planes_rate` 3,370 of 3,491, `modes_rate` 5,716 of 6,489, `stream_rate` 3,085 of 3,491, `mixed_rate` 4,280 of 5,037, `fallback_rate` 2,430 of 2,560; at 10, 12 and 14 lanes (`RATE_LANES`), all within their bounds |
 | the stream rule over longer streams and fallback outputs in runs | `tests/bench/streams/run_streams.sh OUT` (not in CI, about 2 min with 12 jobs) | two streams with reads after 120 cycles, outside the rule (`four_min` 445 cycles over) | PASS on `a278d93`: 240 runs at 10 to 16 lanes within the bound (`runs/stream_rule.txt`) |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
