@@ -2,7 +2,7 @@ P21: first clean build of the release 1.2 flow
 ==============================================
 
 Run P21 is one ``make signoff`` in a clean clone of commit ``b2b221d`` with
-no ``build/`` folder. The clone sits beside the project's shared folder, so
+no ``build/`` folder. The clone sits beside the folder of the locked limits, so
 sign-off's lock check compares the locked limits, testbench and cases. The
 flow is that of release 1.1 with the clock changes for power (run P20, both
 levels), the routed repair fixes (a retry that starts from a cleared router
