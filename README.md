@@ -137,7 +137,9 @@ another run):
   P33's build, both beside a layout run of fourteen threads; the cause is not found. Run P36's step passed at the
   first try.
 - Open: the stream rule is loose where fallback outputs are spread (`modes_rate` takes 5,716 of 6,489 cycles at 16
-  lanes), and throughput at 16 lanes misses the requirements' scaling (Targets and results).
+  lanes), and throughput at 16 lanes misses the requirements' scaling (Targets and results). The bench's own bound of
+  `fallback_rate`, 6 cycles a tile, is stated for `l2_wr_ready` 1 in every cycle; with 1, 1, 0 the run takes up to
+  2,586 of its 2,560 cycles at 14 and 16 lanes, within the stream rule (`runs/stream_rule.txt`).
 - Open: no release is named after release 1.2 (Release).
 - Closed: sign-off. SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, and with
   `--release` (28 and 30 checks, `runs/p36/release_*.txt`). `tb/pending` is empty.
