@@ -49,17 +49,28 @@ python3 "$here/scan_chains.py" plan --top "$top" --out "$out" --description "$de
 # given on the command line, since a block's own run takes no -f file. The
 # C++ is compiled without optimization, which saves minutes of build for a
 # few seconds of shifting.
+# Verilator's makefile for hierarchical blocks names a block's wrapper and
+# its makefile as two targets of one rule, so a parallel make verilates the
+# block twice at once into the same folder, and a header that one run is
+# still writing can be compiled cut short ("unterminated #ifndef" in
+# Vdru_lane___024root.h). Verilation therefore runs with one make job and no
+# job server of a calling make, and only the compilation runs in parallel.
 hierarchy=()
+goal=(-f Vscan_tb.mk)
 if [ "$top" = dru_top ]; then
   printf '`verilator_config\nhier_block -module "dru_lane"\n' > "$out/lane_block.vlt"
   hierarchy=(--hierarchical "$out/lane_block.vlt")
+  goal=(-f Vscan_tb_hier.mk hier_build)
 fi
 rm -rf "$out/obj"
-timeout 1200 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  --top-module scan_tb $(cat "$out/build.args") "${hierarchy[@]}" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/obj" -o scan_tb \
-  "$here/scan_tb.sv" "${netlists[@]}" "${models[@]}" > "$out/verilator.log" 2>&1 \
-  || { grep -m 10 '%Error' "$out/verilator.log"; fail "netlist does not build, see $out/verilator.log"; }
+timeout 1200 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --cc --exe --main --timing -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module scan_tb $(cat "$out/build.args") "${hierarchy[@]}" \
+  --Mdir "$out/obj" -o scan_tb "$here/scan_tb.sv" "${netlists[@]}" "${models[@]}" > "$out/verilator.log" 2>&1 \
+  || { grep -m 10 '%Error' "$out/verilator.log"; fail "netlist does not verilate, see $out/verilator.log"; }
+timeout 1200 make -C "$out/obj" -j "$threads" "${goal[@]}" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+  > "$out/compile.log" 2>&1 \
+  || { grep -m 10 -i 'error' "$out/compile.log"; fail "netlist does not compile, see $out/compile.log"; }
+[ -x "$out/obj/scan_tb" ] || fail "no simulator after the build, see $out/compile.log"
 built=$SECONDS
 
 # SHIFT

@@ -132,10 +132,6 @@ another run):
 - Open: margin. Top setup is +7.5 ps and hold +1.5 ps, least on scan hops into registers that the routed repair
   raises for the SRAMs (`g_row[1].u_row.g_holding[1].u_holding.wdata[28]` to `wdata[20]`); lane setup +28.4 ps, hold
   +4.2 ps.
-- Open: the scan shift simulation's Verilator build of the top (the lane as a hierarchical block, three jobs) has
-  stopped on a truncated generated header (`Vdru_lane___024root.h: unterminated #ifndef`) in two of four tries on run
-  P33's build, both beside a layout run of fourteen threads; the cause is not found. Run P36's step passed at the
-  first try.
 - Open: the stream rule is loose where fallback outputs are spread (`modes_rate` takes 5,716 of 6,489 cycles at 16
   lanes), and throughput at 16 lanes misses the requirements' scaling (Targets and results). The bench's own bound of
   `fallback_rate`, 6 cycles a tile, is stated for `l2_wr_ready` 1 in every cycle; with 1, 1, 0 the run takes up to
@@ -171,6 +167,10 @@ another run):
 - Closed: the landing checks on run P36's build. `make check-floorplan` passes, `make handoff` writes 21 files, and
   `check-floorplan-fault`, `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and
   `handoff-fault` each fail their bad input as they must.
+- Closed, not reproduced: the scan shift simulation's build of the top stopped in two of four tries on run P33's
+  build on a truncated generated header of the lane block. Verilator's makefile for hierarchical blocks lets a
+  parallel make verilate the block twice at once into one folder; `tests/scan/scan_shift.sh` now verilates with one
+  make job and compiles in parallel, and its top build verilates the lane block once (`runs/scan_build_race.txt`).
 - Closed: the top's refit mutant (105) is proven equivalent to the RTL by `make prove-refit`, which CI runs.
 - CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `0c4c1b3` in 25 min 49 s, beside
   an empty layout build of fourteen threads (run P37).
