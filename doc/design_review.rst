@@ -394,10 +394,10 @@ Release 1.3 puts the top's 13,017 core flops on nine chains of 1,446 or
 each SRAM's clock buffer climb the register tree until the SRAM is clocked
 ahead of the flops that feed it. The plan stands in the specification
 (Scan), the integration notes (Test) and the floorplan chapter (Pins, Clock
-structure and Scan). We worked the cases on the floorplan, global placement
-and tree stage of the trial build of run P24, against the same stages of a
-rebuild of release 1.2, with placement estimates of the wires in our own
-timing sessions. Shift timing
+structure and Scan). The cases below come from the floorplan, global
+placement and tree stage of the trial build of run P24, set against the same
+stages of a rebuild of release 1.2, with placement estimates of the wires in
+the project's own timing sessions. Shift timing
 was read with ``scan_en`` released after the shift constraints were read,
 because with it held at 1 the clock does not propagate through the clock
 gates in these sessions (9,726 of 13,468 register clock pins had no arrival).
