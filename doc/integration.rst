@@ -10,9 +10,10 @@ block. The *Kaikoura-DRU interface specification* defines the ports, formats,
 registers and resets bit by bit.
 
 The outline was frozen with the RTL (specification, RTL freeze and outline).
-The block delivered is release 1.1, commit ``3bbc6c0``. Unless a figure says
-otherwise, it comes from run P18, the build of that commit from an empty
-build in a clean clone. Status gives the sign-off results.
+The block delivered is release 1.4 (Status), whose sign-off figures Status
+gives. Unless a figure says otherwise, a figure in the other sections comes
+from run P18, the build of release 1.1 (commit ``3bbc6c0``) from an empty
+build in a clean clone.
 
 Outline and placement
 ---------------------
@@ -496,32 +497,35 @@ headers and sign-off reports of run P18 name OpenROAD 26Q2 and signoff 1.6d.
 Status
 ------
 
-Release 1.2 (commit ``f075491``; design, flow and sign-off configuration of
-commit ``e9d78f2``) is signed off and its views are the ones for integration.
-The later work widens the top's scan ports to ``4 * LANES + 13`` chains,
-delivers a scan chain description, mends the packer's rate and the stream rate
-at 12 to 16 lanes, and lowers the top's clock power. The stream rule of the
-interface now counts 5.1 cycles a tile for the metadata SRAMs and 6.4 cycles
-for each fallback output, and 16 lanes would give 5.1 cycles a tile rather
-than the 4.5 of a scaling from 12 lanes (*Kaikoura-DRU interface
-specification*, Latency and rate). The latest layout, run P36 (commit
-``3c141be``), passes sign-off at both levels and every one of the project's
-own checks, SRAM clocks included. It was built in steps from earlier runs'
-stages rather than from an empty build of one commit, and no release is named
-for it, so its views are not yet the ones for integration.
-Release 1.2's build, run P23, one ``make signoff`` from an empty build of
-the release commit, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
+Release 1.4 (design, flow and sign-off configuration of commit ``0c4c1b3``)
+is signed off and its views are the ones for integration: ``make handoff``
+on its build writes the 21 files, with a list of their sizes and SHA-256.
+Against release 1.2 it widens the top's scan ports to ``4 * LANES + 13``
+chains (twelve core chains of 1,464 or 1,465 flops, against the lanes'
+1,494), delivers a scan chain description, mends the packer's rate and the
+stream rate at 12 to 16 lanes, lowers the top's clock power and clocks every
+SRAM ahead of its source flops. The stream rule of the interface counts 5.1
+cycles a tile for the metadata SRAMs and 6.4 cycles for each fallback
+output, and 16 lanes would give 5.1 cycles a tile rather than the 4.5 of a
+scaling from 12 lanes (*Kaikoura-DRU interface specification*, Latency and
+rate).
+
+Release 1.4's build, run P37, ``make signoff`` from an empty build of commit
+``0c4c1b3``, gives SIGNOFF PASS at ``dru_lane`` and ``dru_top`` with the
 locked limits compared and passes the project's own checks (scan shift,
-four-state reset, flat timing, targets and the IR split), and ``signoff run
---release`` passes at both levels on the same build. It lowers the clock
-power of both levels: block 206.52 mW (227.07 mW in release 1.1), lane 11.05
-mW (12.22 mW). Top setup is +9.8 ps and hold +5.1 ps (release 1.1: +6.3 and
-+4.4 ps); the lane's are +22.35 and +4.6 ps (+13.9 and +2.2 ps). Run P22, the same
-flow built in three parts in one clone, equals run P23 at every stage, and
-its hand-off views differ from run P23's only in the dates in their GDS and
-SPEF files. Release 1.1 (commit ``3bbc6c0``, run P18) and release 1.0 (commit
+four-state reset, flat timing, targets, the IR split and SRAM clocks), and
+``signoff run --release`` passes at both levels on the same build. Top setup
+is +7.5 ps at SS and hold +1.5 ps at FF, register clock slew 45.6 ps at TT,
+port skew 20.7 ps and static drop 1.131% (with the lane's 0.342%, 1.473% of
+2%); flat timing gives a core skew of 94.2 ps at SS and 99.8 ps at FF
+against 100 ps. Power at TT on the workload run is 206.85 mW for the block,
+of which the top's own cells take 23.91 mW and its clock network 9.96 mW,
+and 11.04 mW for a lane (clock 3.23 mW). The lane's setup is +28.4 ps and
+its hold +4.2 ps. Run P36, the same design and flow built in steps, gives
+the same sign-off figures. Release 1.2 (commit ``f075491``, run P23),
+release 1.1 (commit ``3bbc6c0``, run P18) and release 1.0 (commit
 ``d8fec02``, run P13) were signed off the same way. The table below is
-release 1.1's (run P18); run P23's figures are in its run record.
+release 1.1's (run P18); later figures are in the run records.
 
 .. list-table::
    :header-rows: 1

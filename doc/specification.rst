@@ -814,14 +814,18 @@ parts (run P22) equals it at every stage.
 
 Release 1.3 (the top's scan chains cut to the lanes' length, a scan chain
 description, SRAM clocks ahead of their source flops) was built as run P28
-and failed the core domain's skew, so it was not released. The current
-layout, run P30 of commit ``f15d55c``, adds the packer's third slots and
-holding queues, the SRAMs' check derate and the one-step threshold swap. It
-gives SIGNOFF PASS at both levels with the locked limits compared and meets
-the core skew (91.0 ps), but the top's own chains hold up to 1,723 flops,
-one staging SRAM is clocked 10.8 ps after its sources at SS, and the top's
-own and clock power (28.42 and 12.96 mW) are over their targets. Release
-1.2 stays the last release that meets every target.
+and failed the core domain's skew, so it was not released.
+
+Release 1.4 has the design, flow and sign-off configuration of commit
+``0c4c1b3``: the top's twelve core scan chains of its own, a metadata writer
+for each row with a write queue at each metadata SRAM, the packer's rate
+mends, the held line return, clock gates on the top's free-running flops,
+the clock balance in delay cells, and SRAM clocks ahead of their source
+flops. Its build (run P37,
+``make signoff`` from an empty build) gives SIGNOFF PASS at both levels
+with the locked limits compared and passes the project's own checks, SRAM
+clocks included, and ``signoff run --release`` passes at both levels. Its
+layout equals that of run P36, the same design and flow built in steps.
 
 Verification plan
 -----------------

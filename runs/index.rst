@@ -570,6 +570,16 @@ Overflow and DRC count are for global and detailed routing (router markers).
      - 0
      - 12,352
      - 72,829
+   * - P37
+     - dru_top (10 lanes)
+     - ``make signoff`` from an empty build of ``0c4c1b3`` on a second machine, in two parts on one build folder: sign-off PASS at both levels and with ``--release``; every own check passes; sign-off lines and figures, own-check results, lane views, netlists and pictures equal run P36's
+     - +7.5
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 12,352
+     - 72,829
 
 Records:
 
@@ -648,7 +658,6 @@ Records:
 - P36: the SRAM sources raised with a hold mend in the routed repair
   (SIGNOFF PASS at both levels; every own check passes, SRAM clocks
   included) (``p36_sram_source_build.rst``)
-- P37: an empty build of commit ``0c4c1b3`` on a second machine, stopped
-  after the top's swap stage, not signed off; the lane's views and the
-  top's stage figures equal those of runs P36 and P33
-  (``p37_partial_build.txt``)
+- P37: the release 1.4 build, ``make signoff`` from an empty build of
+  commit ``0c4c1b3`` on a second machine (SIGNOFF PASS at both levels,
+  every own check passed), equal to run P36 (``p37_empty_build.rst``)

@@ -6,33 +6,37 @@ four samples by min, max or sample 0, refits the result as a single-sample compr
 and writes it back with its destination tile status. It is hardened on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as a
 flat top (`dru_top`, ten SRAMs) with `LANES` = 10 resolve lanes (`dru_lane`) placed as hard macros in two rows.
 
-<img src="runs/images/dru_top_p36_routed.png" width="640" alt="Routed top with its ten lanes, run P36, metal layers from the GDS">
+<img src="runs/images/dru_top_p36_routed.png" width="640" alt="Routed top with its ten lanes, runs P36 and P37, metal layers from the GDS">
 
-The routed top of run P36 with its ten lanes, metal layers from the GDS (the routed lane alone is
-`runs/images/dru_lane_routed.png`, run P29's lane, which runs P30 to P36 equal by checksum).
+The routed top of runs P36 and P37 (the two pictures are equal by SHA-256) with its ten lanes, metal layers from the
+GDS (the routed lane alone is `runs/images/dru_lane_routed.png`, run P29's lane, which runs P30 to P37 equal by
+checksum).
 
 Both levels are laid out on the outline frozen with the RTL (lane 67.392 x 112.32 um, block 516.672 x 237.6 um). The
-current signed-off layout is run P36, whose design and flow are those of commit `3c141be`
-(`runs/p36_sram_source_build.rst`; later commits change documents, run records, the top bench's `ecc` run, its cases and the landing checks).
-It gives SIGNOFF PASS at `dru_lane` and `dru_top` with the lock compared, and passes every own check. It carries a metadata writer for each row and
-a write queue at each metadata SRAM (every rate run and stream run of the interface's stream rule meets its bound at 10
-to 16 lanes), the held line return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720
-free-running top flops, delay cells in the top's clock balance, the clock tree and routed SRAM steps, and the routed
-repair's raise of the SRAMs' source registers with its hold mend. Scan shift, four-state, flat timing, targets, the IR
-split, SRAM clocks and both power targets pass. No release is named for it yet (Release). Release 1.2 (commit `f075491`, run P23) stays the last release that passed
-every own check and target. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports (last
-in `2f25aa7`), the packer's rate (commit `8b595a4`), the held line return (`c9b194d`), the clock gates (`039769f` to
+current signed-off layout is release 1.4 (Release). Its build, run P37, is `make signoff` from an empty build of
+commit `0c4c1b3` in a clean clone (`runs/p37_empty_build.rst`): SIGNOFF PASS at `dru_lane` and `dru_top` with the lock
+compared and with `--release`, and every own check passes. Its sign-off results, own-check results, lane views and
+netlists equal those of run P36 (commit `3c141be`, the same design and flow, built in steps;
+`runs/p36_sram_source_build.rst`). It carries a metadata writer for each row and a write queue at each metadata SRAM
+(every rate run and stream run of the interface's stream rule meets its bound at 10 to 16 lanes), the held line
+return, 53 scan ports (twelve core chains of the top's own), clock gates on about 1,720 free-running top flops, delay
+cells in the top's clock balance, the clock tree and routed SRAM steps, and the routed repair's raise of the SRAMs'
+source registers with its hold mend. Scan shift, four-state, flat timing, targets, the IR split, SRAM clocks and both
+power targets pass. The RTL was frozen at commit `4459b9b` and has changed since for the top's scan ports (last in
+`2f25aa7`), the packer's rate (commit `8b595a4`), the held line return (`c9b194d`), the clock gates (`039769f` to
 `fa42ccc`) and the metadata writers (`4aa18b8` to `1e4839b`).
 
-## Current build (run P36)
+## Current build (runs P37 and P36)
 
-Run P36 is one clone of the project at commit `3c141be` beside the folder of the locked limits, top on fourteen
-threads, lane on ten. Its build folder was run P35's (whose stages up to the swap stage, and whose lane, are run
-P33's); `make top` ran the top from its routed repair on, and one `make signoff` then ran both sign-off runs with the
-lock compared and the six own checks, each passing at the first try. Its lane equals run P33's by checksum. Setup is
+Run P37 is `make signoff` in a clean clone of commit `0c4c1b3` with an empty build folder, beside the folder of the
+locked limits, on a second machine, top on fourteen threads, lane on ten. It ran in two parts on one build folder (the
+second kept every stage up to the top's detailed route by its inputs' content) and exited 0 with both sign-off runs
+and the six own checks passing at the first try. Run P36 (commit `3c141be`) is the same design and flow, built in
+steps from runs P33's and P35's stages on the first machine. The figures below are both runs': every sign-off check
+line and figure, the own checks' results, the lane's views, both netlists and the layout pictures are equal. Setup is
 at SS and hold at FF, extracted, every corner and mode.
 
-| figure | specification | run P36 | run P33 | release 1.2 (P23) |
+| figure | specification | runs P37 and P36 | run P33 | release 1.2 (P23) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | PASS at both levels (27 and 29 checks) | PASS | PASS |
 | lane setup, hold | 888.9 ps at SS | +28.4 ps, +4.2 ps | +28.4 ps, +4.2 ps | +22.4 ps, +4.6 ps |
@@ -118,16 +122,9 @@ it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with 
 
 ## Status
 
-What is closed and open at this commit (figures from run P36, `runs/p36_sram_source_build.rst`, unless they name
-another run):
+What is closed and open at this commit (figures from run P37, `runs/p37_empty_build.rst`, equal to run P36's, unless
+they name another run):
 
-- Open: the `ecc` run's third case has not run on the netlists (sign-off's gate-level runs); run P36's sign-off ran
-  the bench before that case was added.
-- Open: routed stages are compared on one machine only. Run P37, an empty build of commit `0c4c1b3` on a second
-  machine, gives the lane's abstract and its SS, TT and FF views equal to run P36's by SHA-256 and the top's stage
-  figures of run P33 up to the swap stage (detailed placement -8.3/-1.5 ps, tree +12.6/-33.5 ps, global route
-  +11.6/+3.8 ps, detailed route 0 violations, swap stage +6.9/-5.8 ps); it has no routed repair and no sign-off
-  (`runs/p37_partial_build.txt`).
 - Open: core clock skew margin. Flat timing passes at 94.2 ps at SS and 99.8 ps at FF against 100 ps.
 - Open: margin. Top setup is +7.5 ps and hold +1.5 ps, least on scan hops into registers that the routed repair
   raises for the SRAMs (`g_row[1].u_row.g_holding[1].u_holding.wdata[28]` to `wdata[20]`); lane setup +28.4 ps, hold
@@ -136,14 +133,22 @@ another run):
   lanes), and throughput at 16 lanes misses the requirements' scaling (Targets and results). The bench's own bound of
   `fallback_rate`, 6 cycles a tile, is stated for `l2_wr_ready` 1 in every cycle; with 1, 1, 0 the run takes up to
   2,586 of its 2,560 cycles at 14 and 16 lanes, within the stream rule (`runs/stream_rule.txt`).
-- Open: no release is named after release 1.2 (Release).
-- Closed: sign-off. SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, and with
-  `--release` (28 and 30 checks, `runs/p36/release_*.txt`). `tb/pending` is empty.
+- Open: the integration notes give release 1.4's sign-off figures in their Status section, and release 1.1's (run
+  P18) elsewhere where a figure names no other run.
+- Closed: sign-off and release 1.4. SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock
+  compared, and with `--release` (28 and 30 checks, `runs/p37/release_*.txt`), on run P37, an empty build of one
+  commit. `tb/pending` is empty.
+- Closed: the routed build repeats on a second machine. Run P37 gives run P36's sign-off lines and figures, own-check
+  results and layout pictures; of the 21 hand-off files, the lane's abstract, views and netlist, the top's netlists,
+  both scan chain descriptions and pin orders and the SDC files are equal by SHA-256 (`runs/p37/handoff_manifest.txt`).
+  The GDS files have run P36's sizes and the SPEF files are two bytes longer, as the weekday in their date line is;
+  these were not compared byte for byte, since run P36's files are not on this machine.
 - Closed: the tile table's error update. The `ecc` run's third case, after a core reset (`top_ecc_pieces.hex`, 98
   tiles), has every uncompressed source fail on one line past its first pair between good compressed tiles, and every
   good tile is written (160 tiles). `make error-row-fault` (in CI) requires that run to fail, with lines of good tiles
   unwritten, on a dispatch that also gives a later piece's ECC error to the other row's tile table, in either row's
-  update (`runs/error_row_fault.txt`).
+  update (`runs/error_row_fault.txt`). In run P37's gate-level runs the `ecc` run passes on the synthesized and the final netlist
+  with four seeds each, 7,567 cycles and 160 tiles written, as on the RTL.
 - Closed: streams at 12 to 16 lanes. Each row has its own metadata writer, each dispatch context keeps its own line 0,
   and each row's metadata SRAM serves the packer's reads first with an eight-entry write queue. `make rate-tests` (in
   CI) runs the five rate runs at 16 lanes with no listed miss (`planes_rate` 3,370 of 3,491 cycles, `modes_rate` 5,716
@@ -164,46 +169,49 @@ another run):
   registers that feed an SRAM to 30 ps above the clock floor (`SRAM_SOURCE_ROOM=30`; 1,169 of 2,096 raised), and each
   register endpoint that its hold repair leaves under the margin takes delay buffers for a margin 10 ps larger
   (`ROUTED_HOLD_MEND=10`: eight endpoints, 18 buffers).
-- Closed: the landing checks on run P36's build. `make check-floorplan` passes, `make handoff` writes 21 files, and
-  `check-floorplan-fault`, `check-pin-order-fault`, `scan-length-fault`, `sram-clocks-fault`, `overlap-fault` and
-  `handoff-fault` each fail their bad input as they must.
+- Closed: the landing checks on run P37's build (as on run P36's). `make check-floorplan` passes, `make handoff`
+  writes 21 files, and `check-floorplan-fault`, `check-pin-order-fault`, `scan-length-fault`, `scan-shift-fault`,
+  `sram-clocks-fault`, `overlap-fault` and `handoff-fault` each fail their bad input as they must.
 - Closed, not reproduced: the scan shift simulation's build of the top stopped in two of four tries on run P33's
   build on a truncated generated header of the lane block. Verilator's makefile for hierarchical blocks lets a
   parallel make verilate the block twice at once into one folder; `tests/scan/scan_shift.sh` now verilates with one
-  make job and compiles in parallel, and its top build verilates the lane block once (`runs/scan_build_race.txt`).
+  make job and compiles in parallel. In run P37's `make signoff` the script before the change verilated the block twice
+  and passed; `make scan-shift` with the change, on the same build, verilates it once and passes
+  (`runs/scan_build_race.txt`).
 - Closed: the top's refit mutant (105) is proven equivalent to the RTL by `make prove-refit`, which CI runs.
-- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `0c4c1b3` in 25 min 49 s, beside
-  an empty layout build of fourteen threads (run P37).
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `7adcd02` in 30 min 32 s, beside
+  run P37's `signoff run --release` of the top (12 jobs); later commits change only documents and run records.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
-The own checks and where they stand (run P36's `make signoff` ran scan shift, four-state, flat timing, targets, IR split
-and SRAM clocks, and each passed at the first try; run P23, the empty build of release 1.2, passed all it had):
+The own checks and where they stand (run P37's `make signoff`, as run P36's, ran scan shift, four-state, flat timing,
+targets, IR split and SRAM clocks, and each passed at the first try; the other targets below ran on run P37's build
+after its sign-off):
 
 | check | command | seen to fail on | last result |
 |---|---|---|---|
-| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on run P36 (in its `make signoff`): the top's 53 chains, twelve core chains of 1,464 or 1,465 flops, shift through in 1,494 cycles; the lane's four chains of 1,493 to 1,494 (`runs/p36/scan_shift.txt`). On run P33 the step in `make signoff` stopped on a truncated Verilator header and passed when run again. FAIL on run P32 (1,597 or 1,598) |
-| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on run P36's top (chain 40 at 1,495 flops, with the clean top passing first), on run P33's (its first try stopped on the Verilator build), on run P28's top and on the detailed placement of the 52-chain top |
+| scan shift through every chain, each chain's length, no top chain longer than the lanes' longest, the scan chain description of each level read back against its netlist | `make scan-shift` (`scan-shift-lane` in CI) | a clock gate closed in shift, a bypassed flop, a top chain one flop longer than the lanes' longest, a description with two flops swapped, one inversion flipped or a lane chain through the wrong lane | PASS on runs P37 and P36 (in their `make signoff`): the top's 53 chains, twelve core chains of 1,464 or 1,465 flops, shift through in 1,494 cycles; the lane's four chains of 1,493 to 1,494 (`runs/p36/scan_shift.txt`); PASS on run P37's build with the build verilating the lane block once (`runs/scan_build_race.txt`). `make scan-shift-fault` fails on its two faults as it must (run P37). FAIL on run P32 (1,597 or 1,598) |
+| top chain length | `make scan-length-fault` | (it is the bad input: the top with its first core chain of its own spliced one flop past the lanes' longest chain) | FAIL as it must on runs P37's and P36's top (chain 40 at 1,495 flops, with the clean top passing first), on run P33's (its first try stopped on the Verilator build), on run P28's top and on the detailed placement of the 52-chain top |
 | scan chain description | `make scan-description-fault` | (it is the bad input: the lane's description with two flops swapped or one inversion flipped, the top's with a lane chain through the wrong lane) | each fails on exactly the records changed, on run P28's netlists (and on an older build of the 44-chain design) |
-| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P36, and CI) |
-| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on run P36: setup +7.5 ps at SS, skew 94.2 ps at SS and 99.8 ps at FF, hops within 4.0 and 2.5 ps (`runs/p36/flat_timing.txt`). FAIL on run P33's first `make signoff` (setup -2.2 ps), on run P28 (113.6 ps) and P25 (115.2 ps) |
-| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P36): lane utilization 57.05%, SLVT 2.19% and 6.38%, hold buffers 3.75% and 2.04% (the balance's HB cells not counted) |
-| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P36): lane 0.342%, top 1.131%, 1.473% together against 2% |
-| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of run P36 (run P33's placement: twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
-| the refit mutant (105 on runs P32 to P36, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
+| four-state reset, no unknown control output | `make xprop` | a flop that keeps its power-up value through reset | PASS on both synthesized netlists (P37, P36, and CI) |
+| flat timing, hop agreement, insertion and skew, drivers without parasitics and untimed hop bits | `make flat-timing` | the lane's FF view against an SS run, an expected list that lacks an entry or holds a stale one, a listed driver with a load | PASS on runs P37 and P36: setup +7.5 ps at SS, skew 94.2 ps at SS and 99.8 ps at FF, hops within 4.0 and 2.5 ps (`runs/p36/flat_timing.txt`). FAIL on run P33's first `make signoff` (setup -2.2 ps), on run P28 (113.6 ps) and P25 (115.2 ps) |
+| SLVT, hold buffers, utilization, channels, pin offsets | `make targets` | a moved lane, no hold buffers allowed, another utilization target | PASS on both final databases (P37, P36): lane utilization 57.05%, SLVT 2.19% and 6.38%, hold buffers 3.75% and 2.04% (the balance's HB cells not counted) |
+| IR split between the levels | `make ir-split` | a top over its share, a report without the figure | PASS (P37, P36): lane 0.342%, top 1.131%, 1.473% together against 2% |
+| floorplan, scan and pin order, the top's chain count and no top chain longer than the lanes' longest | `make check-floorplan` | a shifted lane pin, a moved read-return flop, a top chain one flop longer than the lanes' longest, a pin order file that disagrees | PASS on both placed databases of runs P37 and P36 (run P33's placement: twelve core chains of 1,464 or 1,465 flops, 523 read-return flops at most 2.64 um from their pins), and `make check-floorplan-fault` and `make check-pin-order-fault` fail on it as they must. FAIL on run P32's placed top (eleven core chains of 1,597 or 1,598 flops) |
+| the refit mutant (105 on runs P32 to P37, formerly 104 and 102) equivalent to the RTL | `make prove-refit` (in CI) | a refit that writes a position for every pixel | PASS (commit `20ce3ec`): k-induction at depth 4, cover reached at step 19, the control fails at step 21 |
 | the `ecc` run against an ECC error given to the other row's tile table | `make error-row-fault` (in CI) | the bench of commit `0ab8ab7`, which passes the row B fault | PASS: the `ecc` run fails on the fault in either row's update (row B 13 lines of good tiles not written, row A 10; `runs/error_row_fault.txt`) |
 | rate at 16 lanes, with listed misses | `make rate-tests` (in CI) | the packer before its mend (all three runs at 16 lanes) and the dispatch before its metadata writers (`planes_rate` and `modes_rate`), against the bound of that time (on the dispatch's RTL `planes_rate` took 3,684 cycles, over today's 3,491 as well, and `modes_rate` 6,031, within today's 6,489), an unlisted miss, a stale listed miss, a list line that does not parse | PASS with no listed miss (bench and RTL of `a278d93`): `planes_rate` 3,370 of 3,491, `modes_rate` 5,716 of 6,489, `stream_rate` 3,085 of 3,491, `mixed_rate` 4,280 of 5,037, `fallback_rate` 2,430 of 2,560; at 10, 12 and 14 lanes (`RATE_LANES`), all within their bounds |
 | the stream rule over longer streams and fallback outputs in runs | `tests/bench/streams/run_streams.sh OUT` (not in CI, about 2 min with 12 jobs) | two streams with reads after 120 cycles, outside the rule (`four_min` 445 cycles over) | PASS on `a278d93`: 240 runs at 10 to 16 lanes within the bound (`runs/stream_rule.txt`) |
 | one threshold-voltage step a round | `make threshold-swap-test`, `make threshold-swap-fault` (in CI) | the round without its once-a-round rule (three buffers to SLVT, eight swaps counted) | PASS (five cells one step to LVT), and the fault target fails the round as it must |
-| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on the placed lane of runs P33 and P36 and on run P28's (`make overlap-fault` after each sign-off) |
-| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P36's build (21 files, `runs/p36/handoff_manifest.txt`), where `make handoff-fault` fails on each of its six faults as it must; P33, P28 (21 files), P22, P23 (19 files) |
-| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`, again on run P33), the vote-hung SRAMs of a release 1.1 build | PASS on run P36 at SS and FF (least leads 4.8 and 6.2 ps), where `make sram-clocks-fault` fails on both bad inputs as it must. FAIL on runs P33 (five SRAMs after their sources at SS, 0.3 to 13.7 ps), P32 (FF only), P31 and P30. PASS on run P28; FAIL as it must on a release 1.1 build |
-| scan order changes no logic driver | tree stage (`flow/scan_reorder.tcl`) | the chain-end logic before `0d47917`, on run P31's placed top (`_57391_/B2` moved from `line_tops[51]` to `header[391]`) | PASS in the tree stages of runs P32 and P33 (run P36's tree stage is run P33's), whose equivalence and RTL checks pass |
+| routed repair stops on an overlap | `make overlap-fault` | (it is the bad input: a placed lane with one cell moved onto another) | DPL-0033 as it must, on the placed lane of runs P33, P36 and P37 and on run P28's (`make overlap-fault` after each sign-off) |
+| hand-off views equal what sign-off read | `make handoff` | a missing sign-off run, another lane Liberty or GDS, supply pins off M6, a netlist without the lane | PASS on run P37's build (21 files, `runs/p37/handoff_manifest.txt`) and run P36's, where `make handoff-fault` fails on each of its six faults as it must; P33, P28 (21 files), P22, P23 (19 files) |
+| SRAM clocks no later than the earliest clock of their source flops, at SS and FF | `make sram-clocks` (`SRAM_CLOCK_STAGE=cts` or `global_route` judges a trial database on estimates) | a missing extraction and a tree-stage database without global routes (`make sram-clocks-fault`, again on run P33), the vote-hung SRAMs of a release 1.1 build | PASS on runs P37 and P36 at SS and FF (least leads 4.8 and 6.2 ps), where `make sram-clocks-fault` fails on both bad inputs as it must. FAIL on runs P33 (five SRAMs after their sources at SS, 0.3 to 13.7 ps), P32 (FF only), P31 and P30. PASS on run P28; FAIL as it must on a release 1.1 build |
+| scan order changes no logic driver | tree stage (`flow/scan_reorder.tcl`) | the chain-end logic before `0d47917`, on run P31's placed top (`_57391_/B2` moved from `line_tops[51]` to `header[391]`) | PASS in the tree stages of runs P32, P33 and P37 (run P36's tree stage is run P33's), whose equivalence and RTL checks pass |
 | two GDS files equal apart from their dates | `runs/gds_compare.py A.gds B.gds` | run P23's lane GDS with one bit flipped, a GDS cut short | EQUAL for both levels' hand-off GDS of runs P22 and P23 (2026-12-23) |
 
-The top's mutants pass their bars on runs P32, P33 and P36 (30 of 30, 19 of 20 in control logic), as before (`signoff run --only
+The top's mutants pass their bars on runs P32, P33, P36 and P37 (30 of 30, 19 of 20 in control logic), as before (`signoff run --only
 lock,design,bench,coverage,mutants` on branch `verif` at commit `4900f70`, merged as `7e6f819`). The bench bounds the delay from a command's last accepted line to
 its `cmd_done` (at most 3 cycles, settled in the interface specification's Latency and rate section and in the model),
-times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 105 on runs P32 to P36 (104 before the metadata writers, 102 before the packer's mend),
+times isolated tiles against the lane choice order and bounds a whole stream. One mutant survives the bench: mutant 105 on runs P32 to P37 (104 before the metadata writers, 102 before the packer's mend),
 in which `r5_valid` is stuck at 1 in the refit's position write, so that a pipeline bubble can write a plane's position.
 `make prove-refit` proves it equivalent to the RTL by k-induction in SymbiYosys, on a miter of two whole lanes with
 gated clocks modelled by clk2fflogic, `scan_en` low, a reset at power-up and every other input free (depth 4, 13 s).
@@ -215,13 +223,23 @@ mutant run.
 
 ## Release
 
-No release is named after release 1.2. The current signed-off layout, run P36 (commit `3c141be`), passes sign-off
-at both levels and every own check and target of the current build (Status). It was built in steps from run P33's
-and P35's stages, not from an empty build of one commit as the releases were, and the throughput scaling at 16 lanes,
-a count it is not built with, stands as a miss under Targets and results. `signoff run --release` passes at both
-levels on its build (`runs/p36/release_*.txt`). Release 1.3's build, run P28 of commit `fbf1eaf`
-(`runs/p28_release_build.rst`), failed the core domain's skew. Release 1.2 below is the last release that passed every
-own check and target.
+Release 1.4 is the commit whose README first names it here. Its design, flow and sign-off configuration are those of
+commit `0c4c1b3`, and its own checks those of `0c4c1b3` with the scan shift build of `a84d504`; later commits up to
+it change only documents and run records. Its build is run P37 (`runs/p37_empty_build.rst`): `make signoff` in a
+clean clone of `0c4c1b3` with an empty build folder, beside the folder of the locked limits, in two parts on one
+build folder (14:25 to 19:11 and 19:54 to 22:37 UTC on 2026-12-26), which exited 0 with all eight steps passed:
+SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, then scan shift, four-state,
+flat timing, targets, IR split and SRAM clocks. On the same build, with the commit of `a84d504`: `signoff run
+--release` passed at both levels (28 and 30 checks, `runs/p37/release_*.txt`), `make scan-shift` and `make
+check-floorplan` passed, `make handoff` wrote 21 files (`runs/p37/handoff_manifest.txt`), and the seven fault targets
+failed their bad inputs as they must. Its layout equals run P36's (commit `3c141be`). It meets every own check and
+target of the current build (Status); the throughput scaling at 16 lanes, a count it is not built with, stands as a
+miss under Targets and results. To rebuild it, check out its commit and run `make signoff` with no `build/` folder;
+run P37's two parts took 4 h 46 min and 2 h 43 min on a
+15-core machine with 48 GiB (the swap stage, stopped in the first, ran again in the second).
+
+Release 1.3's build, run P28 of commit `fbf1eaf` (`runs/p28_release_build.rst`), failed the core domain's skew, so
+it was not released.
 
 Release 1.2 is commit `f075491`, whose design, flow and sign-off configuration are those of commit `e9d78f2`; the RTL
 and outline are release 1.1's, and later commits change only documents, run records and `runs/gds_compare.py`. Its
@@ -265,7 +283,7 @@ Yices, OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog, Python 3 with py
 | `make top` | the top to GDS on the lane views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift, four-state, flat timing, target, IR split and SRAM clock checks |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
-| `make prove-refit` | the equivalence proof of the top's refit mutant (105 on runs P32 to P36) and its failing control |
+| `make prove-refit` | the equivalence proof of the top's refit mutant (105 on runs P32 to P37) and its failing control |
 | `make error-row-fault` | the top bench's `ecc` run on two one-line faults of the dispatch's error update, each of which must fail it |
 | `make rate-tests` | the top bench's five rate runs at 16 lanes (`RATE_LANES` for another count), with the listed misses of `tests/bench/rate_misses.txt` |
 | `tests/bench/streams/run_streams.sh OUT` | the stream rule's runs over longer streams at 10 to 16 lanes, with `compare_bounds.py` to set them against earlier forms of the rule |
