@@ -497,7 +497,8 @@ headers and sign-off reports of run P18 name OpenROAD 26Q2 and signoff 1.6d.
 Status
 ------
 
-Release 1.4 (design, flow and sign-off configuration of commit ``0c4c1b3``)
+Release 1.4 (commit ``47524f8``; design, flow and sign-off configuration of
+commit ``0c4c1b3``)
 is signed off and its views are the ones for integration: ``make handoff``
 on its build writes the 21 files, with a list of their sizes and SHA-256.
 Against release 1.2 it widens the top's scan ports to ``4 * LANES + 13``

@@ -816,8 +816,8 @@ Release 1.3 (the top's scan chains cut to the lanes' length, a scan chain
 description, SRAM clocks ahead of their source flops) was built as run P28
 and failed the core domain's skew, so it was not released.
 
-Release 1.4 has the design, flow and sign-off configuration of commit
-``0c4c1b3``: the top's twelve core scan chains of its own, a metadata writer
+Release 1.4 is commit ``47524f8``, with the design, flow and sign-off
+configuration of commit ``0c4c1b3``: the top's twelve core scan chains of its own, a metadata writer
 for each row with a write queue at each metadata SRAM, the packer's rate
 mends, the held line return, clock gates on the top's free-running flops,
 the clock balance in delay cells, and SRAM clocks ahead of their source

@@ -223,9 +223,9 @@ mutant run.
 
 ## Release
 
-Release 1.4 is the commit whose README first names it here. Its design, flow and sign-off configuration are those of
-commit `0c4c1b3`, and its own checks those of `0c4c1b3` with the scan shift build of `a84d504`; later commits up to
-it change only documents and run records. Its build is run P37 (`runs/p37_empty_build.rst`): `make signoff` in a
+Release 1.4 is commit `47524f8`. Its design, flow and sign-off configuration are those of commit `0c4c1b3`, and its
+own checks those of `0c4c1b3` with the scan shift build of `a84d504`; the other commits between them, and the later
+ones, change only documents and run records. Its build is run P37 (`runs/p37_empty_build.rst`): `make signoff` in a
 clean clone of `0c4c1b3` with an empty build folder, beside the folder of the locked limits, in two parts on one
 build folder (14:25 to 19:11 and 19:54 to 22:37 UTC on 2026-12-26), which exited 0 with all eight steps passed:
 SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock compared, then scan shift, four-state,
@@ -235,8 +235,8 @@ check-floorplan` passed, `make handoff` wrote 21 files (`runs/p37/handoff_manife
 failed their bad inputs as they must. Its layout equals run P36's (commit `3c141be`). It meets every own check and
 target of the current build (Status); the throughput scaling at 16 lanes, a count it is not built with, stands as a
 miss under Targets and results. To rebuild it, check out its commit and run `make signoff` with no `build/` folder;
-run P37's two parts took 4 h 46 min and 2 h 43 min on a
-15-core machine with 48 GiB (the swap stage, stopped in the first, ran again in the second).
+run P37's two parts took 4 h 46 min and 2 h 43 min on a 15-core machine with 48 GiB (the swap stage, stopped in the
+first, ran again in the second).
 
 Release 1.3's build, run P28 of commit `fbf1eaf` (`runs/p28_release_build.rst`), failed the core domain's skew, so
 it was not released.
