@@ -59,7 +59,7 @@ runs P34 and P35, the two trials of the source raise.
 
 ## Targets and results
 
-This table is release 1.1's; the figures of release 1.2 are under Release 1.2 build. Figures are from run P18 unless
+This table is release 1.1's; release 1.2's figures are in its run record (`runs/p23_release_build.rst`). Figures are from run P18 unless
 the last column says otherwise: both levels built from an empty build in a clean
 clone of commit `3bbc6c0`, the lane on ten threads and the top on fourteen; run records are in `runs/`. Setup is at SS
 and hold at FF, with ideal clocks up to detailed placement, placement parasitics at the tree stage, global-route
@@ -89,36 +89,6 @@ parasitics at global route and extracted parasitics after routing.
 | power | | top 227.1 mW at TT on the workload run, 195.1 mW of it in its macros (the ten lanes' views and the SRAMs' typical-only views, an estimate); lane 12.22 mW | P18 sign-off |
 | scan | chains through every flop | lane 4 chains of 1,493 to 1,494 flops; top 44 chains of 431 to 4,340 flops, shift through | P18 `make scan-shift` |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (P13, P18); both pass with `--release` (P13, P18) | P13, P18 |
-
-## Release 1.2 build (runs P23 and P22)
-
-Run P23 is one `make signoff` in a clean clone of the release commit `f075491` with no `build/` folder, beside the
-folder of the locked limits, so sign-off's lock check compared them. It ran from 12:46 to 15:42 UTC on 2026-12-23
-(2 h 56 min), exited 0 with all seven steps passed, and `signoff run --release` passed at both levels on its build,
-where `make handoff` wrote the 19 views. Every stage summary, the lane's views, both final DEFs and netlists and the
-recorded sign-off figures are byte for byte run P22's; the GDS and SPEF files differ only in their dates
-(`runs/gds_compare.py`). The record is `runs/p23_release_build.rst`; the figures below hold for both runs.
-
-Run P22 began as one `make signoff` from a clean checkout of commit `4690ac9` with an empty build, in a clone beside
-the folder of the locked limits, so sign-off's lock check compared them (07:06 UTC on 2026-12-23). Its top missed setup
-by 2.9 ps after the routed repair, which had timed the nets it touched as bare wire. The fix (commits `3ff2231`,
-`e9d78f2`) was pulled into the same clone, and `make signoff` then reran the top's routed repair and the stages after
-it, since only their inputs' content had changed; it exited 0 at 11:23 UTC with all seven steps passed. The record is
-`runs/p22_release_build.rst`. Figures at TT are sign-off's power check on the workload run (the lane on its bench's
-`directed` run). The first clean build of this flow, run P21 (commit `b2b221d`), is in `runs/p21_release_build.rst`.
-
-| target (specification) | limit | release 1.1 (P18) | release 1.2 (P23, equal to P22) |
-|---|---|---|---|
-| lane power | 11.7 mW | 12.22 mW | 11.05 mW |
-| lane clock network | 3.9 mW | 4.39 mW | 3.23 mW |
-| top's own power (block less macros) | 25.0 mW | 31.92 mW | 23.12 mW (block 206.52 mW, 183.40 mW of it in macros) |
-| top's clock network | 11.0 mW | 18.06 mW | 9.30 mW |
-| lane sign-off | SIGNOFF PASS | PASS, setup +13.9 ps, hold +2.2 ps | PASS (27 checks, lock compared), setup +22.35 ps, hold +4.6 ps |
-| top sign-off | SIGNOFF PASS | PASS, setup +6.3 ps, hold +4.4 ps | PASS (29 checks, lock compared), setup +9.8 ps (read-return capture), hold +5.1 ps, register clock slew 38.2 ps, port skew 28.3 ps, IR 1.13%, 6.42 cycles a tile |
-| flat timing | hops within 10 ps, insertion 595 ps, skew 100 ps | hops 5.2/3.2 ps, 451.3-529.9 ps, 78.6 ps | PASS: hops within 4.0 ps at SS and 2.5 ps at FF, 440.7-519.2 ps at SS, skew 78.4 ps, flat setup +9.8 ps, hold +4.6 ps at FF |
-| targets, IR split | | PASS | PASS: lane utilization 57.05%, SLVT 2.20% and 4.77%, hold buffers 3.75% and 2.23%; IR 0.342% + 1.134% = 1.477% of 2% |
-| scan shift, four-state | pass | PASS | PASS (4 lane chains, 44 top chains) |
-| `signoff run --release` | PASS | PASS at both levels | PASS at both levels on each build: lane 28 checks, top 30 (`runs/p23/release_*.txt`, `runs/p22/release_*.txt`) |
 
 ## Status
 
@@ -232,7 +202,8 @@ SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29 checks) with the lock c
 flat timing, targets, IR split and SRAM clocks. On the same build, with the commit of `a84d504`: `signoff run
 --release` passed at both levels (28 and 30 checks, `runs/p37/release_*.txt`), `make scan-shift` and `make
 check-floorplan` passed, `make handoff` wrote 21 files (`runs/p37/handoff_manifest.txt`), and the seven fault targets
-failed their bad inputs as they must. Its layout equals run P36's (commit `3c141be`). It meets every own check and
+failed their bad inputs as they must. Its layout equals run P36's (commit `3c141be`), and `runs/signoff.csv` holds
+its sign-off figures. It meets every own check and
 target of the current build (Status); the throughput scaling at 16 lanes, a count it is not built with, stands as a
 miss under Targets and results. To rebuild it, check out its commit and run `make signoff` with no `build/` folder;
 run P37's two parts took 4 h 46 min and 2 h 43 min on a 15-core machine with 48 GiB (the swap stage, stopped in the
@@ -241,34 +212,17 @@ first, ran again in the second).
 Release 1.3's build, run P28 of commit `fbf1eaf` (`runs/p28_release_build.rst`), failed the core domain's skew, so
 it was not released.
 
-Release 1.2 is commit `f075491`, whose design, flow and sign-off configuration are those of commit `e9d78f2`; the RTL
-and outline are release 1.1's, and later commits change only documents, run records and `runs/gds_compare.py`. Its
-build is run P23 (`runs/p23_release_build.rst`, and Release 1.2 build above): one `make signoff` in a clean clone of
-that commit with no `build/` folder, beside the folder of the locked limits, ran from 12:46 to 15:42 UTC on 2026-12-23
-(2 h 56 min) and exited 0 with all seven steps passed: SIGNOFF PASS at `dru_lane` (27 checks) and `dru_top` (29
-checks) with the lock compared, then scan shift, four-state, flat timing, targets and IR split. `signoff run
---release` passed at both levels on the same build (`runs/p23/release_*.txt`), and `make handoff` wrote that build's
-views (`runs/p23/handoff_manifest.txt`). Run P22 (`runs/p22_release_build.rst`), which reached the same results in three
-parts in one clone, equals it at every stage. To rebuild release 1.2, check out its commit and run `make signoff` with
-no `build/` folder.
+Release 1.2 is commit `f075491` (design, flow and sign-off configuration of commit `e9d78f2`, the RTL and outline
+of release 1.1 with the clock trees built for power). Its build, run P23 (`runs/p23_release_build.rst`), one `make
+signoff` in a clean clone with no `build/` folder (2 h 56 min), gave SIGNOFF PASS at both levels with the lock
+compared and passed every own check of its time, and `signoff run --release` passed at both levels; run P22, the same
+flow built in three parts, equals it at every stage.
 
-Release 1.1 is commit `3bbc6c0`: its design, flow and sign-off configuration are those of commit `15dcb34` and are
-the release, and later commits change only documents, run records and the excerpt script under `runs/`. Its build is
-run P18 (`runs/p18_signoff_repeat.rst`): one `make signoff` in a clean clone of that commit with no `build/` folder ran
-from 17:38 to 20:24 UTC on 2026-12-22 (2 h 46 min) and exited 0 with all seven steps passed: SIGNOFF PASS at
-`dru_lane` (setup +13.9 ps, hold +2.2 ps) and at `dru_top` (setup +6.3 ps, hold +4.4 ps, IR 1.25%, 227.1 mW), then
-scan shift, four-state, flat timing, targets and IR split. `runs/signoff.csv` holds that build's figures. `signoff run
---release` on the same build gave SIGNOFF PASS at both levels (`dru_lane` 27 checks passed, `dru_top` 29;
-`runs/p18/release_*.txt`). Nothing is pending. `make handoff` on that build wrote `build/handoff/` (19 files; their
-list with sizes and SHA-256 is `runs/p18/handoff_manifest.txt`) and found every view equal to what sign-off read. A
-second empty build of the same commit (run P19) is identical to it at every stage, to the final databases and GDS.
-
-To rebuild release 1.1, clone the repository, check out commit `3bbc6c0` and run `make signoff` with no `build/`
-folder; on a 15-core machine with 48 GiB it takes about 2 h 46 min, and `make handoff` then writes its views.
-
-Release 1.0 was commit `d8fec02`, built as run P13 (`runs/p13_release_build.rst`) and signed off the same way. Release
-1.1 differs from it in the flow only: the four fixes that make a rebuild repeat (`runs/p16_repeat.rst`), and the
-`make prove-refit` proof in the landing checks.
+Release 1.1 is commit `3bbc6c0` (design, flow and sign-off configuration of commit `15dcb34`). Its build, run P18
+(`runs/p18_signoff_repeat.rst`), one `make signoff` from an empty build (2 h 46 min), gave SIGNOFF PASS at both
+levels, passed every own check of its time and passed `signoff run --release`; a second empty build (run P19) is
+identical to it at every stage. Release 1.0 was commit `d8fec02`, built as run P13 (`runs/p13_release_build.rst`) and
+signed off the same way. To rebuild a release, check out its commit and run `make signoff` with no `build/` folder.
 
 ## Building and testing
 
