@@ -149,8 +149,9 @@ they name another run):
   and passed; `make scan-shift` with the change, on the same build, verilates it once and passes
   (`runs/scan_build_race.txt`).
 - Closed: the top's refit mutant (105) is proven equivalent to the RTL by `make prove-refit`, which CI runs.
-- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `7adcd02` in 30 min 32 s, beside
-  run P37's `signoff run --release` of the top (12 jobs); later commits change only documents and run records.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps on commit `1596c6a` in 25 min 51 s with
+  nothing beside it, on the second machine (13 min 16 s on the first, commit `c56984c`); later commits change only
+  the README.
 - Scripts of ECOs or metal changes that the current layout no longer needs: none; every stage script is in the flow.
 
 The own checks and where they stand (run P37's `make signoff`, as run P36's, ran scan shift, four-state, flat timing,
